@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. The table keeps each
+fault that was shown, its severity, the fix and the test or run that covers it. Rows R1 to R12 come
+from the first review of the plan; rows C1 to C5 from a second reading of the plan. The last column
+names testbench runs (``+test=NAME``) and model runs; the test plan gives what each run checks, and
+the README gives which runs pass on the current commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write to block B passes the lookup just before the watch and waits for a credit while the
+       copy read of its line is granted first, so the write lands in the old frame after the copy.
+       A fill returning during the hold installs the old mapping. A lookup that read the set just
+       before the update uses the old entry.
+     - high
+     - The watch acknowledgement waits until no header to B that passed the lookup is still
+       ungranted, and no copy read goes before it. Fills for a watched block install nothing. A
+       lookup that read the set before a fill or update is replayed. DDR controllers keep
+       same-address order.
+     - Migration model; ``migration``, ``miss``
+   * - R2
+     - Hot-list entries without a location keep offering a block for its old channel after it has
+       moved, and blocks remapped into a channel are never candidates.
+     - high
+     - Entries carry channel and frame from the lookup, rewritten by the update. The bank offers
+       its hottest entry on the channel that the controller names.
+     - ``migration``
+   * - R3
+     - Holding every request to a migrating block for the whole copy fills its bank queue and
+       stops both host ports for the rest of the hold.
+     - high
+     - Reads pass to the old frame during the watch. The hold starts at the first write or at the
+       commit, in a 32-entry hold buffer. A full buffer cancels the migration before the commit.
+     - ``migration`` (hot block at 5% and 20%); migration model
+   * - R4
+     - Table-line fills share the return port with copy beats and stretch the read phase.
+     - medium
+     - Table-line reads wait during a copy read phase.
+     - ``migration`` (256 cycles each way with misses in progress)
+   * - R5
+     - Round-robin gives a copy less than one header in four cycles on a loaded port.
+     - medium
+     - Copy and table-write headers have priority at their port.
+     - ``migration`` under full host load
+   * - R6
+     - One watch slot per bank cannot serve two staging buffers.
+     - medium
+     - Two watch and hold slots per bank.
+     - ``migration`` (two overlapping migrations from one bank)
+   * - R7
+     - Under uniform load every migration moves a block to an equally loaded channel and the
+       free list drains.
+     - medium
+     - A target must be below the low threshold.
+     - ``workload`` (no migration starts at uniform full load)
+   * - R8
+     - A reference reset alone moves the PLL's divider and enable at any phase of its clock.
+     - medium
+     - Divider and enable have a synchronous reset only.
+     - Sign-off timing at the PLL pins; ``reset_other``
+   * - R9
+     - Way and sketch SRAMs power up with random contents, so false hits occur and outputs go
+       unknown in four-state simulation.
+     - high
+     - Every core reset clears the ways and sketch rows before ``host_*_ready`` rises.
+     - ``reset_core``; four-state simulation after reset
+   * - R10
+     - No core clock leaves the block, though its neighbours are timed against it.
+     - high
+     - ``core_clk_out`` forwarded on the south edge.
+     - Sign-off timing; flat timing report
+   * - R11
+     - With a registered ready, an eight-entry bank queue gives 1.92 requests a cycle.
+     - medium
+     - Fourteen-entry bank queue.
+     - ``workload`` (``hit_requests_per_cycle`` at least 1.99)
+   * - R12
+     - The kit's only reset flop has no scan twin, so asynchronous resets leave control state off
+       the chains.
+     - medium
+     - Synchronous reset from the synchronized reset everywhere but the synchronizers.
+     - Scan shift simulation; count of flops off the chains
+   * - C1
+     - While block B is being migrated, the hot list still offers B, so the second staging buffer
+       arms a second watch on B. The later update names a frame that lacks a write released by
+       the first migration.
+     - high
+     - The hot list never offers a block held by a watch slot, and the bank refuses to arm a
+       second slot for it.
+     - Migration model (double pick); ``counterexamples``
+   * - C2
+     - The bank cancels on a full hold buffer after the controller has sent the table write, so
+       the table names a frame without the held writes, and the frame returns to the free list.
+     - high
+     - Commit request and acknowledgement before the table write. After the acknowledgement a full
+       hold buffer stalls the bank queue.
+     - Migration model (cancel against commit); ``counterexamples``
+   * - C3
+     - A core reset alone clears the table base and restarts traffic at once, and the DDR credit
+       counters restart full while the controllers still hold requests.
+     - high
+     - ``CTRL`` returns to 0 and ready waits for ``CTRL.enable`` after every core reset.
+       ``ddrN_rst_n`` resets the controllers' credits and drops old returns with the core.
+     - ``reset_core``
+   * - C4
+     - Back-to-back copy read phases block table-line reads for as long as migrations continue, so
+       the miss entries fill and hits stop.
+     - medium
+     - Table-line reads get a turn between copy read phases.
+     - ``migration`` (miss completion bound during continuous migrations)
+   * - C5
+     - A block that takes a few percent of traffic with frequent writes fills the hold buffer in
+       every attempt and is cancelled again and again.
+     - medium
+     - None yet. Writes to the old frame with a dirty-line map and a recopy are not built. The
+       bank still cancels such a block, and the controller may pick it again.
+     - ``counterexamples`` prints the outcome (open, listed in the README)

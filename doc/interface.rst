@@ -1,0 +1,419 @@
+Brodick-RMC interface
+=====================
+
+Brodick-RMC sits between the host link layer and four DDR5 channel controllers of a CXL memory
+expander. This document gives what you can see at its ports and registers: signals, header and
+table formats, the register map, resets, and the outcome wherever requests meet on one address
+or resource. Every port except the clocks and resets is synchronous to one clock, given in the
+tables.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Frequency
+     - Use
+   * - ``ref_clk``
+     - in
+     - 100 MHz
+     - PLL reference and the reference domain (PLL registers)
+   * - ``axi_aclk``
+     - in
+     - 500 MHz
+     - AXI4-Lite slave (SDC clock ``axi_clk``)
+   * - ``scan_clk``
+     - in
+     - 100 MHz
+     - Test clock for all three domains when ``test_mode`` is 1
+   * - ``core_clk_out``
+     - out
+     - 1.0 GHz
+     - Forwarded core clock (``core_clk``, from the PLL). It carries ``scan_clk`` in test mode
+
+The core clock is 10 times ``ref_clk`` at the reset divider value. The host link, DDR, migration
+and fabric ports are synchronous to ``core_clk`` and are timed against ``core_clk_out`` (see the
+integration notes). ``axi_clk`` and ``ref_clk`` are asynchronous to ``core_clk`` and to each other.
+
+Resets
+------
+
+Each reset is active low, is asserted asynchronously and released synchronously inside the block,
+and can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - core
+     - 20 ns
+     - ``host_*_ready`` falls at once. All core state is lost: bank caches, sketches, hot lists,
+       miss entries, any migration in flight (staging data dropped, frames not returned, counts
+       not advanced), free-list queues, core registers (``CTRL`` returns to 0, ``TABLE_BASE``
+       to 0) and DDR port credits. ``ddrN_rst_n`` follows. After release the banks clear their
+       ways and sketches (256 cycles), and ``host_*_ready`` stays 0 until firmware sets
+       ``CTRL.enable`` again. AXI accesses to core registers answer SLVERR during the reset.
+   * - ``axi_aresetn``
+     - AXI
+     - 20 ns
+     - The AXI port accepts nothing while asserted and drops a transfer in progress without a
+       response. Core and PLL registers keep their values. A register write whose request had
+       already crossed to the core or reference domain completes there.
+   * - ``ref_rst_n``
+     - reference
+     - 50 ns
+     - ``PLL_DIV`` and ``PLL_CTRL.en`` return to 10 and 1 at the next ``ref_clk`` edge, so the
+       PLL stays enabled at the same frequency. An AXI access to a PLL register during the reset
+       answers SLVERR.
+
+The core is also held in reset until the PLL reports lock. The minimum lengths cover two edges of
+the slowest clock that each reset's synchronizer needs: 20 ns is ten ``axi_clk`` periods and twenty
+``core_clk`` periods, and 50 ns is five ``ref_clk`` periods.
+
+Host link ports
+---------------
+
+Both ports use valid and ready. A header moves in the cycle in which valid and ready are both 1.
+``host_*_ready`` comes from a register and is 0 while the core is in reset, while the banks clear
+their memories, and while ``CTRL.enable`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``host_rd_valid``, ``host_wr_valid``
+     - in
+     - 1
+     - A read or write request header is offered
+   * - ``host_rd_ready``, ``host_wr_ready``
+     - out
+     - 1
+     - The block accepts a header in this cycle
+   * - ``host_rd_hdr``, ``host_wr_hdr``
+     - in
+     - 80
+     - Request header
+
+Request header
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Notes
+   * - 33:0
+     - line address
+     - Device address bits 39 to 6. Bits 33 to 6 are the 4 KB block number B
+   * - 39:34
+     - opcode
+     - Bit 34 is 1 for a write. Bit 39 must be 0 on host headers
+   * - 55:40
+     - tag
+     - Passed through
+   * - 79:56
+     - attributes
+     - Passed through
+
+The block rewrites only bits 33 to 6 of a host header, and only for a remapped block. Internal
+requests have opcode bit 39 set (``6'b100000`` read, ``6'b100001`` write) and a tag of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Internal request
+     - Tag fields
+   * - Table-line read or write
+     - [15] 0, [14] 1 for a write, [7:5] entry index in the line, [4:3] bank, [2:0] miss entry
+   * - Copy read or write
+     - [15] 1, [6] staging buffer, [5:0] line within the block
+
+Other tag bits of internal requests are 0.
+
+DDR controller ports
+--------------------
+
+There are four request ports, ``ddr0_*`` to ``ddr3_*``, one for each channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``ddrN_req_valid``
+     - out
+     - 1
+     - A header is sent in this cycle (driven from a register)
+   * - ``ddrN_req_hdr``
+     - out
+     - 80
+     - Header, in the format above
+   * - ``ddrN_req_credit``
+     - in
+     - 1
+     - One request slot freed. The block starts with 8 credits a port after every core reset
+   * - ``ddrN_rst_n``
+     - out
+     - 1
+     - Core reset, registered. The controller must reset its port credits and drop returns
+       for earlier requests while it is 0
+
+Migration ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``mig_ret_valid``
+     - in
+     - 1
+     - A read-data beat for an internal read. There is no back-pressure
+   * - ``mig_ret_tag``
+     - in
+     - 16
+     - Tag of the internal read
+   * - ``mig_ret_beat``
+     - in
+     - 2
+     - Beat number, 0 to 3 (16 bytes each, in address order)
+   * - ``mig_ret_data``
+     - in
+     - 128
+     - Data
+   * - ``mig_wr_valid``, ``mig_wr_ready``
+     - out, in
+     - 1
+     - Write-data beat handshake
+   * - ``mig_wr_chan``
+     - out
+     - 2
+     - Channel of the internal write
+   * - ``mig_wr_tag``
+     - out
+     - 16
+     - Tag of the internal write
+   * - ``mig_wr_beat``
+     - out
+     - 2
+     - Beat number
+   * - ``mig_wr_strb``
+     - out
+     - 16
+     - Byte strobes
+   * - ``mig_wr_data``
+     - out
+     - 128
+     - Data
+
+Every internal write header is matched by exactly four ``mig_wr`` beats with its channel and tag,
+sent in beat order. Beats may move before or after their header. Copy writes have all strobes set.
+A table write sets only the eight strobes of its entry.
+
+Pass-through
+------------
+
+``fab_in_valid`` and ``fab_in_data[287:0]`` appear on ``fab_out_valid`` and ``fab_out_data[287:0]``
+exactly two ``core_clk`` cycles later. The data are not reset. ``fab_out_valid`` is 0 while the core
+is in reset.
+
+AXI4-Lite slave
+---------------
+
+The slave has 12 address bits, 32 data bits, byte strobes, and no protection signals. It accepts
+one read and one write at a time. Responses are OKAY, SLVERR (a core register while the core is in
+reset, a PLL register while the reference domain is in reset, or a refused ``FREE_PUSH``) and DECERR
+(an address outside the map).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+   * - ``axi_awvalid``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bready``, ``axi_arvalid``, ``axi_araddr[11:0]``, ``axi_rready``
+     - in
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp[1:0]``, ``axi_arready``, ``axi_rvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out
+
+Registers
+~~~~~~~~~
+
+Core registers return to their reset values at every core reset. Byte strobes apply to the RW
+registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524D4301
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable host traffic, [1] enable migration
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] all banks cleared, [1] a migration in progress, [7:4] loaded channels
+   * - 0x010
+     - ``TABLE_BASE``
+     - RW
+     - 0
+     - [27:0] block number of the first table line
+   * - 0x014
+     - ``HOT_THRESHOLD``
+     - RW
+     - 16
+     - [7:0] sketch estimate at which a block enters the hot list
+   * - 0x018
+     - ``EPOCH``
+     - RW
+     - 0x010000
+     - [23:0] core cycles between halvings of the sketch, 0 for never
+   * - 0x01C
+     - ``LOAD_THRESHOLD``
+     - RW
+     - 0x7040
+     - [7:0] low, [15:8] high, in sixteenths of a credit in use
+   * - 0x020
+     - ``FREE_PUSH``
+     - WO
+     - 
+     - [27:0] frame, [29:28] channel. Appends the frame to that channel's free queue
+   * - 0x024
+     - ``FREE_COUNT``
+     - RO
+     - 0
+     - Entries in each channel's queue: [4:0], [12:8], [20:16], [28:24] for channels 0 to 3
+   * - 0x028
+     - ``MIG_COUNT``
+     - RO
+     - 0
+     - Migrations completed
+   * - 0x02C
+     - ``CANCEL_COUNT``
+     - RO
+     - 0
+     - Migrations cancelled
+   * - 0x030
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [5:0] bit 0, [6] enable bit 0, [13:8] bit 1, [14] enable bit 1, [17:16] bank, [31] armed
+   * - 0x034
+     - ``ECC_CORRECTED``
+     - RO
+     - 0
+     - Single-bit errors corrected in cache entries
+   * - 0x038
+     - ``ECC_DETECTED``
+     - RO
+     - 0
+     - Double-bit errors detected
+   * - 0x03C
+     - ``LOAD``
+     - RO
+     - 0
+     - Load of each channel, 8 bits a channel, channel 0 in [7:0]
+   * - 0x040
+     - ``PLL_DIV``
+     - RW
+     - 10
+     - [7:0] PLL feedback divider (reference domain)
+   * - 0x044
+     - ``PLL_CTRL``
+     - RW
+     - 1
+     - [0] PLL enable (reference domain), [1] lock (read only)
+
+``FREE_PUSH`` answers SLVERR and has no effect when the channel's queue holds 16 frames or when the
+frame's home channel is not the channel named. Writing ``ECC_INJECT`` with bit 31 set arms an
+injection: the next cache entry that the named bank installs from a table fill has the enabled
+bits of its 64-bit code word inverted. Bit 31 reads 1 until that happens.
+
+Address mapping
+---------------
+
+The home channel of block B is h(B) = {^(B & 0x5B1C6AA), ^(B & 0x8E37A55)}, the parity of B under
+two masks, bit 1 first. Bank k holds the blocks whose home is channel k.
+
+The remap table lies in device DRAM from block ``TABLE_BASE``. It has one 8-byte entry a block,
+eight to a 64-byte line. Block B's entry is entry B[2:0] of line ``TABLE_BASE * 64 + B[27:3]``,
+which is read from and written to the home channel of that line's block. Firmware must clear the
+table before the first ``CTRL.enable``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - 27:0
+     - frame
+   * - 29:28
+     - channel
+   * - 30
+     - remapped
+   * - 63:31
+     - zero
+
+A block whose entry has remapped = 0 lives on channel h(B) at frame B. A remapped block lives on
+the entry's channel at the entry's frame, and its headers carry the line address {frame, line[5:0]}.
+A frame on channel t is a block number F with h(F) = t. Firmware fills the free queues only with
+frames that no block uses.
+
+Order and outcome where requests meet
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Outcome
+   * - Two headers to one block
+     - They leave on the DDR ports in the order they were accepted. A read and a write accepted
+       in the same cycle leave read first
+   * - Headers to different blocks
+     - The order is free. A hit can pass a miss
+   * - A host write and a migration of its block
+     - A write accepted before the bank acknowledges the watch reaches the old frame before the
+       copy reads it. A later write waits in the hold buffer and goes to the new frame after the
+       update, or to the old frame in order if the migration is cancelled. Reads during the copy
+       go to the old frame
+   * - A table write and a later table read of the same line
+     - The write reaches the DDR port first
+   * - Copy headers and host headers at one DDR port
+     - Copy and table-write headers win. Banks share the rest round-robin
+   * - Two ``FREE_PUSH`` writes
+     - Applied in AXI order
+   * - A ``FREE_PUSH`` and a migration returning a frame to the same queue
+     - Both are applied, in either order
+   * - A firmware write to a threshold during a migration
+     - Takes effect for the next decision; the migration in progress goes on
+
+Integration rule: each DDR controller must keep the order of requests to one address on its
+request port, and must treat a read and a write to one address in that order.

@@ -1,0 +1,376 @@
+Brodick-RMC specification
+=========================
+
+Brodick-RMC is the sub-page interleave redirector of a CXL memory expander. It takes read and write
+request headers from the host link layer, finds the DDR5 channel and frame that hold each 4 KB
+block, and sends the header to one of four DDR controllers. Blocks that draw much traffic to a
+loaded channel are copied to a less-loaded one, and a remap cache sends later requests to their
+new frame. The block is built in ASAP7 with a 1.0 GHz core clock from its own PLL, as four hardened
+``remap_bank`` partitions under the ``brodick_rmc`` top. The ports and registers are given in
+the interface document, and this document gives the design behind them.
+
+Operation
+---------
+
+Each header carries its cache-line address in its low 34 bits. Bits 33 to 6 are the block number
+B, and two parity bits of B under fixed masks give its home channel h(B). The top registers both
+host ports at the pins, computes h(B) on the way into that register, and steers each header to
+bank h(B). Each bank keeps a four-way remap cache of 1,024 entries that gives the channel and frame
+of every block that it has seen, whether remapped or not. A hit rewrites the header and sends it to
+the crossbar, which passes it to the DDR port of its channel. A miss fetches the block's 64-byte
+remap-table line from device DRAM, installs the entry and replays the waiting headers.
+
+Each bank also counts accesses in a two-row count-min sketch and keeps a hot list of the blocks
+whose estimate has reached ``HOT_THRESHOLD``. The migration controller in the top watches the
+credits in use on each DDR port. When a channel is loaded and another is not, it takes the hottest
+block on the loaded channel from the four banks, copies it through a staging buffer to a free
+frame on the quiet channel, writes the remap table, and updates the bank.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Modules
+     - Job
+   * - Ingress
+     - top
+     - ``rmc_ingress``
+     - Hash, pin registers, per-bank credits, registered ``host_*_ready``
+   * - Bank queue
+     - bank
+     - ``bank_queue``
+     - 14 entries shared by both inputs, one lookup a cycle, bypass when empty
+   * - Lookup
+     - bank
+     - ``bank_lookup``, ``secded_*``
+     - Four way reads, SEC-DED check and correction, tag compare, pseudo-LRU, header rewrite
+   * - Miss entries
+     - bank
+     - ``bank_miss``
+     - Eight entries of up to four waiting headers, table-line requests, fill install
+   * - Sketch
+     - bank
+     - ``bank_sketch``
+     - Two rows of 1,024 eight-bit counters in two 128x64 register files, epoch halving
+   * - Hot list
+     - bank
+     - ``bank_hot_list``
+     - ``HOT_ENTRIES`` entries of block, count, channel, frame; the offer to the controller
+   * - Watch and hold
+     - bank
+     - ``bank_watch``
+     - Two watch slots and a shared 32-entry hold buffer
+   * - Crossbar
+     - top
+     - ``rmc_crossbar``
+     - A 4-deep FIFO for each bank, four DDR port registers with 8 credits each, copy priority
+   * - Table unit and return router
+     - top
+     - ``rmc_table_unit``, ``rmc_return_router``
+     - Table-line reads for 32 miss slots in turns with copy reads, fills, copy beats
+   * - Migration controller
+     - top
+     - ``rmc_migration``, ``rmc_load_monitor``
+     - Load per channel, the migration sequence, two staging buffers of 256x128
+   * - Free list
+     - top
+     - ``rmc_free_list``
+     - Four 16-entry frame queues in one 64x28 SRAM
+   * - Registers
+     - top
+     - ``rmc_csr``
+     - AXI4-Lite slave, core and reference register banks behind handshakes
+   * - Clocks and resets
+     - top
+     - ``rmc_clock_reset``
+     - Clock muxes to ``scan_clk``, reset synchronizers, core reset held until lock
+   * - Pass-through
+     - top
+     - ``rmc_passthrough``
+     - Two register stages for the fabric's 288-bit bus
+
+Hit pipeline
+------------
+
+The hit latency is counted from the host handshake (cycle 0) to the first cycle in which the header
+is valid on its ``ddrN_req`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle ends with
+     - Register
+     - Place
+   * - 0
+     - Ingress register, with the bank already chosen
+     - band, south pins
+   * - 1
+     - Bank input register
+     - bank, south edge
+   * - 2
+     - SRAM address into the four ways (queue bypassed when empty)
+     - bank
+   * - 3
+     - Way data and syndromes
+     - bank
+   * - 4
+     - Corrected entry, hit and way
+     - bank
+   * - 5
+     - Rewritten header in the bank output register
+     - bank, south edge
+   * - 6
+     - DDR port register, after arbitration (bank FIFO bypassed when empty)
+     - band, under the channel's column
+
+The header is on the north pins in cycle 7, two cycles inside the limit of nine. The two spare
+cycles are held for a wire stage across the band or the bank row if placement shows one is needed.
+Every bank port is registered inside the bank, and no path crosses a bank from an input to an
+output.
+
+Bank queue size
+~~~~~~~~~~~~~~~
+
+``host_*_ready`` is registered, so the ingress must decide one cycle ahead whether both headers of
+the next cycle fit, without knowing their banks. A freed queue entry reaches the ingress counter
+three cycles after the lookup takes it (bank credit register, wire, ingress credit register). Each
+bank therefore keeps room for two new headers a cycle over that round trip, and the ingress lowers
+ready when any bank has fewer than that reserve. With 14 entries and one lookup a cycle a bank
+drains faster than the 0.5 headers a cycle that uniform traffic brings it, and the reserve is
+reached only in bursts to one bank.
+
+Cache entries
+~~~~~~~~~~~~~
+
+A way entry is 64 bits: 57 data bits {5'b0, frame[27:0], channel[1:0], remapped, tag[19:0], valid}
+and a (64,57) SEC-DED code. Code-word bit 0 is the overall parity, bits 1, 2, 4, 8, 16 and 32 are
+the Hamming check bits, and the data bits fill the other positions in increasing order. The set
+index is B[7:0] and the tag B[27:8]. A single-bit error is corrected in the lookup and counted. A
+double-bit error makes the way count as invalid, so the block misses and its entry is fetched
+again. The all-zero word is a correct code word for an invalid entry, which is what the reset
+clear writes.
+
+Replacement is tree pseudo-LRU, three bits a set in flops. A fill or update that writes a set
+replays any lookup of that set that read the ways before the write.
+
+Misses
+~~~~~~
+
+A miss takes one of eight entries, which holds the block and up to four waiting headers. A header to
+a block that has an entry joins it. When no entry or place is free, the lookup stalls. The bank
+sends the block to the top's table unit, which forms the table-line read (interface document,
+Address mapping) and later returns the block's 8-byte entry as a fill. The fill installs the
+entry in the pseudo-LRU way and replays the waiting headers in order.
+
+Sketch and hot list
+~~~~~~~~~~~~~~~~~~~
+
+The sketch counts each header as it issues into the lookup, so every request is counted once and
+the estimate is ready in the same stage as the lookup result. This differs from counting at the
+bank input, which would drop one of two headers that arrive together. Replays are not counted. The
+read-modify-write forwards a word still in flight, so headers to one counter in consecutive cycles
+count exactly. Counters saturate at 255. Every ``EPOCH`` cycles a sweep halves every counter and
+every hot-list count, and counting pauses for the 128 cycles of the sweep.
+
+A lookup hit whose estimate reaches ``HOT_THRESHOLD`` enters the hot list, replacing the coldest
+entry if its count is larger, and refreshes the count and location of an entry already there. The
+bank offers the controller its hottest entry on the channel that the controller names, leaving
+out any block that a watch slot holds.
+
+Migration
+---------
+
+Load
+~~~~
+
+For each channel the controller keeps an average of the credits in use, in sixteenths of a credit:
+every cycle the average moves by one eighth of its distance to the current value. A channel is
+loaded when the average reaches the high threshold and stays loaded until it falls to the low one.
+A target must be below the low threshold and have a free frame. The lowest average wins, then the
+lowest channel number. Under uniform full load every channel is above the low threshold, so no
+migration starts.
+
+Sequence
+~~~~~~~~
+
+A migration of block B, homed in bank k, from channel s to channel t, runs in these steps. The
+controller runs at most two at a time, one for each staging buffer, and the buffer number is the
+bank's watch slot.
+
+#. The controller names s to every bank, takes the hottest of the four offers, and pops a frame F
+   from t's free queue.
+#. It arms the watch slot in bank k. The bank refuses if B has left its hot list or the other slot
+   holds B. Otherwise it acknowledges once every header to B that passed its lookup before the arm
+   has been granted at its DDR port, and gives B's current channel, frame and remapped flag. On a
+   refusal F goes back to the free queue.
+#. The controller reads the 64 lines of B into the staging buffer, then writes them to F on
+   channel t, 256 beats each way. During the watch, reads of B go to the old frame. The first write
+   to B starts the hold, and every later request to B waits in the hold buffer.
+#. If the hold buffer fills before the commit, the bank cancels the migration: the held headers
+   leave in order for the old frame, and F goes back to the free queue.
+#. After the last copy beat is accepted the controller asks the bank to commit. The bank either
+   acknowledges, after which the migration cannot be cancelled and a full hold buffer stalls the
+   bank queue instead, or has already cancelled.
+#. The controller sends the table write with copy priority. Once it is granted at its DDR port, the
+   controller sends the update. The bank writes the new entry into its cache and hot list, marks a
+   miss in flight for B as stale, replays any lookup that read the set before the write, and
+   releases the held headers in order against the new entry. The old frame returns to its
+   channel's free queue if the block had been remapped.
+
+A fill for a watched block installs nothing, and its waiting headers are handled as new lookups
+under the watch. A fill that arrives after the update for a stale miss is dropped, and its headers
+replay against the new entry.
+
+Table reads and copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+A copy read phase takes the return port at one beat a cycle, so new table-line reads wait while it
+runs. Before the next read phase starts, the table unit sends every table-line read that was
+waiting when the controller asked to start, and the phase starts once their data has returned.
+Copy read phases can therefore not follow each other without a gap while misses wait, and a miss
+waits at most one read phase (about 340 cycles) plus its own table read.
+
+Decisions from the review cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - A block already being migrated is picked again
+     - The hot list never offers a block that a watch slot holds, and the bank refuses to arm a
+       second slot for it
+   * - A cancel crosses the commit
+     - Commit request and acknowledgement before the table write; no cancel after the
+       acknowledgement
+   * - A core reset alone restarts traffic without a table base
+     - ``CTRL`` returns to 0 at every core reset and ``host_*_ready`` waits for ``CTRL.enable``.
+       ``ddrN_rst_n`` carries the core reset to the controllers so that their credits restart with
+       ours and returns for earlier requests are dropped
+   * - Back-to-back copies starve table reads
+     - Table-read turns between copy read phases
+   * - A block hot with writes always cancels
+     - Not built: the hold buffer still fills for a block with more than about one write every
+       16 cycles over a copy. This stands as a known limit in the review table
+
+Clocks
+------
+
+The PLL multiplies ``ref_clk`` by ``PLL_DIV`` (10 at reset). ``core_clk`` is created on the PLL's
+``clk_out`` pin and passes a clock mux just outside the PLL keep-out, which selects ``scan_clk``
+when ``test_mode`` is 1. ``axi_aclk`` and ``ref_clk`` pass muxes of their own. ``core_clk_out``
+leaves on the south edge as a forwarded copy of the core clock root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - ``u_pll/clk_out``
+     - 30 ps (20 ps jitter included), 10 ps
+   * - ``axi_clk``
+     - 2.0 ns
+     - ``axi_aclk``
+     - 30 ps, 10 ps
+   * - ``ref_clk``
+     - 10 ns
+     - ``ref_clk``
+     - 30 ps, 10 ps
+   * - ``scan_clk``
+     - 10 ns
+     - ``scan_clk`` (``shift`` mode)
+     - 30 ps, 10 ps
+
+Crossings use two-flop synchronizers or a request and acknowledge handshake with held data, each
+bounded by a 1.0 ns maximum delay without clock latency and with no hold check. The PLL's divider
+and enable are registered in the reference domain with a synchronous reset only, so that the PLL's
+150 ps setup and 50 ps hold are timed on every path into it.
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% on-chip variation on cells and nets, and hold
+also at FF. Paths through the SRAMs, whose views are typical only, take a further 10% derate, and
+figures that rest on those views are estimates.
+
+Resets
+------
+
+Each of ``rst_n``, ``axi_aresetn`` and ``ref_rst_n`` passes a reset synchronizer in its own domain,
+with asynchronous assertion and synchronous release. Every other register takes the synchronized
+reset synchronously or has no reset, so that every register except the synchronizers' can be a
+scan flop. The ready outputs are gated by the asynchronously asserted reset, since the core clock
+may not run before lock. The effect of each reset alone and its minimum length are given in the
+interface document. After every core reset each bank writes all 256 sets of its four ways and both
+sketch rows to zero before it reports ready.
+
+Floorplan
+---------
+
+The four banks sit in a row above a band that holds the top's logic, the staging SRAMs, the free
+list and the PLL. Host ports are on the south edge under banks 1 and 2. The DDR ports are on the
+north edge over their banks, the migration ports over the middle channel and the fabric input over
+bank 3, so top signals cross the bank row on M7. The PLL is at the south-west corner with an 8 um
+placement keep-out, a routing blockage on every layer over it and a hole in the core grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - Bank
+     - 90 x 135 um (first size, set from 54% utilization)
+     - Ways in two stacks of two against the west and east edges, pins facing the centre; sketch
+       register files along the north edge; all signal pins on the south edge
+   * - Channels
+     - 10 um
+     - Top routing and repeaters
+   * - Band
+     - die width x 92 um
+     - Set by the 84 um staging SRAMs
+   * - Die
+     - about 410 x 240 um
+     - 10 um side margins, 5 um at the north edge
+
+The bank outline follows from 54% utilization, counted as standard cells and taps plus macros over
+the core area. The four ways take 4 x 702 um2 and the two register files 2 x 281 um2, 3,371 um2 in
+all. At 24,000 cells of about 0.13 um2 the bank needs (3,120 + 3,371) / 0.54 = 12,020 um2, which
+is 90 x 134 um at the planned 1:1.5 aspect.
+
+Power
+-----
+
+VDD and VSS at 0.7 V come from bumps on a 40 um grid, VDDA at 0.7 V feeds the PLL alone from two
+bumps north of its keep-out. The 3% static drop is shared as 2% at the top and 1% in each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+   * - Bank
+     - M1 and M2 rails, M5 vertical and M6 horizontal straps, supply pins on M6
+   * - Top
+     - Rails and M5/M6 straps in the band and channels, M7 onto the banks' M6 pins, M8 and M9
+       mesh to the bumps, a hole over the PLL, a separate VDDA stack to the PLL's north pin
+
+Scan
+----
+
+Each bank has four chains and the top four, 20 in all. Flops are swapped to SDFH cells and
+stitched by location after placement, with lockup latches where a chain crosses clock-tree
+branches. No chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The transaction-level reference model and the top-level testbench are written from this document
+and the interface document. The migration protocol and the bank pipeline are model-checked in two
+Murphi models (see the protocol models document). The testbench runs are listed in the test plan.
