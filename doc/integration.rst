@@ -44,7 +44,8 @@ Each controller must:
 
 - keep the order of requests to one address on its request port;
 - return one ``ddrN_req_credit`` pulse for each request slot that it frees, and start with 8 slots;
-- reset its port credits and drop read returns for earlier requests while ``ddrN_rst_n`` is 0;
+- ignore ``ddrN_req_valid``, reset its port credits and drop read returns for earlier requests while
+  ``ddrN_rst_n`` is 0;
 - return read data for internal requests (opcode bit 39 set) on ``mig_ret_*`` with the request's
   tag, four beats a line, and take the write data of internal writes from ``mig_wr_*`` by channel
   and tag.

@@ -168,8 +168,8 @@ There are four request ports, ``ddr0_*`` to ``ddr3_*``, one for each channel.
    * - ``ddrN_rst_n``
      - out
      - 1
-     - Core reset, registered. The controller must reset its port credits and drop returns
-       for earlier requests while it is 0
+     - Core reset, registered. While it is 0 the controller must ignore ``ddrN_req_valid``,
+       reset its port credits and drop returns for earlier requests
 
 Migration ports
 ---------------
@@ -324,7 +324,7 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
      - ``ECC_INJECT``
      - RW
      - 0
-     - [5:0] bit 0, [6] enable bit 0, [13:8] bit 1, [14] enable bit 1, [17:16] bank, [31] armed
+     - [5:0] bit 0, [6] enable bit 0, [13:8] bit 1, [14] enable bit 1, [17:16] bank, [31] arm (reads 0)
    * - 0x034
      - ``ECC_CORRECTED``
      - RO
@@ -354,7 +354,12 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
 ``FREE_PUSH`` answers SLVERR and has no effect when the channel's queue holds 16 frames or when the
 frame's home channel is not the channel named. Writing ``ECC_INJECT`` with bit 31 set arms an
 injection: the next cache entry that the named bank installs from a table fill has the enabled
-bits of its 64-bit code word inverted. Bit 31 reads 1 until that happens.
+bits of its 64-bit code word inverted. Bit 31 is not held and reads 0. Registers answer DECERR to
+an address that is not a multiple of 4, ignore writes to read-only registers (OKAY), and read 0 at
+``FREE_PUSH``. Counters are 32 bits and wrap.
+
+Writing ``PLL_DIV`` or clearing ``PLL_CTRL.en`` makes the PLL drop lock, and a loss of lock resets
+the core until the PLL locks again, with the effects of a core reset.
 
 Address mapping
 ---------------

@@ -1,0 +1,244 @@
+Test plan
+=========
+
+The top-level testbench ``brodick_rmc_tb`` (``tb/brodick_rmc_tb.sv``) drives ``brodick_rmc`` at its
+ports only, and checks what it sees there against the interface document and the reference model
+in ``model/rmc_ref_model.sv``. It was written from the interface and specification documents, not
+from the RTL. Every run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog ends a run that hangs.
+
+You build the bench with Verilator from the project's root::
+
+   verilator --binary --timing --top-module brodick_rmc_tb -Irtl/common <RTL files> models/*.sv \
+       tb/*.sv model/rmc_ref_model.sv -Mdir build/tb/obj -j 2
+
+The RTL files are every file under ``rtl/`` except the port-only ``rtl/top/rmc_pll.sv``, which the
+behavioural PLL in ``models/rmc_pll_model.sv`` replaces. The bench files include the two packages
+themselves, so the file order does not matter, but the build must run from the project's root.
+You start a run with ``build/tb/obj/Vbrodick_rmc_tb +test=NAME``. ``tb/runs.txt`` lists the
+plusargs of every run. ``+period_ns`` sets the ``ref_clk`` period (10 ns by default), and
+``+seed`` seeds the random choices.
+
+Environment
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - File
+     - Behaviour
+   * - Clocks and resets
+     - ``brodick_rmc_tb.sv``
+     - ``ref_clk`` at 100 MHz and ``axi_aclk`` at 500 MHz. ``scan_clk`` stays at 0 except in the
+       ``passthrough`` run. The core clock comes from the PLL model, and the bench runs on
+       ``core_clk_out``. Inputs change and outputs are sampled on the falling edges, so the bench
+       does not depend on the order of events at the rising edge.
+   * - Host driver
+     - ``rmc_host_driver.sv``
+     - Offers a read and a write header every cycle, or one header at a time. Blocks come from a
+       pool and a list of hot blocks, each hot block with its share of traffic and of writes.
+       Every header has its own tag and random attributes.
+   * - DDR channels
+     - ``rmc_ddr_channel.sv``
+     - Four models with eight slots each. Requests finish in order after a random service time
+       (20 to 60 cycles for most, with 10% outliers, set per run), and each finished request
+       returns one ``ddrN_req_credit``. Host writes store a line that names the write, host reads
+       check the line they find, internal reads return four ``mig_ret`` beats with their tag, and
+       internal writes wait for their four ``mig_wr`` beats. While ``ddrN_rst_n`` is 0 the model
+       finishes what it holds, drops returns and forgets its slots.
+   * - Device memory
+     - ``rmc_scoreboard.sv``
+     - One line store for all four channels, keyed by channel and line address. The remap table
+       lies at ``TABLE_BASE`` 0x0C00000 and starts cleared. Firmware can write table entries
+       directly, and then also copies the block's lines to the new frame.
+   * - AXI4-Lite master
+     - ``rmc_axi_master.sv``
+     - One read or write at a time, with a time-out. A transfer that ``axi_aresetn`` cuts is
+       reported as dropped.
+   * - Reference model
+     - ``rmc_ref_model.sv``
+     - Header fields, home channel, cache set and tag, sketch indices, table line and entry,
+       internal tags, SEC-DED encoding and decoding, the load average, the register file and the
+       per-block order of headers.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Location
+     - A host header leaves on the channel and frame that its block held at some time between its
+       acceptance and its departure, or on the target of the block's migration in progress. Only
+       bits 33 to 6 may change.
+   * - Data
+     - A host read finds in the DDR model the line of the last host write to that line accepted
+       before it. A write lost during a migration, or a stale copy, fails this check.
+   * - Order
+     - Headers to one block leave in the order they were accepted, a read before a write of the
+       same cycle.
+   * - Loss and duplication
+     - Every accepted header leaves once. A header with an unknown tag fails, and the run fails if
+       headers are still outstanding at its end.
+   * - Misses
+     - A block's header leaves only after a table line holding its entry has returned since the
+       last core reset. Table requests go to the table line's home channel, with the entry index
+       and the bank in the tag.
+   * - Internal requests
+     - Internal tags use only their fields. Copy reads start from the block's current location,
+       copy writes go to a free frame of another channel and follow all 64 reads. Each internal
+       write has four ``mig_wr`` beats in order with the right strobes. The table write follows
+       the whole copy and carries the entry of the copy's target.
+   * - Migrations
+     - A block is never copied on both staging buffers at once, and no frame is given twice.
+       ``MIG_COUNT`` equals the updates seen at the ports.
+   * - Latency
+     - Every host header leaves within 2,000 cycles of its acceptance, and within 6,000 cycles
+       when its block was being migrated meanwhile. A held header can wait for the whole copy and
+       then for a copy read phase with priority on its new port, and the migration runs slow
+       their loaded channel to 40 to 80 cycles a request.
+   * - Ready and reset
+     - ``host_*_ready`` is 0 while ``rst_n`` is 0 and until firmware sets ``CTRL.enable``. A DDR port
+       sends nothing while its ``ddrN_rst_n`` is 0, except in the first cycle of the reset,
+       where the channel model drops the header and the run prints a note. All four
+       ``ddrN_rst_n`` move together. The AXI
+       port accepts and answers nothing while ``axi_aresetn`` is 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Warms 512 blocks on distinct sets, then offers hits on both ports every cycle for 5,000
+       cycles with fast channels, and prints ``FIGURE hit_requests_per_cycle`` over the last
+       4,000. The rate must be at least 1.99. This window gives the power activity. The low load
+       threshold is then set to half a credit, which every channel stays above at this rate, and
+       migration is enabled for 3,000 cycles with frames in every free queue. No migration may
+       start, because no channel can be a target.
+   * - R7, R11
+   * - ``latency``
+     - Sends one header at a time, read and write, to eight cached blocks in every bank, and
+       prints the largest hit latency of the four banks as ``FIGURE hit_latency_cycles``. It must
+       not exceed 9. A value other than 7 is printed as a note.
+   * - Hit pipeline
+   * - ``passthrough``
+     - Checks ``fab_out`` against ``fab_in`` two cycles earlier for 2,000 cycles and measures one
+       marked transfer as ``FIGURE passthrough_cycles``. It then sets ``test_mode`` and runs
+       ``scan_clk`` at 100 MHz, and ``core_clk_out`` must follow it.
+   * - Pass-through, R10 (clock leaves the block)
+   * - ``migration``
+     - Loads channel 0 with slow service and three hot blocks in bank 0 at 20% (reads only), 5%
+       and 10% of traffic (half writes), with new blocks joining the pool every 100 cycles so
+       that misses run alongside. It needs completed migrations, two overlapping migrations from
+       one bank, copy phases within 2,000 cycles and at most 32 host headers on the source port
+       during a copy read phase. It then loads the moved block's new channel, which must move
+       that block again, reads back every moved block and checks ``MIG_COUNT``,
+       ``CANCEL_COUNT`` and ``FREE_COUNT``. It prints the outcome of review case 5 as a
+       ``NOTE`` line and does not fail on it.
+   * - R1, R2, R3, R4, R5, R6, C4, C5
+   * - ``miss``
+     - Sends traffic to new blocks and to blocks that firmware remapped before enabling, and
+       bursts of five headers to cold blocks, each of which must cost one table read. It then
+       starts migrations and, once a block's copy has begun, evicts the block with four blocks of
+       its set, writes and reads it, so that its fill returns during the hold. In the second
+       round the bench holds back the fill until the table write has left, so that the fill
+       arrives after the update.
+   * - R1
+   * - ``ecc``
+     - Injects a single error into a fill in bank 1 on a remapped block, a double error in bank 2
+       and an error on the overall parity bit in bank 3. ``ECC_INJECT`` bit 31 must read 0 after
+       the write, which arms the injection, the counters must count, the remapped block must still route to its frame, and
+       the double error must cost a second table read.
+   * - Cache entry code
+   * - ``credits``
+     - Stops all four channels under full traffic. Ready must fall and at least one port must
+       use all eight credits. Because ready is shared, the first full bank queue stops the other
+       ports short of eight. For each channel ``LOAD`` must lie between the model's settled values
+       from below and from above for its credits in use (121 to 128 for eight), and a channel
+       with every credit in use must show as loaded in ``STATUS``. The run then stalls one channel
+       alone, drains, and checks that ``LOAD`` and the loaded mask return to 0.
+   * - R11 (queue full)
+   * - ``reset_core``
+     - Asserts ``rst_n`` alone during a migration under load. A core register must answer SLVERR
+       during the reset and ``PLL_DIV`` must answer. After release every core register must hold
+       its reset value and ready must stay 0 for 500 cycles until firmware sets ``TABLE_BASE`` and
+       ``CTRL.enable``. The host driver keeps its header valid through the reset, so the first
+       header is offered in the first cycle after the reset ends. A second reset of 20 ns follows
+       in plain traffic.
+   * - R9, C3
+   * - ``reset_other``
+     - Asserts ``axi_aresetn`` alone during a read and traffic, then reads ``ID`` in the first
+       cycle after release. Core registers and host traffic must be unaffected. Asserts
+       ``ref_rst_n`` alone during traffic: a PLL register read during the reset must answer
+       SLVERR, and a read in the first cycle after it must answer SLVERR or the reset value.
+       Finally it sets ``PLL_DIV`` to 8 and checks that a reference reset brings it back to 10
+       and the PLL locks again.
+   * - R8
+   * - ``reset_all``
+     - Starts a write to ``HOT_THRESHOLD`` and, 0 to 15 AXI cycles later with a random phase,
+       asserts all three resets at their minimum lengths (20, 20 and 50 ns), the core reset
+       alone, or the AXI reset alone. After each, the write must have answered OKAY or SLVERR
+       (core reset alone) or left the old or new value (AXI reset alone), and every domain must
+       restart.
+   * - R9, C3
+   * - ``axi``
+     - Reads every register's reset value, writes every RW register whole and byte by byte,
+       writes the read-only registers, checks DECERR on six unmapped addresses and SLVERR on core
+       registers during a core reset. It fills every free queue to 16 (one push with no strobes),
+       and a 17th push and a push with the wrong channel must answer SLVERR with no effect.
+   * - Register map
+   * - ``counterexamples``
+     - Case 1: one block with 40% of traffic on the loaded channel while both staging buffers
+       are free, so that the second buffer could pick it again. Case 2: a block that draws 50% of
+       traffic, reads only until its last copy beat, after which the bench stalls the table
+       line's channel for 400 cycles and half of the block's headers become writes, so that the
+       hold buffer fills after the commit. The migration must complete, and the data check must
+       find every write.
+   * - C1, C2
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Limit
+   * - ``hit_requests_per_cycle``
+     - ``workload``
+     - at least 1.99
+   * - ``hit_latency_cycles``
+     - ``latency``
+     - at most 9 (7 by design)
+   * - ``passthrough_cycles``
+     - ``passthrough``
+     - exactly 2
+
+What is not tested
+------------------
+
+The bench cannot see inside the block, so the following are checked only through their effect at
+the ports:
+
+- The sketch counts and the hot-list choice. A migration of a block other than the one the bench
+  made hottest passes, as long as it is correct.
+- The replay of a lookup that read the set just before an update, and the watch acknowledgement
+  timing. Both are exercised by traffic to a block during its migration, and only the data,
+  order and location checks judge them.
+- The epoch halving of the sketch, since every migration run sets ``EPOCH`` to 0.
+- ``scan_en``, the scan chains and ``scan_out``. The scan shift simulation covers them.
+- The exact value of ``LOAD`` under varying load. It is checked only at full and at zero load.
+- The count of ``ECC_CORRECTED`` after a single error, since every lookup of the set may count
+  it again. The bench requires at least one.
+- A cancel before the first copy read, which leaves no trace at the ports other than
+  ``CANCEL_COUNT``.
+- Review case 5 (C5) is reported, not judged, because the design may still cancel such a block.

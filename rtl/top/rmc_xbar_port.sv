@@ -1,0 +1,117 @@
+// Crossbar DDR port
+
+module rmc_xbar_port
+  import rmc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // migration headers
+  input  logic                  mig_valid,
+  input  logic [HDR_W-1:0]      mig_hdr,
+  output logic                  mig_grant,
+
+  // table-line reads
+  input  logic                  table_valid,
+  input  logic [HDR_W-1:0]      table_hdr,
+  output logic                  table_grant,
+
+  // bank FIFO heads that target this port
+  input  logic [3:0]            bank_valid,
+  input  logic [3:0][HDR_W-1:0] bank_hdr,
+  output logic [3:0]            bank_grant,
+
+  // DDR controller request port
+  output logic                  req_valid,
+  output logic [HDR_W-1:0]      req_hdr,
+  input  logic                  req_credit,
+  output logic [3:0]            credits_in_use
+);
+
+  logic       credit_in_q;
+  logic [3:0] credit_q;
+  logic       can_send;
+  logic       bank_turn;
+  logic [1:0] last_bank_q;
+  logic [1:0] pick;
+  logic       send;
+  logic [HDR_W-1:0] send_hdr;
+
+  // Register controller credit pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in_q <= 1'b0;
+    end else begin
+      credit_in_q <= req_credit;
+    end
+  end
+
+  assign can_send = credit_q != 4'd0;
+
+  // Rank migration, then table reads, then banks
+  assign mig_grant = can_send && mig_valid;
+  assign table_grant = can_send && !mig_valid && table_valid;
+  assign bank_turn = can_send && !mig_valid && !table_valid;
+
+  // Pick the next bank after the last one served
+  always_comb begin
+    pick = last_bank_q;
+    for (int step = 4; step >= 1; step--) begin
+      if (bank_valid[2'(last_bank_q + step)]) begin
+        pick = 2'(last_bank_q + step);
+      end
+    end
+  end
+
+  always_comb begin
+    bank_grant = '0;
+    bank_grant[pick] = bank_turn && (|bank_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bank_q <= 2'd3;
+    end else if (|bank_grant) begin
+      last_bank_q <= pick;
+    end
+  end
+
+  // Count controller slots
+  assign send = mig_grant || table_grant || (|bank_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 4'(DDR_CREDITS);
+    end else begin
+      credit_q <= credit_q + {3'b000, credit_in_q} - {3'b000, send};
+    end
+  end
+
+  assign credits_in_use = 4'(DDR_CREDITS) - credit_q;
+
+  // Load the port register
+  always_comb begin
+    if (mig_valid) begin
+      send_hdr = mig_hdr;
+    end else if (table_valid) begin
+      send_hdr = table_hdr;
+    end else begin
+      send_hdr = bank_hdr[pick];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      req_hdr <= send_hdr;
+    end
+  end
+
+endmodule

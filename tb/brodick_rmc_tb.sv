@@ -1,0 +1,1502 @@
+// Brodick-RMC top-level testbench
+`timescale 1ns / 1ps
+`include "tb/rmc_scoreboard.sv"
+
+module brodick_rmc_tb;
+  import rmc_ref_model::*;
+  import rmc_scoreboard::*;
+
+  // Clocks, resets and test pins
+  logic ref_clk = 1'b0;
+  logic axi_aclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic ref_rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+  logic core_clk_out;
+
+  // Host link
+  logic host_rd_valid;
+  logic host_rd_ready;
+  logic [79:0] host_rd_hdr;
+  logic host_wr_valid;
+  logic host_wr_ready;
+  logic [79:0] host_wr_hdr;
+
+  // DDR ports
+  logic [3:0] req_valid;
+  logic [79:0] req_hdr[4];
+  logic [3:0] req_credit;
+  logic [3:0] port_rst_n;
+
+  // Migration ports
+  logic mig_ret_valid = 1'b0;
+  logic [15:0] mig_ret_tag = '0;
+  logic [1:0] mig_ret_beat = '0;
+  logic [127:0] mig_ret_data = '0;
+  logic mig_wr_valid;
+  logic mig_wr_ready = 1'b1;
+  logic [1:0] mig_wr_chan;
+  logic [15:0] mig_wr_tag;
+  logic [1:0] mig_wr_beat;
+  logic [15:0] mig_wr_strb;
+  logic [127:0] mig_wr_data;
+
+  // Pass-through
+  logic fab_in_valid = 1'b0;
+  logic [287:0] fab_in_data = '0;
+  logic fab_out_valid;
+  logic [287:0] fab_out_data;
+
+  // AXI4-Lite
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  brodick_rmc dut (
+    .ref_clk         (ref_clk),
+    .ref_rst_n       (ref_rst_n),
+    .axi_aclk        (axi_aclk),
+    .axi_aresetn     (axi_aresetn),
+    .rst_n           (rst_n),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .core_clk_out    (core_clk_out),
+    .host_rd_valid   (host_rd_valid),
+    .host_rd_ready   (host_rd_ready),
+    .host_rd_hdr     (host_rd_hdr),
+    .host_wr_valid   (host_wr_valid),
+    .host_wr_ready   (host_wr_ready),
+    .host_wr_hdr     (host_wr_hdr),
+    .ddr0_req_valid  (req_valid[0]),
+    .ddr0_req_hdr    (req_hdr[0]),
+    .ddr0_req_credit (req_credit[0]),
+    .ddr0_rst_n      (port_rst_n[0]),
+    .ddr1_req_valid  (req_valid[1]),
+    .ddr1_req_hdr    (req_hdr[1]),
+    .ddr1_req_credit (req_credit[1]),
+    .ddr1_rst_n      (port_rst_n[1]),
+    .ddr2_req_valid  (req_valid[2]),
+    .ddr2_req_hdr    (req_hdr[2]),
+    .ddr2_req_credit (req_credit[2]),
+    .ddr2_rst_n      (port_rst_n[2]),
+    .ddr3_req_valid  (req_valid[3]),
+    .ddr3_req_hdr    (req_hdr[3]),
+    .ddr3_req_credit (req_credit[3]),
+    .ddr3_rst_n      (port_rst_n[3]),
+    .mig_ret_valid   (mig_ret_valid),
+    .mig_ret_tag     (mig_ret_tag),
+    .mig_ret_beat    (mig_ret_beat),
+    .mig_ret_data    (mig_ret_data),
+    .mig_wr_valid    (mig_wr_valid),
+    .mig_wr_ready    (mig_wr_ready),
+    .mig_wr_chan     (mig_wr_chan),
+    .mig_wr_tag      (mig_wr_tag),
+    .mig_wr_beat     (mig_wr_beat),
+    .mig_wr_strb     (mig_wr_strb),
+    .mig_wr_data     (mig_wr_data),
+    .fab_in_valid    (fab_in_valid),
+    .fab_in_data     (fab_in_data),
+    .fab_out_valid   (fab_out_valid),
+    .fab_out_data    (fab_out_data),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp)
+  );
+
+  rmc_host_driver u_host (
+    .clk      (core_clk_out),
+    .rd_valid (host_rd_valid),
+    .rd_ready (host_rd_ready),
+    .rd_hdr   (host_rd_hdr),
+    .wr_valid (host_wr_valid),
+    .wr_ready (host_wr_ready),
+    .wr_hdr   (host_wr_hdr)
+  );
+
+  rmc_axi_master u_axi (
+    .aclk    (axi_aclk),
+    .aresetn (axi_aresetn),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp)
+  );
+
+  rmc_ddr_channel u_ddr0 (
+    .clk (core_clk_out), .channel (2'd0), .port_rst_n (port_rst_n[0]),
+    .req_valid (req_valid[0]), .req_hdr (req_hdr[0]), .req_credit (req_credit[0]),
+    .wr_valid (mig_wr_valid), .wr_ready (mig_wr_ready), .wr_chan (mig_wr_chan), .wr_tag (mig_wr_tag),
+    .wr_beat (mig_wr_beat), .wr_strb (mig_wr_strb), .wr_data (mig_wr_data)
+  );
+
+  rmc_ddr_channel u_ddr1 (
+    .clk (core_clk_out), .channel (2'd1), .port_rst_n (port_rst_n[1]),
+    .req_valid (req_valid[1]), .req_hdr (req_hdr[1]), .req_credit (req_credit[1]),
+    .wr_valid (mig_wr_valid), .wr_ready (mig_wr_ready), .wr_chan (mig_wr_chan), .wr_tag (mig_wr_tag),
+    .wr_beat (mig_wr_beat), .wr_strb (mig_wr_strb), .wr_data (mig_wr_data)
+  );
+
+  rmc_ddr_channel u_ddr2 (
+    .clk (core_clk_out), .channel (2'd2), .port_rst_n (port_rst_n[2]),
+    .req_valid (req_valid[2]), .req_hdr (req_hdr[2]), .req_credit (req_credit[2]),
+    .wr_valid (mig_wr_valid), .wr_ready (mig_wr_ready), .wr_chan (mig_wr_chan), .wr_tag (mig_wr_tag),
+    .wr_beat (mig_wr_beat), .wr_strb (mig_wr_strb), .wr_data (mig_wr_data)
+  );
+
+  rmc_ddr_channel u_ddr3 (
+    .clk (core_clk_out), .channel (2'd3), .port_rst_n (port_rst_n[3]),
+    .req_valid (req_valid[3]), .req_hdr (req_hdr[3]), .req_credit (req_credit[3]),
+    .wr_valid (mig_wr_valid), .wr_ready (mig_wr_ready), .wr_chan (mig_wr_chan), .wr_tag (mig_wr_tag),
+    .wr_beat (mig_wr_beat), .wr_strb (mig_wr_strb), .wr_data (mig_wr_data)
+  );
+
+  // Run settings
+  string test_name;
+  real ref_period_ns = 10.0;
+  real watchdog_us = 200.0;
+  bit scan_clock_on;
+  bit ready_allowed;
+  bit host_up;
+  bit pass_check_on;
+  int write_ready_percent = 100;
+  int quiet_cycles;
+  csr_model csr = new();
+
+  // Clock generators
+  always #(ref_period_ns / 2.0) ref_clk = ~ref_clk;
+
+  always #1.0 axi_aclk = ~axi_aclk;
+
+  always begin
+    #5.0;
+    scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+  end
+
+  // Count core cycles and check order of each cycle's departures
+  always @(posedge core_clk_out) begin
+    settle_departures();
+    cycle++;
+  end
+
+  // Host ready only when firmware allows it
+  always @(negedge core_clk_out) begin
+    if ((host_rd_ready || host_wr_ready) && (!ready_allowed || !rst_n))
+      error($sformatf("host ready high (rd %b wr %b) before CTRL.enable or in reset", host_rd_ready, host_wr_ready));
+    quiet_cycles = rst_n ? quiet_cycles + 1 : 0;
+  end
+
+  always @(negedge rst_n) begin
+    ready_allowed = 1'b0;
+    #0.05;
+    if (host_rd_ready || host_wr_ready)
+      error("host ready still high just after rst_n fell");
+  end
+
+  // Core reset seen by the channels
+  logic port_rst_seen = 1'b1;
+  always @(negedge core_clk_out) begin
+    if (port_rst_n != 4'hF && port_rst_n != 4'h0)
+      error($sformatf("ddrN_rst_n differ: %b", port_rst_n));
+    if (!port_rst_n[0] && port_rst_seen)
+      core_reset();
+    port_rst_seen = port_rst_n[0];
+  end
+
+  // Write data ready
+  always @(negedge core_clk_out)
+    mig_wr_ready <= $urandom_range(99) < write_ready_percent;
+
+  // Return port, four beats a line
+  return_t ret_line;
+  int ret_beat = 4;
+  always @(negedge core_clk_out) begin
+    mig_ret_valid <= 1'b0;
+    if (!port_rst_n[0]) begin
+      ret_beat = 4;
+    end else begin
+      if (ret_beat == 4) begin
+        foreach (returns[i]) begin
+          if (!(hold_table_line_valid && !returns[i].tag[15] && returns[i].line == hold_table_line)) begin
+            ret_line = returns[i];
+            returns.delete(i);
+            ret_beat = 0;
+            break;
+          end
+        end
+      end
+      if (ret_beat < 4) begin
+        mig_ret_valid <= 1'b1;
+        mig_ret_tag <= ret_line.tag;
+        mig_ret_beat <= 2'(ret_beat);
+        mig_ret_data <= ret_line.data[ret_beat * 128 +: 128];
+        if (ret_line.tag[15])
+          copy_return(ret_line.tag);
+        else if (ret_beat == 3)
+          table_return(ret_line.tag, ret_line.line);
+        ret_beat++;
+      end
+    end
+  end
+
+  // Pass-through stimulus and check
+  logic fab_valid_sent[3];
+  logic [287:0] fab_data_sent[3];
+  always @(negedge core_clk_out) begin
+    if (pass_check_on && quiet_cycles > 8 && host_up) begin
+      if (fab_out_valid !== fab_valid_sent[1] || (fab_valid_sent[1] && fab_out_data !== fab_data_sent[1]))
+        error($sformatf("fab_out valid %b data %h, sent two cycles earlier valid %b data %h",
+                        fab_out_valid, fab_out_data[31:0], fab_valid_sent[1], fab_data_sent[1][31:0]));
+    end
+    fab_valid_sent[1] = fab_valid_sent[0];
+    fab_data_sent[1] = fab_data_sent[0];
+    if (pass_check_on) begin
+      fab_in_valid <= $urandom_range(1);
+      fab_in_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end
+  end
+  always @(posedge core_clk_out) begin
+    fab_valid_sent[0] = fab_in_valid;
+    fab_data_sent[0] = fab_in_data;
+  end
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    error($sformatf("watchdog expired after %0.1f us in run %s", watchdog_us, test_name));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Register access helpers
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, logic [1:0] expect_resp = RESP_OKAY);
+    logic [1:0] resp;
+    bit completed;
+    u_axi.write(addr, data, strb, resp, completed);
+    if (!completed)
+      error($sformatf("AXI write to %h dropped", addr));
+    else if (resp !== expect_resp)
+      error($sformatf("AXI write to %h answered %b, expected %b", addr, resp, expect_resp));
+    if (completed && resp == RESP_OKAY)
+      csr.write(addr, data, strb);
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = RESP_OKAY);
+    logic [1:0] resp;
+    bit completed;
+    u_axi.read(addr, data, resp, completed);
+    if (!completed)
+      error($sformatf("AXI read of %h dropped", addr));
+    else if (resp !== expect_resp)
+      error($sformatf("AXI read of %h answered %b, expected %b", addr, resp, expect_resp));
+  endtask
+
+  task automatic csr_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      error($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, value, mask));
+  endtask
+
+  function automatic int field(logic [31:0] value, int chan);
+    return int'(value[chan * 8 +: 8]);
+  endfunction
+
+  // Core cycles
+  task automatic cycles(int n);
+    repeat (n) @(negedge core_clk_out);
+  endtask
+
+  // Wait for PLL lock
+  task automatic wait_lock();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    for (int i = 0; i < 400; i++) begin
+      u_axi.read(CSR_PLL_CTRL, data, resp, completed);
+      if (completed && resp == RESP_OKAY && data[1])
+        return;
+      #100;
+    end
+    error("PLL lock not seen in 40 us");
+  endtask
+
+  // Firmware start after a core reset
+  task automatic firmware_start(logic [31:0] ctrl = 32'h1);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    bit ready;
+    ready = 0;
+    for (int i = 0; i < 400 && !ready; i++) begin
+      u_axi.read(CSR_STATUS, data, resp, completed);
+      if (completed && resp == RESP_OKAY && data[0])
+        ready = 1;
+      else if (completed && resp != RESP_OKAY && resp != RESP_SLVERR)
+        error($sformatf("STATUS answered %b during start", resp));
+      else
+        #20;
+    end
+    if (!ready)
+      error("STATUS never showed the banks ready");
+    if (host_rd_ready || host_wr_ready)
+      error("host ready high before CTRL.enable");
+    csr_write(CSR_TABLE_BASE, 32'(table_base));
+    ready_allowed = 1'b1;
+    csr_write(CSR_CTRL, ctrl);
+    host_up = 1'b1;
+    $display("cycle %0d: firmware enabled the block, CTRL %h", cycle, ctrl);
+  endtask
+
+  // Power-up of all three domains
+  task automatic power_up(logic [31:0] ctrl = 32'h1);
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    ref_rst_n = 1'b0;
+    #60;
+    ref_rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    #5;
+    rst_n = 1'b1;
+    wait_lock();
+    $display("PLL locked at %0t", $time);
+    firmware_start(ctrl);
+  endtask
+
+  // Fill one channel's free queue
+  task automatic push_frames(int chan, int count);
+    for (int i = 0; i < count; i++) begin
+      logic [27:0] frame;
+      frame = next_free_frame(chan);
+      csr_write(CSR_FREE_PUSH, {2'b0, 2'(chan), frame});
+      free_pool[chan][frame] = 1;
+    end
+  endtask
+
+  // Channel service times
+  task automatic service(int chan, int low, int high, int outliers = 10);
+    case (chan)
+      0: begin u_ddr0.service_min = low; u_ddr0.service_max = high; u_ddr0.outlier_percent = outliers; end
+      1: begin u_ddr1.service_min = low; u_ddr1.service_max = high; u_ddr1.outlier_percent = outliers; end
+      2: begin u_ddr2.service_min = low; u_ddr2.service_max = high; u_ddr2.outlier_percent = outliers; end
+      default: begin u_ddr3.service_min = low; u_ddr3.service_max = high; u_ddr3.outlier_percent = outliers; end
+    endcase
+  endtask
+
+  task automatic service_all(int low, int high, int outliers = 10);
+    for (int c = 0; c < CHANNELS; c++)
+      service(c, low, high, outliers);
+  endtask
+
+  task automatic stall(int chan, bit on);
+    case (chan)
+      0: u_ddr0.stalled = on;
+      1: u_ddr1.stalled = on;
+      2: u_ddr2.stalled = on;
+      default: u_ddr3.stalled = on;
+    endcase
+  endtask
+
+  function automatic int slots_busy();
+    return u_ddr0.slots.size() + u_ddr1.slots.size() + u_ddr2.slots.size() + u_ddr3.slots.size();
+  endfunction
+
+  // Stop host traffic and wait until everything has left and finished
+  task automatic drain(int limit = 20000);
+    int waited;
+    u_host.read_on = 0;
+    u_host.write_on = 0;
+    waited = 0;
+    while ((host_rd_valid || host_wr_valid || outstanding_count() > 0 || slots_busy() > 0 || returns.size() > 0 || ret_beat < 4)
+           && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      error($sformatf("traffic did not drain in %0d cycles: %0d headers outstanding, %0d channel slots busy",
+                      limit, outstanding_count(), slots_busy()));
+    else
+      $display("cycle %0d: drained, %0d host headers sent, %0d reads checked", cycle, departed_host, checked_reads);
+  endtask
+
+  // Random host blocks, optionally homed on one channel
+  logic [27:0] used_blocks[logic [27:0]];
+  function automatic logic [27:0] new_block(int home = -1, int set = -1);
+    logic [27:0] block;
+    forever begin
+      block = 28'($urandom_range(28'h07F_FFFF));
+      if (set >= 0)
+        block[7:0] = 8'(set);
+      if ((home < 0 || home_channel(block) == 2'(home)) && !used_blocks.exists(block)) begin
+        used_blocks[block] = block;
+        return block;
+      end
+    end
+  endfunction
+
+  // Touch blocks once so that later accesses hit
+  task automatic warm(logic [27:0] blocks[$]);
+    foreach (blocks[i])
+      u_host.send_one(blocks[i], 6'($urandom_range(63)), 1'b0);
+    drain();
+  endtask
+
+  // Read every line of a block once
+  task automatic read_block(logic [27:0] block);
+    for (int l = 0; l < LINES; l++)
+      u_host.send_one(block, 6'(l), 1'b0);
+  endtask
+
+  task automatic traffic(logic [27:0] pool[$], bit reads, bit writes, int percent = 100);
+    u_host.pool = pool;
+    u_host.offer_percent = percent;
+    u_host.read_on = reads;
+    u_host.write_on = writes;
+  endtask
+
+  task automatic clear_hot();
+    u_host.hot.delete();
+    u_host.hot_percent.delete();
+    u_host.hot_write_percent.delete();
+    u_host.accepted_hot.delete();
+  endtask
+
+  task automatic add_hot(logic [27:0] block, int percent, int write_percent);
+    u_host.hot.push_back(block);
+    u_host.hot_percent.push_back(percent);
+    u_host.hot_write_percent.push_back(write_percent);
+  endtask
+
+  // Compare the migration counters with what the ports showed
+  task automatic check_migration_counts();
+    logic [31:0] data;
+    csr_read(CSR_MIG_COUNT, data);
+    $display("MIG_COUNT %0d, completions seen %0d", data, migrations_done);
+    if (int'(data) != migrations_done)
+      error($sformatf("MIG_COUNT %0d, completions seen at the ports %0d", data, migrations_done));
+    csr_read(CSR_CANCEL_COUNT, data);
+    $display("CANCEL_COUNT %0d, copies ended without update %0d", data, migrations_cancelled);
+    if (int'(data) < migrations_cancelled)
+      error($sformatf("CANCEL_COUNT %0d below the %0d copies that ended without update", data, migrations_cancelled));
+  endtask
+
+  task automatic check_free_counts();
+    logic [31:0] data;
+    csr_read(CSR_FREE_COUNT, data);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("FREE_COUNT channel %0d: %0d, expected %0d", c, data[c * 8 +: 5], free_pool[c].size());
+      if (int'(data[c * 8 +: 5]) != free_pool[c].size())
+        error($sformatf("FREE_COUNT channel %0d reads %0d, expected %0d", c, data[c * 8 +: 5], free_pool[c].size()));
+    end
+  endtask
+
+  // Let every copy end and stop new migrations
+  task automatic settle_migrations(logic [31:0] ctrl = 32'h1);
+    int waited;
+    csr_write(CSR_CTRL, ctrl);
+    waited = 0;
+    while (migration_busy() && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(200);
+    for (int b = 0; b < 2; b++)
+      end_migration(b);
+  endtask
+
+  // Finish a run
+  task automatic finish_run();
+    cycles(20);
+    if (outstanding_count() != 0)
+      error($sformatf("%0d accepted headers never left", outstanding_count()));
+    $display("summary: %0d reads and %0d writes accepted, %0d headers sent, %0d reads checked, max latency %0d cycles",
+             accepted_reads, accepted_writes, departed_host, checked_reads, max_latency);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Sustained hit traffic on both ports
+  task automatic run_workload();
+    logic [27:0] blocks[$];
+    logic [31:0] data;
+    real rate;
+    int window;
+    service_all(4, 8, 0);
+    power_up();
+    csr_write(CSR_HOT_THRESHOLD, 16);
+    for (int c = 0; c < CHANNELS; c++)
+      push_frames(c, 4);
+
+    // Warm 128 blocks a bank on distinct sets
+    for (int k = 0; k < CHANNELS; k++)
+      for (int s = 0; s < 128; s++)
+        blocks.push_back(new_block(k, s * 2 + k % 2));
+    $display("warming %0d blocks", blocks.size());
+    warm(blocks);
+
+    // Measure with migration off
+    traffic(blocks, 1, 1);
+    cycles(1000);
+    csr_read(CSR_LOAD, data);
+    $display("cycle %0d: LOAD %0d %0d %0d %0d", cycle, field(data, 0), field(data, 1), field(data, 2), field(data, 3));
+    window = 4000;
+    u_host.window_accepted = 0;
+    cycles(window);
+    rate = real'(u_host.window_accepted) / real'(window);
+    $display("cycle %0d: %0d headers accepted in %0d cycles", cycle, u_host.window_accepted, window);
+    $display("FIGURE hit_requests_per_cycle %0.3f", rate);
+    if (rate < 1.99)
+      error($sformatf("hit rate %0.3f below 1.99 requests a cycle", rate));
+
+    // Every channel above a low threshold of half a credit, so no target exists
+    csr_write(CSR_LOAD_THRESHOLD, 32'h0000_3008);
+    csr_write(CSR_CTRL, 32'h3);
+    cycles(3000);
+    csr_read(CSR_LOAD, data);
+    $display("cycle %0d: LOAD at full hit load %0d %0d %0d %0d", cycle, field(data, 0), field(data, 1), field(data, 2), field(data, 3));
+    drain();
+    csr_read(CSR_MIG_COUNT, data);
+    $display("migrations with no channel below the low threshold: %0d", data);
+    if (data != 0 || migrations_done != 0 || migrations_cancelled != 0)
+      error("a migration started with no channel below the low threshold");
+  endtask
+
+  // One header at a time to cached blocks of every bank
+  task automatic run_latency();
+    logic [27:0] blocks[$];
+    int worst;
+    service_all(4, 8, 0);
+    power_up();
+    for (int k = 0; k < CHANNELS; k++)
+      for (int i = 0; i < 8; i++)
+        blocks.push_back(new_block(k));
+    warm(blocks);
+    for (int k = 0; k < CHANNELS; k++)
+      latency_by_bank[k] = 0;
+    foreach (blocks[i]) begin
+      for (int w = 0; w < 2; w++) begin
+        u_host.send_one(blocks[i], 6'($urandom_range(63)), 1'(w));
+        while (outstanding_count() > 0)
+          cycles(1);
+        cycles(3);
+      end
+    end
+    worst = 0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      $display("bank %0d hit latency %0d cycles", k, latency_by_bank[k]);
+      if (latency_by_bank[k] > worst)
+        worst = latency_by_bank[k];
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > HIT_LIMIT)
+      error($sformatf("hit latency %0d above the limit of %0d", worst, HIT_LIMIT));
+    if (worst != HIT_LATENCY)
+      note($sformatf("hit latency %0d, the pipeline gives %0d", worst, HIT_LATENCY));
+  endtask
+
+  // Fabric bus, then scan clock through the core clock root
+  task automatic run_passthrough();
+    logic [287:0] marker;
+    int count;
+    int seen;
+    power_up();
+    pass_check_on = 1'b1;
+    cycles(2000);
+    pass_check_on = 1'b0;
+
+    // Measure one marked transfer
+    @(negedge core_clk_out);
+    fab_in_valid <= 1'b0;
+    cycles(4);
+    marker = {9{32'hA5C3_0F96}};
+    fab_in_valid <= 1'b1;
+    fab_in_data <= marker;
+    @(negedge core_clk_out);
+    fab_in_valid <= 1'b0;
+    fab_in_data <= '0;
+    count = 0;
+    seen = 0;
+    while (!seen && count < 20) begin
+      count++;
+      if (fab_out_valid && fab_out_data == marker)
+        seen = 1;
+      else
+        @(negedge core_clk_out);
+    end
+    $display("FIGURE passthrough_cycles %0d", count);
+    if (count != PASS_CYCLES)
+      error($sformatf("pass-through took %0d cycles", count));
+
+    // Core clock root follows scan_clk in test mode
+    test_mode = 1'b1;
+    scan_clock_on = 1'b1;
+    #100;
+    count = 0;
+    for (int i = 0; i < 20; i++) begin
+      @(posedge scan_clk);
+      #1;
+      if (core_clk_out !== 1'b1)
+        count++;
+      @(negedge scan_clk);
+      #1;
+      if (core_clk_out !== 1'b0)
+        count++;
+    end
+    $display("test mode: core_clk_out missed scan_clk in %0d of 40 half periods", count);
+    if (count != 0)
+      error("core_clk_out does not follow scan_clk in test mode");
+    scan_clock_on = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    host_up = 1'b0;
+  endtask
+
+  // Common migration setup: channel 0 loaded, the rest fast
+  task automatic migration_setup(int hot_threshold = 8);
+    service(0, 40, 80);
+    for (int c = 1; c < CHANNELS; c++)
+      service(c, 6, 14);
+    csr_write(CSR_HOT_THRESHOLD, hot_threshold);
+    csr_write(CSR_EPOCH, 0);
+    csr_write(CSR_LOAD_THRESHOLD, 32'h0000_6030);
+    for (int c = 0; c < CHANNELS; c++)
+      push_frames(c, 8);
+    csr_write(CSR_CTRL, 32'h3);
+  endtask
+
+  // Background pool: blocks on channel 0 and elsewhere
+  function automatic void mixed_pool(ref logic [27:0] pool[$], input int home0, int others);
+    for (int i = 0; i < home0; i++)
+      pool.push_back(new_block(0));
+    for (int i = 0; i < others; i++)
+      pool.push_back(new_block(1 + i % 3));
+  endfunction
+
+  // Wait for a number of completed migrations, replacing pool blocks to keep misses coming
+  task automatic run_until_migrations(ref logic [27:0] pool[$], input int target, int limit, bit fresh_misses);
+    int waited;
+    waited = 0;
+    while (migrations_done < target && waited < limit) begin
+      cycles(100);
+      waited += 100;
+      if (fresh_misses) begin
+        pool[$urandom_range(pool.size() - 1)] = new_block($urandom_range(3));
+        u_host.pool = pool;
+      end
+    end
+    $display("cycle %0d: %0d migrations completed, %0d cancelled", cycle, migrations_done, migrations_cancelled);
+  endtask
+
+  // Migrations under load
+  task automatic run_migration();
+    logic [27:0] pool[$];
+    logic [27:0] hot20;
+    logic [27:0] hot5;
+    logic [27:0] hot10;
+    logic [27:0] moved;
+    logic [1:0] chan;
+    logic [27:0] frame;
+    bit remapped;
+    int moved_count;
+    int moved_count_start;
+    int outcome_done;
+    int outcome_cancel;
+    longint unsigned start_count;
+    longint unsigned start_cycle;
+    watchdog_us = 300.0;
+    service_all(6, 14);
+    power_up();
+    migration_setup();
+    u_host.line_span = 8;
+    mixed_pool(pool, 48, 48);
+    hot20 = new_block(0);
+    hot5 = new_block(0);
+    hot10 = new_block(0);
+    add_hot(hot20, 20, 0);
+    add_hot(hot5, 5, 50);
+    add_hot(hot10, 10, 50);
+    traffic(pool, 1, 1);
+
+    // Phase 1: channel 0 loaded, three hot blocks in bank 0
+    start_count = u_host.accepted;
+    start_cycle = cycle;
+    run_until_migrations(pool, 3, 40000, 1);
+    $display("request rate during phase 1: %0.3f a cycle", real'(u_host.accepted - start_count) / real'(cycle - start_cycle));
+    if (migrations_done == 0)
+      error("no migration completed with channel 0 loaded");
+    if (overlap_same_bank == 0)
+      error("no two migrations from one bank overlapped");
+    $display("copy read phase up to %0d cycles, write phase up to %0d cycles, host headers on the source port during a read phase up to %0d",
+             copy_read_cycles_max, copy_write_cycles_max, host_on_source_max);
+    if (copy_read_cycles_max > 2000 || copy_write_cycles_max > 2000)
+      error("a copy phase took more than 2000 cycles");
+    if (host_on_source_max > 32)
+      error("host headers took the source port during a copy read phase");
+
+    // Review case 5: a block with 10% of traffic, half writes
+    outcome_done = 0;
+    outcome_cancel = 0;
+    foreach (completed_blocks[i])
+      if (completed_blocks[i] == hot10)
+        outcome_done++;
+    foreach (cancelled_blocks[i])
+      if (cancelled_blocks[i] == hot10)
+        outcome_cancel++;
+    $display("NOTE review case 5: block %h at 10%% of traffic with half writes migrated %0d times and was cancelled %0d times",
+             hot10, outcome_done, outcome_cancel);
+
+    // Phase 2: load the new channel of a moved block
+    moved = completed_blocks[0];
+    location(moved, chan, frame, remapped);
+    $display("cycle %0d: loading channel %0d, now home of moved block %h", cycle, chan, moved);
+    clear_hot();
+    service(0, 6, 14);
+    service(chan, 40, 80);
+    add_hot(moved, 40, 0);
+    moved_count_start = 0;
+    foreach (completed_blocks[i])
+      if (completed_blocks[i] == moved)
+        moved_count_start++;
+    moved_count = 0;
+    for (int waited = 0; waited < 30000 && moved_count == 0; waited += 100) begin
+      cycles(100);
+      moved_count = -moved_count_start;
+      foreach (completed_blocks[i])
+        if (completed_blocks[i] == moved)
+          moved_count++;
+    end
+    if (moved_count == 0)
+      error($sformatf("block %h was not moved again off its loaded new channel", moved));
+    else
+      $display("cycle %0d: block %h moved again off channel %0d", cycle, moved, chan);
+    settle_migrations();
+    drain();
+
+    // Read back every moved block
+    for (int i = 0; i < completed_blocks.size(); i++)
+      read_block(completed_blocks[i]);
+    drain();
+    check_migration_counts();
+    check_free_counts();
+  endtask
+
+  // Conflict blocks for one block: same bank and set
+  function automatic void conflict_blocks(logic [27:0] block, ref logic [27:0] list[$]);
+    for (int i = 0; i < 4; i++)
+      list.push_back(new_block(home_channel(block), block[7:0]));
+  endfunction
+
+  // Misses, merges and fills around a migration
+  task automatic run_miss();
+    logic [27:0] pool[$];
+    logic [27:0] remapped_blocks[$];
+    logic [27:0] burst[$];
+    logic [27:0] hot_a;
+    logic [27:0] hot_b;
+    logic [27:0] evict[$];
+    int merged;
+    watchdog_us = 300.0;
+    service_all(10, 40);
+    power_up();
+
+    // Blocks that firmware moved before enabling
+    for (int i = 0; i < 8; i++) begin
+      logic [27:0] block;
+      int chan;
+      block = new_block(i % 4);
+      chan = (i + 1) % 4;
+      firmware_remap(block, 2'(chan), next_free_frame(chan));
+      remapped_blocks.push_back(block);
+    end
+
+    // Cold traffic with pre-moved blocks in the pool
+    for (int i = 0; i < 64; i++)
+      pool.push_back(new_block($urandom_range(3)));
+    foreach (remapped_blocks[i])
+      pool.push_back(remapped_blocks[i]);
+    u_host.line_span = 4;
+    traffic(pool, 1, 1);
+    for (int i = 0; i < 30; i++) begin
+      cycles(100);
+      pool[$urandom_range(pool.size() - 1)] = new_block($urandom_range(3));
+      u_host.pool = pool;
+    end
+    drain();
+
+    // Bursts to cold blocks merge into one table read
+    for (int i = 0; i < 8; i++) begin
+      logic [27:0] block;
+      block = new_block(i % 4);
+      burst.push_back(block);
+      fork
+        for (int r = 0; r < 3; r++)
+          u_host.send_one(block, 6'(r), 1'b0);
+        for (int w = 0; w < 2; w++)
+          u_host.send_one(block, 6'(w), 1'b1);
+      join
+    end
+    drain();
+    merged = 0;
+    foreach (burst[i])
+      if (table_reads.exists(burst[i]) && table_reads[burst[i]] == 1)
+        merged++;
+    $display("bursts to cold blocks: %0d of %0d used one table read", merged, burst.size());
+    if (merged != burst.size())
+      error("a burst to one cold block sent more than one table read");
+
+    // Fill during the hold and after the update
+    migration_setup(6);
+    pool.delete();
+    mixed_pool(pool, 32, 32);
+    hot_a = new_block(0);
+    hot_b = new_block(0);
+    conflict_blocks(hot_a, evict);
+    conflict_blocks(hot_b, evict);
+    add_hot(hot_a, 30, 0);
+    add_hot(hot_b, 20, 0);
+    traffic(pool, 1, 1);
+    for (int round = 0; round < 2; round++) begin
+      int b;
+      int waited;
+      logic [27:0] target;
+      waited = 0;
+      while (!(mig[0].active && !mig[0].done) && !(mig[1].active && !mig[1].done) && waited < 30000) begin
+        cycles(1);
+        waited++;
+      end
+      b = (mig[0].active && !mig[0].done) ? 0 : 1;
+      target = mig[b].block;
+      if (!mig[b].active) begin
+        error("no migration started in the miss run");
+        break;
+      end
+      $display("cycle %0d: evicting block %h during its copy (round %0d)", cycle, target, round);
+      for (int i = 0; i < u_host.hot.size(); i++)
+        if (u_host.hot[i] == target)
+          u_host.hot_percent[i] = 0;
+      if (round == 1) begin
+        hold_table_line = table_line(table_base, target);
+        hold_table_line_valid = 1'b1;
+      end
+      for (int i = 0; i < evict.size(); i++)
+        if (evict[i][7:0] == target[7:0])
+          u_host.send_one(evict[i], 6'd0, 1'b0);
+      cycles(30);
+      u_host.send_one(target, 6'd1, 1'b1);
+      u_host.send_one(target, 6'd1, 1'b0);
+      waited = 0;
+      while (mig[b].active && !mig[b].table_sent && waited < 20000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(20);
+      hold_table_line_valid = 1'b0;
+      cycles(200);
+      $display("round %0d: block %h table write at %0d, its last table line return at %0d, copy writes from %0d",
+               round, target, mig[b].table_cycle, fill_return_cycle.exists(target) ? fill_return_cycle[target] : 0,
+               mig[b].first_write);
+      while (mig[b].active && !mig[b].done && waited < 20000) begin
+        cycles(1);
+        waited++;
+      end
+    end
+    settle_migrations();
+    drain();
+    read_block(hot_a);
+    read_block(hot_b);
+    drain();
+    check_migration_counts();
+  endtask
+
+  // Injected cache errors
+  task automatic run_ecc();
+    logic [27:0] single_block;
+    logic [27:0] double_block;
+    logic [27:0] parity_block;
+    logic [31:0] data;
+    service_all(10, 20);
+    power_up();
+    single_block = new_block(1);
+    firmware_remap(single_block, 2'd3, next_free_frame(3));
+    double_block = new_block(2);
+    parity_block = new_block(3);
+
+    // Single error in bank 1 on a remapped block
+    csr_write(CSR_ECC_INJECT, 32'h8001_0045);
+    csr_expect(CSR_ECC_INJECT, 32'h0001_0045);
+    u_host.send_one(single_block, 6'd2, 1'b0);
+    drain();
+    for (int i = 0; i < 6; i++)
+      u_host.send_one(single_block, 6'(i), 1'(i % 2));
+    drain();
+    csr_expect(CSR_ECC_INJECT, 32'h0000_0000, 32'h8000_0000);
+    csr_read(CSR_ECC_CORRECTED, data);
+    $display("single error: ECC_CORRECTED %0d", data);
+    if (data == 0)
+      error("single error not counted");
+    csr_expect(CSR_ECC_DETECTED, 0);
+    if (table_reads[single_block] != 1)
+      error($sformatf("corrected entry fetched %0d times", table_reads[single_block]));
+
+    // Double error in bank 2
+    csr_write(CSR_ECC_INJECT, 32'h8002_6849);
+    u_host.send_one(double_block, 6'd0, 1'b0);
+    drain();
+    for (int i = 0; i < 4; i++)
+      u_host.send_one(double_block, 6'(i), 1'b1);
+    drain();
+    csr_expect(CSR_ECC_INJECT, 32'h0000_0000, 32'h8000_0000);
+    csr_read(CSR_ECC_DETECTED, data);
+    $display("double error: ECC_DETECTED %0d, table reads of the block %0d", data, table_reads[double_block]);
+    if (data == 0)
+      error("double error not counted");
+    if (table_reads[double_block] < 2)
+      error("double error was not treated as a miss");
+
+    // Single error on the overall parity bit in bank 3
+    csr_read(CSR_ECC_CORRECTED, data);
+    csr_write(CSR_ECC_INJECT, 32'h8003_0040);
+    u_host.send_one(parity_block, 6'd0, 1'b0);
+    drain();
+    u_host.send_one(parity_block, 6'd1, 1'b0);
+    drain();
+    csr_expect(CSR_ECC_CORRECTED, data + 1, 32'hFFFF_FFFF);
+  endtask
+
+  // DDR credits exhausted and bank queues full
+  task automatic run_credits();
+    logic [27:0] pool[$];
+    logic [31:0] data;
+    logic [31:0] status;
+    int busy[CHANNELS];
+    service_all(6, 30);
+    power_up();
+    for (int i = 0; i < 96; i++)
+      pool.push_back(new_block(i % 4));
+    warm(pool);
+    traffic(pool, 1, 1);
+    cycles(500);
+
+    // Every channel stops returning credits
+    for (int c = 0; c < CHANNELS; c++)
+      stall(c, 1);
+    cycles(400);
+    if (host_rd_ready || host_wr_ready)
+      error("host ready still high with every DDR credit in use");
+    busy = '{u_ddr0.slots.size(), u_ddr1.slots.size(), u_ddr2.slots.size(), u_ddr3.slots.size()};
+    $display("slots in use with every channel stalled: %0d %0d %0d %0d", busy[0], busy[1], busy[2], busy[3]);
+    if (busy[0] != DDR_SLOTS && busy[1] != DDR_SLOTS && busy[2] != DDR_SLOTS && busy[3] != DDR_SLOTS)
+      error("no port used all of its credits");
+    csr_read(CSR_LOAD, data);
+    csr_read(CSR_STATUS, status);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: %0d credits in use, LOAD %0d, loaded %b", c, busy[c], field(data, c), status[4 + c]);
+      if (field(data, c) < load_settle(0, busy[c], 400) || field(data, c) > busy[c] * 16)
+        error($sformatf("LOAD of channel %0d is %0d with %0d credits in use", c, field(data, c), busy[c]));
+      if (busy[c] == DDR_SLOTS && !status[4 + c])
+        error($sformatf("channel %0d not shown loaded with every credit in use", c));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      stall(c, 0);
+    cycles(2000);
+
+    // One channel stalls while the others run
+    stall(2, 1);
+    cycles(1000);
+    stall(2, 0);
+    cycles(1000);
+    drain();
+    cycles(300);
+    csr_expect(CSR_LOAD, 0);
+    csr_expect(CSR_STATUS, 32'h0000_0001, 32'h0000_00F1);
+    $display("channel peak slots in use: %0d %0d %0d %0d", u_ddr0.max_in_use, u_ddr1.max_in_use, u_ddr2.max_in_use, u_ddr3.max_in_use);
+  endtask
+
+  // Core reset alone, under load and in a migration
+  task automatic run_reset_core();
+    logic [27:0] pool[$];
+    logic [31:0] data;
+    int waited;
+    watchdog_us = 250.0;
+    service_all(6, 14);
+    power_up();
+    migration_setup();
+    mixed_pool(pool, 48, 48);
+    add_hot(new_block(0), 30, 0);
+    traffic(pool, 1, 1);
+    waited = 0;
+    while (!migration_busy() && waited < 30000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!migration_busy())
+      error("no migration to interrupt");
+    cycles($urandom_range(300));
+    #($urandom_range(999) / 1000.0);
+
+    // Reset in the middle of the copy
+    $display("cycle %0d: core reset during migration and traffic", cycle);
+    host_up = 1'b0;
+    rst_n = 1'b0;
+    #($urandom_range(80, 20));
+    csr_read(CSR_CTRL, data, RESP_SLVERR);
+    csr_read(CSR_PLL_DIV, data);
+    rst_n = 1'b1;
+    csr.reset_core();
+    firmware_check_reset();
+    $display("cycle %0d: ready stayed low for 500 cycles without CTRL.enable", cycle);
+    firmware_start(32'h1);
+    migration_setup();
+    cycles(5000);
+
+    // Minimum-length reset in plain traffic
+    clear_hot();
+    csr_write(CSR_CTRL, 32'h1);
+    cycles(500);
+    @(negedge core_clk_out);
+    #($urandom_range(999) / 1000.0);
+    host_up = 1'b0;
+    rst_n = 1'b0;
+    #20;
+    rst_n = 1'b1;
+    firmware_check_reset();
+    firmware_start(32'h1);
+    cycles(2000);
+    drain();
+  endtask
+
+  // Registers after a core reset, with ready held low
+  task automatic firmware_check_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    bit ready;
+    ready = 0;
+    for (int i = 0; i < 400 && !ready; i++) begin
+      u_axi.read(CSR_STATUS, data, resp, completed);
+      ready = completed && resp == RESP_OKAY && data[0];
+      if (!ready)
+        #20;
+    end
+    csr_expect(CSR_CTRL, 0);
+    csr_expect(CSR_TABLE_BASE, 0);
+    csr_expect(CSR_HOT_THRESHOLD, 16);
+    csr_expect(CSR_FREE_COUNT, 0);
+    csr_expect(CSR_MIG_COUNT, 0);
+    csr_expect(CSR_CANCEL_COUNT, 0);
+    csr_expect(CSR_ECC_CORRECTED, 0);
+    csr_expect(CSR_ECC_DETECTED, 0);
+    migrations_done = 0;
+    migrations_cancelled = 0;
+    cycles(500);
+  endtask
+
+  // AXI reset and reference reset alone
+  task automatic run_reset_other();
+    logic [27:0] pool[$];
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    service_all(6, 20);
+    power_up();
+    csr_write(CSR_HOT_THRESHOLD, 32'h21);
+    for (int i = 0; i < 64; i++)
+      pool.push_back(new_block(i % 4));
+    traffic(pool, 1, 1);
+    cycles(1000);
+
+    // AXI reset in the middle of a read
+    fork
+      u_axi.read(CSR_HOT_THRESHOLD, data, resp, completed);
+      begin
+        #($urandom_range(8000, 1000) / 1000.0);
+        axi_aresetn = 1'b0;
+        #($urandom_range(40, 20));
+        @(negedge axi_aclk);
+        axi_aresetn = 1'b1;
+      end
+    join
+    $display("AXI reset: the read in progress %s", completed ? "completed" : "was dropped");
+    if (completed && (resp != RESP_OKAY || data != 32'h21))
+      error($sformatf("read across the AXI reset answered %b %h", resp, data));
+
+    // Access in the first cycle after the AXI reset
+    csr_expect(CSR_ID, ID_VALUE);
+    csr_expect(CSR_HOT_THRESHOLD, 32'h21);
+    csr_expect(CSR_CTRL, 32'h1);
+    if (!ready_allowed)
+      error("host traffic stopped by the AXI reset");
+
+    // Reference reset during traffic
+    cycles(500);
+    ref_rst_n = 1'b0;
+    #20;
+    csr_read(CSR_PLL_DIV, data, RESP_SLVERR);
+    #($urandom_range(60, 30));
+    @(posedge ref_clk);
+    #1;
+    ref_rst_n = 1'b1;
+    u_axi.read(CSR_PLL_DIV, data, resp, completed);
+    $display("PLL_DIV read in the first cycle after the reference reset: %b %0d", resp, data);
+    if (!completed || !((resp == RESP_OKAY && data == 10) || resp == RESP_SLVERR))
+      error("first PLL register access after the reference reset failed");
+    #100;
+    csr_expect(CSR_PLL_DIV, 10);
+    csr_expect(CSR_PLL_CTRL, 32'h3);
+    cycles(1000);
+    drain();
+
+    // Divider back to 10 after a reference reset
+    csr_write(CSR_PLL_DIV, 32'h0000_0055, 4'h0);
+    csr_expect(CSR_PLL_DIV, 10);
+    csr_write(CSR_PLL_DIV, 8);
+    csr_expect(CSR_PLL_DIV, 8);
+    #500;
+    ref_rst_n = 1'b0;
+    #50;
+    ref_rst_n = 1'b1;
+    #100;
+    csr_expect(CSR_PLL_DIV, 10);
+    wait_lock();
+    csr_expect(CSR_PLL_CTRL, 32'h3);
+  endtask
+
+  // All resets together, and the core reset alone, in each cycle of a transfer
+  task automatic run_reset_all();
+    logic [27:0] pool[$];
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    watchdog_us = 300.0;
+    service_all(6, 20);
+    power_up();
+    for (int i = 0; i < 32; i++)
+      pool.push_back(new_block(i % 4));
+    traffic(pool, 1, 1);
+    for (int step = 0; step < 48; step++) begin
+      int delay;
+      int variant;
+      logic [31:0] value;
+      variant = step % 3;
+      delay = step / 3;
+      value = 32'(8'($urandom_range(255, 1)));
+      cycles($urandom_range(200, 50));
+      fork
+        u_axi.write(CSR_HOT_THRESHOLD, value, 4'hF, resp, completed);
+        begin
+          repeat (delay) @(negedge axi_aclk);
+          #($urandom_range(1999) / 1000.0);
+          if (variant != 2) begin
+            host_up = 1'b0;
+            rst_n = 1'b0;
+          end
+          if (variant != 1)
+            axi_aresetn = 1'b0;
+          if (variant == 0)
+            ref_rst_n = 1'b0;
+          #20;
+          rst_n = 1'b1;
+          axi_aresetn = 1'b1;
+          #30;
+          ref_rst_n = 1'b1;
+        end
+      join
+      if (variant == 1 && completed && resp != RESP_OKAY && resp != RESP_SLVERR)
+        error($sformatf("write across a core reset answered %b", resp));
+      if (variant == 1 && !completed)
+        error("write across a core reset got no response");
+      if (variant != 2) begin
+        firmware_check_reset();
+        firmware_start(32'h1);
+      end else begin
+        csr_read(CSR_HOT_THRESHOLD, data);
+        if (data != value && data != csr.hot_threshold)
+          error($sformatf("HOT_THRESHOLD %h after an AXI reset, expected %h or %h", data, value, csr.hot_threshold));
+        csr.hot_threshold = data;
+      end
+      if (variant != 2)
+        csr.reset_core();
+      csr_expect(CSR_PLL_DIV, 10);
+      $display("cycle %0d: reset variant %0d at AXI cycle %0d of the write done", cycle, variant, delay);
+    end
+    drain();
+  endtask
+
+  // Every register, strobes and responses
+  task automatic run_axi();
+    logic [11:0] map[$];
+    logic [11:0] holes[$];
+    logic [31:0] data;
+    service_all(10, 20);
+
+    // Core register access while the core is in reset
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    ref_rst_n = 1'b0;
+    #60;
+    ref_rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    #100;
+    begin
+      logic [1:0] resp;
+      bit completed;
+      u_axi.read(CSR_ID, data, resp, completed);
+      $display("ID read during core reset answered %b %h", resp, data);
+      if (!completed || !(resp == RESP_SLVERR || (resp == RESP_OKAY && data == ID_VALUE)))
+        error("ID read during core reset");
+    end
+    csr_read(CSR_CTRL, data, RESP_SLVERR);
+    csr_write(CSR_CTRL, 32'h3, 4'hF, RESP_SLVERR);
+    csr_write(CSR_FREE_PUSH, 32'h0000_0001, 4'hF, RESP_SLVERR);
+    csr_expect(CSR_PLL_DIV, 10);
+    csr_expect(CSR_PLL_CTRL, 32'h1, 32'h1);
+    rst_n = 1'b1;
+    wait_lock();
+    firmware_start(32'h1);
+
+    // Reset values
+    csr = new();
+    csr.ctrl = 1;
+    csr.table_base = 32'(table_base);
+    map = '{CSR_ID, CSR_CTRL, CSR_TABLE_BASE, CSR_HOT_THRESHOLD, CSR_EPOCH, CSR_LOAD_THRESHOLD, CSR_PLL_DIV};
+    foreach (map[i])
+      csr_expect(map[i], csr.stored(map[i]));
+    csr_expect(CSR_STATUS, 32'h1, 32'hFF);
+    csr_expect(CSR_PLL_CTRL, 32'h3);
+    csr_expect(CSR_FREE_COUNT, 0);
+    csr_expect(CSR_MIG_COUNT, 0);
+    csr_expect(CSR_CANCEL_COUNT, 0);
+    csr_expect(CSR_ECC_INJECT, 0);
+    csr_expect(CSR_ECC_CORRECTED, 0);
+    csr_expect(CSR_ECC_DETECTED, 0);
+    csr_expect(CSR_LOAD, 0);
+
+    // RW registers, whole words and single bytes
+    map = '{CSR_HOT_THRESHOLD, CSR_EPOCH, CSR_LOAD_THRESHOLD, CSR_TABLE_BASE};
+    foreach (map[i]) begin
+      csr_write(map[i], 32'hFFFF_FFFF);
+      csr_expect(map[i], csr.stored(map[i]));
+      for (int b = 0; b < 4; b++) begin
+        csr_write(map[i], $urandom, 4'(1 << b));
+        csr_expect(map[i], csr.stored(map[i]));
+      end
+      csr_write(map[i], 32'h0, 4'h0);
+      csr_expect(map[i], csr.stored(map[i]));
+    end
+    csr_write(CSR_TABLE_BASE, 32'(table_base));
+    csr_write(CSR_CTRL, 32'hFFFF_FFFC, 4'hF);
+    csr_expect(CSR_CTRL, 0);
+    csr_write(CSR_CTRL, 32'h1, 4'h2);
+    csr_expect(CSR_CTRL, 0);
+    ready_allowed = 1'b1;
+    csr_write(CSR_CTRL, 32'h1, 4'h1);
+    csr_expect(CSR_CTRL, 1);
+    csr_write(CSR_PLL_DIV, 32'h0000_0033, 4'h0);
+    csr_expect(CSR_PLL_DIV, 10);
+    csr_write(CSR_PLL_DIV, 32'hFFFF_FF0A);
+    csr_expect(CSR_PLL_DIV, 10);
+    csr_write(CSR_PLL_CTRL, 32'h0, 4'h0);
+    csr_expect(CSR_PLL_CTRL, 32'h3);
+
+    // Read-only registers ignore writes
+    map = '{CSR_ID, CSR_STATUS, CSR_FREE_COUNT, CSR_MIG_COUNT, CSR_CANCEL_COUNT, CSR_ECC_CORRECTED, CSR_ECC_DETECTED, CSR_LOAD};
+    foreach (map[i]) begin
+      logic [1:0] resp;
+      bit completed;
+      logic [31:0] previous;
+      csr_read(map[i], previous);
+      u_axi.write(map[i], 32'h5A5A_5A5A, 4'hF, resp, completed);
+      $display("write to read-only %h answered %b", map[i], resp);
+      if (map[i] != CSR_LOAD && map[i] != CSR_STATUS)
+        csr_expect(map[i], previous);
+    end
+
+    // ECC_INJECT fields act on any write
+    csr_write(CSR_ECC_INJECT, 32'h0003_7F7F, 4'h1);
+    csr_expect(CSR_ECC_INJECT, 32'h0003_7F7F);
+    csr_write(CSR_ECC_INJECT, 32'h0, 4'h0);
+    csr_expect(CSR_ECC_INJECT, 32'h0);
+
+    // Addresses outside the map
+    holes = '{12'h00C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    foreach (holes[i]) begin
+      csr_read(holes[i], data, RESP_DECERR);
+      csr_write(holes[i], 32'h1, 4'hF, RESP_DECERR);
+    end
+
+    // Free queue refill and its errors
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [27:0] wrong;
+      push_frames(c, 15);
+      begin
+        logic [27:0] frame;
+        frame = next_free_frame(c);
+        csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), frame}, 4'h0);
+        free_pool[c][frame] = 1;
+      end
+      csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), next_free_frame(c)}, 4'hF, RESP_SLVERR);
+      wrong = next_free_frame((c + 1) % 4);
+      csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), wrong}, 4'hF, RESP_SLVERR);
+    end
+    check_free_counts();
+    csr_write(CSR_FREE_PUSH, {2'b0, 2'd1, next_free_frame(0)}, 4'hF, RESP_SLVERR);
+    check_free_counts();
+  endtask
+
+  // Review cases 1 and 2 of the protocol model
+  task automatic run_counterexamples();
+    logic [27:0] pool[$];
+    logic [27:0] single;
+    logic [27:0] commit_block;
+    int b;
+    int waited;
+    int table_chan;
+    watchdog_us = 300.0;
+    service_all(6, 14);
+    power_up();
+    migration_setup();
+    mixed_pool(pool, 64, 48);
+
+    // Case 1: one very hot block, both staging buffers free
+    single = new_block(0);
+    add_hot(single, 40, 2);
+    traffic(pool, 1, 1);
+    run_until_migrations(pool, 1, 30000, 0);
+    cycles(3000);
+    $display("review case 1: %0d migrations, %0d without update; the block was never on both buffers at once",
+             migrations_done, migrations_cancelled);
+    if (migrations_done == 0)
+      error("review case 1: the hot block never migrated");
+    settle_migrations(32'h1);
+
+    // Case 2: hold buffer fills after the commit while the table write waits
+    clear_hot();
+    service(0, 40, 80);
+    do begin
+      commit_block = new_block(0);
+      table_chan = table_channel(table_base, commit_block);
+    end while (table_chan == 0);
+    add_hot(commit_block, 50, 0);
+    for (int i = 0; i < 12; i++)
+      pool.push_back(new_block(table_chan));
+    u_host.pool = pool;
+    csr_write(CSR_CTRL, 32'h3);
+    waited = 0;
+    b = 0;
+    while (waited < 40000) begin
+      if (mig[0].active && !mig[0].done && mig[0].block == commit_block && mig[0].write_beats == 256) begin
+        b = 0;
+        break;
+      end
+      if (mig[1].active && !mig[1].done && mig[1].block == commit_block && mig[1].write_beats == 256) begin
+        b = 1;
+        break;
+      end
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 40000)
+      error("review case 2: the block's copy never finished");
+    $display("cycle %0d: last copy beat of block %h, stalling table channel %0d", cycle, commit_block, table_chan);
+    stall(table_chan, 1);
+    u_host.hot_write_percent[0] = 50;
+    cycles(400);
+    stall(table_chan, 0);
+    waited = 0;
+    while (mig[b].active && !mig[b].done && waited < 5000) begin
+      cycles(1);
+      waited++;
+    end
+    $display("review case 2: block %h %s", commit_block, mig[b].done ? "updated after the stall" : "not updated");
+    if (!mig[b].done)
+      error("review case 2: the migration did not complete after its commit");
+    settle_migrations();
+    drain();
+    read_block(commit_block);
+    read_block(single);
+    drain();
+    check_migration_counts();
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", ref_period_ns))
+      $display("reference clock period %0.3f ns", ref_period_ns);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s", test_name);
+    case (test_name)
+      "workload":        run_workload();
+      "latency":         run_latency();
+      "passthrough":     run_passthrough();
+      "migration":       run_migration();
+      "miss":            run_miss();
+      "ecc":             run_ecc();
+      "credits":         run_credits();
+      "reset_core":      run_reset_core();
+      "reset_other":     run_reset_other();
+      "reset_all":       run_reset_all();
+      "axi":             run_axi();
+      "counterexamples": run_counterexamples();
+      default:           error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
