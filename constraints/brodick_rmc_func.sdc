@@ -1,0 +1,106 @@
+# Brodick-RMC functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk from the PLL
+create_clock -name core_clk -period 1000 [get_pins u_pll/clk_out]
+
+# Forwarded core clock on the south edge
+create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
+
+# axi_clk
+create_clock -name axi_clk -period 2000 [get_ports axi_aclk]
+
+# ref_clk
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+
+# Uncertainty, PLL jitter included
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Functional mode selects the PLL, AXI and reference clocks at the muxes and keeps the reset synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# Port loads and drivers
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The staging and free-list SRAM views are typical only, so their delays take 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+
+# Budget inputs against a clock
+proc budget_inputs {clock budget ports} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $budget $ports
+  set_input_delay {*}$outside -min 0 $ports
+}
+
+# Budget outputs against a clock
+proc budget_outputs {clock budget ports} {
+  set outside [at_mean_arrival $clock]
+  set_output_delay {*}$outside -max $budget $ports
+  set_output_delay {*}$outside -min 0 $ports
+}
+
+# Host link
+budget_inputs core_clk 450 [get_ports {host_rd_valid host_rd_hdr[*] host_wr_valid host_wr_hdr[*]}]
+budget_outputs core_clk 450 [get_ports {host_rd_ready host_wr_ready}]
+
+# DDR controller request ports
+budget_inputs core_clk 400 [get_ports {ddr*_req_credit}]
+budget_outputs core_clk 400 [get_ports {ddr*_req_valid ddr*_req_hdr[*] ddr*_rst_n}]
+
+# Migration return and write ports
+budget_inputs core_clk 400 [get_ports {mig_ret_* mig_wr_ready}]
+budget_outputs core_clk 400 [get_ports {mig_wr_valid mig_wr_chan[*] mig_wr_tag[*] mig_wr_beat[*] mig_wr_strb[*] mig_wr_data[*]}]
+
+# Channel fabric pass-through
+budget_inputs core_clk 500 [get_ports {fab_in_valid fab_in_data[*]}]
+budget_outputs core_clk 500 [get_ports {fab_out_valid fab_out_data[*]}]
+
+# Scan ports at functional speed
+budget_inputs core_clk 500 [get_ports {scan_en scan_in[*]}]
+budget_outputs core_clk 500 [get_ports {scan_out[*]}]
+
+# AXI4-Lite
+budget_inputs axi_clk 1000 [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready axi_aresetn}]
+budget_outputs axi_clk 1000 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+
+# scan_clk reaches only the test side of the core clock mux, which functional mode closes.
+set_input_delay 0 -clock core_clk [get_ports scan_clk]
+
+# Forwarded clock, timed as data leaving the clock root
+set_output_delay 0 -clock core_clk [get_ports core_clk_out]
+
+# Resets of the core and reference domains
+budget_inputs core_clk 0 [get_ports rst_n]
+budget_inputs ref_clk 0 [get_ports ref_rst_n]
+
+# The resets assert asynchronously through the synchronizers and the ready gates. Bound them to one core period
+# instead of timing recovery against a clock they do not follow.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn ref_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_aresetn ref_rst_n}]
+
+# Lock leaves the PLL with no timing arc, so give it an arrival at the PLL pin. Its wires to the synchronizers and
+# the core reset then carry a bound of one core period and no hold check.
+set_input_delay 0 -clock core_clk [get_pins u_pll/lock]
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/lock]
+set_false_path -hold -through [get_pins u_pll/lock]
+
+# The CSR block crosses between the AXI and core domains by request and acknowledge with held data.
+# Bound each crossing to one core period and drop its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+
+# PLL_DIV and PLL_CTRL cross between the AXI and reference domains the same way.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks ref_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks axi_clk]

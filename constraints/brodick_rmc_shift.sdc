@@ -1,0 +1,63 @@
+# Brodick-RMC scan shift
+
+source /opt/signoff/sdc.tcl
+
+# scan_clk from the west edge
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# Forwarded clock, which carries scan_clk in shift
+create_generated_clock -name core_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports core_clk_out]
+
+# ref_clk still reaches the PLL's reference pin
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Shift selects scan_clk at all three muxes, bypasses the reset synchronizers and enables every scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Port loads and drivers
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The staging and free-list SRAM views are typical only, so their delays take 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+
+# Every port at the tester's budget
+set outside [at_mean_arrival scan_clk]
+set clock_ports [get_ports {scan_clk ref_clk axi_aclk test_mode scan_en core_clk_out}]
+set inputs {}
+foreach port [all_inputs] {
+  if {[lsearch $clock_ports $port] < 0} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[lsearch $clock_ports $port] < 0} {
+    lappend outputs $port
+  }
+}
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Lock leaves the PLL with no timing arc, so give it an arrival at the PLL pin. Its wires to the synchronizers
+# then carry a bound of one core period and no hold check.
+set_input_delay 0 -clock scan_clk [get_pins u_pll/lock]
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/lock]
+set_false_path -hold -through [get_pins u_pll/lock]
+
+# The divider and enable registers run on scan_clk in shift while the PLL samples them with ref_clk, and the PLL
+# is bypassed. Bound the crossing to one core period and drop its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]

@@ -1,0 +1,89 @@
+# Brodick-RMC top settings
+
+# Design
+set top_module brodick_rmc
+set macros {fakeram_256x128 fakeram7_64x28}
+set black_box_parameters {HOT_ENTRIES}
+set black_box_modules {remap_bank rmc_pll}
+
+# The bank's SRAMs are declared for elaboration only, since the bank stays a black box.
+set inner_macros {fakeram_256x64 fakeregfile_128x64}
+set black_box_libs {build/remap_bank/remap_bank.lib views/rmc_pll_ss.lib}
+set extra_lefs {build/remap_bank/remap_bank.lef views/rmc_pll.lef}
+set func_sdc constraints/brodick_rmc_func.sdc
+set shift_sdc constraints/brodick_rmc_shift.sdc
+
+# Synthesis
+set map_vts {LVT RVT}
+set flop_vt RVT
+set abc_delay_ps 1000
+
+# DFFHQx4 has no scan twin, and SDF and ICG cells are placed only by the scan script and the clock gate wrapper.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# Floorplan
+#
+# The banks stand in a row above a band of 92 um, which the 84 um staging SRAMs set. A 10 um channel separates
+# the band from the row, as it separates neighbouring banks, and the die keeps 10 um at the sides and 5 um north.
+# The die size follows from the bank abstract in the floorplan script.
+set core_margin 1.08
+set side_margin 10.0
+set north_margin 5.0
+set band_height 92.0
+set channel_width 10.0
+set bank_master remap_bank
+set macro_halo 1.08
+
+# The PLL sits in the south-west corner. Nothing is placed within 8 um of it, no signal crosses it, and the
+# routing blockage leaves its pin strip on the north edge open.
+set pll_master rmc_pll
+set pll_keep_out 8.0
+set pll_pin_strip 1.0
+
+# Staging SRAMs face each other across the migration controller in the middle of the band, with the free list
+# between them.
+set staging_master fakeram_256x128
+set free_list_master fakeram7_64x28
+set staging_gap 40.0
+set staging_bottom 4.0
+
+# Pin plan, west to east. Each region is an edge and a span in um; the floorplan script fills in the bank columns.
+set pin_hor_layer M6
+set pin_ver_layer M7
+
+# Signal routing stays on M1 to M7; M8 and M9 carry power only.
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+set tap_distance 25
+
+# Power grid
+set supply_nets {VDD VSS VDDA}
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m8_width 1.6
+set strap_m8_pitch 20.0
+set strap_m9_width 1.6
+set strap_m9_pitch 20.0
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.60
+set repair_max_wire_um 200
+set repair_max_fanout 24
+
+# Scan, with the reset synchronizers off the chains
+set scan_chains 4
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_enable_port scan_en
+set scan_first_port 16
+set scan_exclude_pattern {*reset_sync*}
+set scan_band_um 5.0

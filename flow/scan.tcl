@@ -1,0 +1,124 @@
+# Scan insertion and stitching
+
+source [file dirname [info script]]/platform.tcl
+puts "scan: $level"
+read_db $out_dir/place.odb
+
+# Repair under functional constraints, where scan enable is a live net with a budget
+read_checked_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+# Replace each plain flop by its scan twin under the same name.
+# swapMaster refuses masters with other pins, so the twin is a new instance.
+set flops {}
+set skipped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
+  if {[string match $scan_exclude_pattern [$inst getName]]} {
+    incr skipped
+    continue
+  }
+  set name [$inst getName]
+  set twin [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_${flavour}] ${name}_scan]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$twin findITerm $pin] connect $net
+    }
+  }
+  [$twin findITerm SE] connect $scan_enable
+  $twin setOrient [$inst getOrient]
+  $twin setLocation {*}[$inst getLocation]
+  $twin setPlacementStatus PLACED
+  odb::dbInst_destroy $inst
+  $twin rename $name
+  lappend flops $twin
+}
+puts "scan: [llength $flops] flops swapped, $skipped kept off the chains"
+
+# Order flops by location, one vertical strip of the core for each chain
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set located {}
+foreach inst $flops {
+  lappend located [list $inst {*}[flop_centre $inst]]
+}
+set located [lsort -integer -index 1 $located]
+set chain_length [expr {int(ceil([llength $located] / double($scan_chains)))}]
+set band [expr {int($scan_band_um * [$block getDbUnitsPerMicron])}]
+
+# Snake through each strip from the south pins upwards in bands
+set chains {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set strip [lrange $located [expr {$k * $chain_length}] [expr {($k + 1) * $chain_length - 1}]]
+  set keyed {}
+  foreach entry $strip {
+    lassign $entry inst x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $along]
+  }
+  lappend chains [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
+
+# Stitch each chain from its scan input to a buffer on its scan output
+set report [open $out_dir/scan_chains.txt w]
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set chain [lindex $chains $k]
+  set previous [[$block findBTerm [format $scan_in_pattern [expr {$scan_first_port + $k}]]] getNet]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $report "$k [$inst getName]"
+  }
+
+  # Free the scan output from the RTL's tie
+  set output [[$block findBTerm [format $scan_out_pattern [expr {$scan_first_port + $k}]]] getNet]
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$k]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  lassign [flop_centre [lindex $chain end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: chain $k has [llength $chain] flops"
+}
+close $report
+global_connect
+
+# Drop the ties and buffers left without loads
+eliminate_dead_logic
+
+# Buffer the scan enable as a tree and legalize.
+# Without a fanout limit repair_design fixes its slew with a chain of 25 buffers, 1.2 ns deep.
+set_max_fanout $repair_max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -max_wire_length $repair_max_wire_um
+detailed_placement
+check_placement -verbose
+
+# Report functional timing with the scan multiplexers
+estimate_parasitics -placement
+check_constraints
+report_design_area
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# Join new cells to the supplies
+global_connect
+
+# Save checkpoint
+write_db $out_dir/scan.odb
+puts "scan: wrote $out_dir/scan.odb"

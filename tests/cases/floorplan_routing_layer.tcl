@@ -1,0 +1,3 @@
+# Signal routing allowed up to M7 in the bank
+
+set max_routing_layer M7
