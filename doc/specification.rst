@@ -135,13 +135,15 @@ output.
 Bank queue size
 ~~~~~~~~~~~~~~~
 
-``host_*_ready`` is registered, so the ingress must decide one cycle ahead whether both headers of
-the next cycle fit, without knowing their banks. A freed queue entry reaches the ingress counter
-three cycles after the lookup takes it (bank credit register, wire, ingress credit register). Each
-bank therefore keeps room for two new headers a cycle over that round trip, and the ingress lowers
-ready when any bank has fewer than that reserve. With 14 entries and one lookup a cycle a bank
-drains faster than the 0.5 headers a cycle that uniform traffic brings it, and the reserve is
-reached only in bursts to one bank.
+``host_*_ready`` is registered, so the ingress decides one cycle ahead whether both headers of the
+next cycle fit, without knowing their banks. Its per-bank counts already include the headers of
+the current cycle, so only the two headers of the next cycle are uncounted, and each bank keeps
+two entries in reserve. A bank frees an entry when its header enters the bank output register at
+the end of cycle 5, and the credit returns through the bank's credit register and the ingress
+credit register, so an entry taken in cycle 0 can be taken again in cycle 8. A bank that drains
+one header a cycle therefore holds eight entries plus the reserve, ten of its fourteen, and the
+remaining four absorb bursts to one bank. The workload run measures 1.998 requests a cycle with
+uniformly random blocks.
 
 Cache entries
 ~~~~~~~~~~~~~
@@ -169,9 +171,10 @@ entry in the pseudo-LRU way and replays the waiting headers in order.
 Sketch and hot list
 ~~~~~~~~~~~~~~~~~~~
 
-The sketch counts each header as it issues into the lookup, so every request is counted once and
-the estimate is ready in the same stage as the lookup result. This differs from counting at the
-bank input, which would drop one of two headers that arrive together. Replays are not counted. The
+The bank queue marks each arriving header for counting, and when both inputs bring a header in one
+cycle it marks only one of them, alternating between the inputs. The sketch counts a marked header
+when it issues into the lookup, so the estimate is ready in the same stage as the lookup result.
+Replays are not counted. Only the counted header of a block reports its hit to the hot list. The
 read-modify-write forwards a word still in flight, so headers to one counter in consecutive cycles
 count exactly. Counters saturate at 255. Every ``EPOCH`` cycles a sweep halves every counter and
 every hot-list count, and counting pauses for the 128 cycles of the sweep.
