@@ -10,8 +10,14 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # Port loads and drivers
 set_load 4 [all_outputs]
 
-# Leave the clock port undriven, since write_timing_model would add the driver to every arc of the bank's view.
+# Drive every input, the clock too
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# Leave the clock port undriven when the bank's timing views are written, since write_timing_model would add the
+# driver to every arc of the view.
+if {![info exists ::views_without_clock_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay

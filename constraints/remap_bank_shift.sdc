@@ -13,8 +13,14 @@ set_case_analysis 1 [get_ports scan_en]
 # Port loads and drivers
 set_load 4 [all_outputs]
 
-# Leave the clock port undriven, since write_timing_model would add the driver to every arc of the bank's view.
+# Drive every input, the clock too
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# Leave the clock port undriven when the bank's timing views are written, since write_timing_model would add the
+# driver to every arc of the view.
+if {![info exists ::views_without_clock_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -24,21 +30,11 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# Port budgets from the top floorplan
+# Port budgets
 #
-# The wires are those of the functional mode, so shift keeps its budgets at the slower clock.
-#
-# The bank's pins sit on its south edge and its partners are registers in the band below the bank row. The longest
-# connection joins a port register under column 0 with bank 3, about 300 um along the band and 60 um up to the
-# bank's edge. Buffered M4 to M6 wire costs about 60 ps per 100 um at SS, so the wire takes 220 ps.
-#
-# An input starts at a band register (60 ps clock to output), passes the home-channel hash and steering (100 ps)
-# and the wire (220 ps). With 170 ps of margin the top uses 550 ps, and the bank registers it at once.
-#
-# An output leaves a bank register and crosses the wire (220 ps), the crossbar arbitration and FIFO bypass
-# (200 ps) and the port register's setup (30 ps). With 150 ps of margin the top uses 600 ps.
-set input_budget 550
-set output_budget 600
+# Shift takes the specification's 2.0 ns at every port of the 10 ns scan clock.
+set input_budget 2000
+set output_budget 2000
 set outside [at_mean_arrival scan_clk]
 
 # Apply the budget to inputs

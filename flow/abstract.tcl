@@ -3,6 +3,9 @@
 source [file dirname [info script]]/platform.tcl
 puts "abstract: $level"
 read_db $out_dir/scan.odb
+
+# Read the constraints without the clock port's driver
+set ::views_without_clock_driver 1
 read_checked_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
