@@ -7,6 +7,10 @@ create_clock -name core_clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
+# Functional mode holds scan enable low, which selects the data input of every register. The scan enable
+# changes only under the scan clock, where the shift mode times it.
+set_case_analysis 0 [get_ports scan_en]
+
 # Port loads and drivers
 set_load 4 [all_outputs]
 

@@ -7,8 +7,7 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# Shift holds scan enable high, which selects the scan input of every register.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable stays free in shift, so that its tree and both register inputs are timed at the scan clock.
 
 # Port loads and drivers
 set_load 4 [all_outputs]

@@ -29,6 +29,10 @@ estimate_parasitics -placement
 repair_design -max_wire_length $repair_max_wire_um
 puts "place: repair_design done"
 
+# Repair setup against ideal clocks, with RVT and LVT only
+repair_timing -setup -repair_tns 100
+puts "place: repair_timing done"
+
 # Legalize
 detailed_placement
 optimize_mirroring

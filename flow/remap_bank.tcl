@@ -22,11 +22,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 # Floorplan
 #
 # The outline holds 54% of the core with standard cells, taps and macros, the measure of report_design_area.
-# The first placement measured 10,366 um2 of cells, taps and macros (four ways and two sketch rows).
-# Swapping 7,712 flops for scan flops adds 562 um2, so the core needs (10,366 + 562) / 0.54 = 20,237 um2.
-# At 1.5 times as tall as wide that is 116.2 x 174.3 um, rounded up to 216 steps of 0.54 um and 646 rows.
-set core_width 116.64
-set core_height 174.42
+# The placement at HOT_ENTRIES 8 measured 9,251 um2 of cells, taps, repair buffers and macros (four ways and two
+# sketch rows). Swapping 7,273 flops for scan flops adds 530 um2, so the core needs (9,251 + 530) / 0.54 = 18,113 um2.
+# At 1.5 times as tall as wide that is 109.9 x 164.8 um, rounded up to 204 steps of 0.54 um and 612 rows.
+set core_width 110.16
+set core_height 165.24
 
 # Keep the outer rails inside the die with a margin of four rows.
 set core_margin 1.08

@@ -105,6 +105,9 @@ eliminate_dead_logic
 set_max_fanout $repair_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $repair_max_wire_um
+
+# Repair setup again, since the fanout limit rebuilt the reset tree too
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 

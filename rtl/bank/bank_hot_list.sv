@@ -67,6 +67,7 @@ module bank_hot_list
   logic                            free_found;
   logic [INDEX_W-1:0]              free_index;
   logic [INDEX_W-1:0]              coldest_index;
+  logic [7:0]                      coldest_count;
   logic [INDEX_W-1:0]              victim_index;
   logic                            insert;
 
@@ -144,17 +145,22 @@ module bank_hot_list
     .best_index (coldest_index)
   );
 
+  // Register the coldest count
+  always_ff @(posedge clk) begin
+    coldest_count <= entry_count[coldest_index];
+  end
+
   // Decide on an insertion
-  // The coldest index trails the entries by a few cycles, so a full list
-  // weighs the new block against the victim's present count. A block that
-  // entered in those cycles can then give way only to a larger one.
+  // The coldest index and its count trail the entries by a few cycles, so a
+  // full list can replace an entry whose count rose in those cycles. That
+  // block then re-enters once its estimate reaches the threshold again.
   assign victim_index = free_found ? free_index : coldest_index;
 
   assign insert = hit_valid
                && !(|hit_match)
                && hit_counted
                && hit_count >= cfg_hot_threshold
-               && (free_found || hit_count > entry_count[coldest_index]);
+               && (free_found || hit_count > coldest_count);
 
   // Update valid and count
   always_ff @(posedge clk) begin

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
+typical-only SRAM views, 30 ps setup and 10 ps hold uncertainty. Figures that rest on the SRAM views
+are estimates. Before the clock tree, clocks are ideal and parasitics come from placement, so
+routing overflow and DRC counts are not yet measured (n/a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - bank-place-1
+     - remap_bank
+     - scan
+     - -360.5
+     - -1,189,872
+     - -22.5
+     - n/a
+     - n/a
+     - 51,504 cells, core 116.64 x 174.42 um
+     - bank-place-1.rst
+   * - bank-place-2
+     - remap_bank
+     - place
+     - -16.9
+     - -295
+     - -22.5
+     - n/a
+     - n/a
+     - 44,827 cells, 9,251 um2 (45%)
+     - bank-place-2.rst
+   * - bank-place-3
+     - remap_bank
+     - scan
+     - -82.1
+     - -835
+     - not recorded
+     - n/a
+     - n/a
+     - 44,885 cells, core 110.16 x 165.24 um, 54.2%
+     - bank-place-3.rst
+   * - bank-place-4
+     - remap_bank
+     - scan
+     - +3.4 (place), -517.7 (scan)
+     - 0 (place)
+     - -12.8
+     - n/a
+     - n/a
+     - 44,885 cells, 54.2%
+     - bank-place-3.rst
+   * - bank-place-5
+     - remap_bank
+     - scan
+     - -6.3 (after scan)
+     - -240 (after scan)
+     - -12.8
+     - n/a
+     - n/a
+     - 44,885 cells, 54.2%
+     - bank-place-3.rst
