@@ -1,5 +1,5 @@
 Bank placements 3 to 5: outline, coldest count and setup repair
-==============================================================
+===============================================================
 
 Placement 3 set the bank outline again from placement 2 and registered the hot list's coldest count
 beside its index. The outline derivation is in the bank's flow settings: 9,251 um2 of cells, taps,
