@@ -22,7 +22,7 @@ rtl_brodick_rmc := $(packages_common) $(packages_bank) $(packages_top) $(modules
 sdc_library := /opt/signoff/sdc.tcl
 synth_inputs = flow/synth.tcl flow/$(1).tcl $(rtl_$(1))
 floorplan_inputs = flow/platform.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
-pdn_inputs = flow/platform.tcl flow/pdn.tcl flow/pdn_$(1).tcl flow/$(1).tcl
+pdn_inputs = flow/platform.tcl flow/pdn.tcl flow/pdn_$(1).tcl $(wildcard flow/pdn_$(1)_*.tcl) flow/$(1).tcl
 place_inputs = flow/platform.tcl flow/place.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 scan_inputs = flow/platform.tcl flow/scan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 shift_inputs = flow/platform.tcl flow/shift.tcl flow/$(1).tcl constraints/$(1)_shift.sdc $(sdc_library)
@@ -104,13 +104,17 @@ $(bank_abstract) &: build/remap_bank/abstract.sum | build/remap_bank/scan.odb
 remap_bank-abstract: $(bank_abstract)
 .PHONY: remap_bank-abstract
 
-# Top, with the bank's abstract behind its floorplan
+# Top, with the bank's abstract behind its floorplan.
+# BANK_VIEWS names the folder that holds remap_bank.lef and remap_bank.lib. Point it at a copy to build the top
+# while the bank itself is being rebuilt, since the default folder is remade with the bank.
+BANK_VIEWS ?= build/remap_bank
+export BANK_VIEWS
+top_bank_views := $(BANK_VIEWS)/remap_bank.lef $(BANK_VIEWS)/remap_bank.lib
 $(eval $(call checksum_rule,brodick_rmc,synth))
 $(eval $(call synth_rule,brodick_rmc))
-$(eval $(call checksum_rule,brodick_rmc,floorplan,build/remap_bank/abstract.sum))
+$(eval $(call checksum_rule,brodick_rmc,floorplan,$(top_bank_views)))
 $(foreach stage,pdn place scan,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
-$(eval $(call openroad_rule,brodick_rmc,floorplan,,$(bank_abstract)))
-$(foreach stage,pdn place scan,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
+$(foreach stage,floorplan pdn place scan,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
 
 # Floorplan and scan targets on the latest placed database
 CHECK_STAGE ?= place

@@ -21,6 +21,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Functional mode selects the PLL, AXI and reference clocks at the muxes and keeps the reset synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
+# Functional mode holds scan enable low, which selects the data input of every register. The scan enable
+# changes only under the scan clock, where the shift mode times it.
+set_case_analysis 0 [get_ports scan_en]
+
 # Port loads and drivers
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -63,16 +67,14 @@ budget_outputs core_clk 400 [get_ports {mig_wr_valid mig_wr_chan[*] mig_wr_tag[*
 budget_inputs core_clk 500 [get_ports {fab_in_valid fab_in_data[*]}]
 budget_outputs core_clk 500 [get_ports {fab_out_valid fab_out_data[*]}]
 
-# Scan ports at functional speed
-budget_inputs core_clk 500 [get_ports {scan_en scan_in[*]}]
+# Scan ports at functional speed. scan_clk reaches only the test side of the clock muxes, which functional mode
+# closes, so its budget covers no path.
+budget_inputs core_clk 500 [get_ports {scan_clk scan_en scan_in[*]}]
 budget_outputs core_clk 500 [get_ports {scan_out[*]}]
 
 # AXI4-Lite
 budget_inputs axi_clk 1000 [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready axi_aresetn}]
 budget_outputs axi_clk 1000 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-
-# scan_clk reaches only the test side of the core clock mux, which functional mode closes.
-set_input_delay 0 -clock core_clk [get_ports scan_clk]
 
 # Forwarded clock, timed as data leaving the clock root
 set_output_delay 0 -clock core_clk [get_ports core_clk_out]

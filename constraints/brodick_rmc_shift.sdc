@@ -15,9 +15,10 @@ create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Shift selects scan_clk at all three muxes, bypasses the reset synchronizers and enables every scan input.
+# Shift selects scan_clk at all three muxes and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable stays free in shift, so that its tree and both register inputs are timed at the scan clock.
 
 # Port loads and drivers
 set_load 4 [all_outputs]

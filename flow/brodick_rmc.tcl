@@ -8,8 +8,14 @@ set black_box_modules {remap_bank rmc_pll}
 
 # The bank's SRAMs are declared for elaboration only, since the bank stays a black box.
 set inner_macros {fakeram_256x64 fakeregfile_128x64}
-set black_box_libs {build/remap_bank/remap_bank.lib views/rmc_pll_ss.lib}
-set extra_lefs {build/remap_bank/remap_bank.lef views/rmc_pll.lef}
+
+# Read the bank abstract from BANK_VIEWS, which make sets
+set bank_views build/remap_bank
+if {[info exists ::env(BANK_VIEWS)]} {
+  set bank_views $::env(BANK_VIEWS)
+}
+set black_box_libs [list $bank_views/remap_bank.lib views/rmc_pll_ss.lib]
+set extra_lefs [list $bank_views/remap_bank.lef views/rmc_pll.lef]
 set func_sdc constraints/brodick_rmc_func.sdc
 set shift_sdc constraints/brodick_rmc_shift.sdc
 
@@ -73,6 +79,17 @@ set strap_m8_pitch 20.0
 set strap_m9_width 1.6
 set strap_m9_pitch 20.0
 set supply_pin_layer M9
+
+# VDDA rises from the PLL's pin through a stack just north of the macro to two M9 straps, each under both VDDA
+# bumps. The bumps sit on the 40 um bump grid, the first wholly north of the keep-out.
+set pdn_wiring_script pdn_brodick_rmc_pll.tcl
+set vdda_strap_width 1.6
+set vdda_strap_gap 1.0
+set vdda_stack_gap 0.5
+set vdda_stack_height 1.6
+set vdda_clearance 1.0
+set bump_pitch 40.0
+set bump_pad 16.0
 
 # Placement
 set place_density 0.60

@@ -27,7 +27,24 @@ set pll_box [[$block findInst $pll] getBBox]
 
 # Keep cells out of the PLL and its margin
 set margin [ord::microns_to_dbu $pll_keep_out]
-odb::dbBlockage_create $block 0 0 [expr {[$pll_box xMax] + $margin}] [expr {[$pll_box yMax] + $margin}]
+set keep_out_east [expr {[$pll_box xMax] + $margin}]
+set keep_out_north [expr {[$pll_box yMax] + $margin}]
+odb::dbBlockage_create $block 0 0 $keep_out_east $keep_out_north
+
+# Start the rows beside the keep-out at its east edge.
+# The blockage alone leaves those rows under it, and tapcell would put end caps and taps there.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keep_out_north} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  set start [expr {[$box xMin] + int(ceil(double($keep_out_east - [$box xMin]) / $step)) * $step}]
+  set sites [expr {([$box xMax] - $start) / $step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start [$box yMin] $orient HORIZONTAL $sites $step
+}
 
 # Block signal routing over the PLL on every layer, leaving its north pin strip open
 set strip [ord::microns_to_dbu $pll_pin_strip]

@@ -10,8 +10,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 source [file dirname [info script]]/pdn_$level.tcl
 global_connect
 
-# Build and check the grid
+# Build the grid and any wiring of the level's own
 pdngen
+if {[info exists pdn_wiring_script]} {
+  source [file dirname [info script]]/$pdn_wiring_script
+}
+
+# Check every supply
 foreach net $supply_nets {
   check_power_grid -net $net
 }

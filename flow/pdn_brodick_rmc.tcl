@@ -2,8 +2,9 @@
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# PLL supply on its own net
+# Put the PLL supply on its own net
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set vdda [odb::dbNet_create $block VDDA]
 $vdda setSpecial
 $vdda setSigType POWER
@@ -35,14 +36,36 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# VDDA stack from M9 north of the keep-out down to the PLL's M5 pin
-set pll_box [[$block findInst [lindex [instances_of $pll_master] 0]] getBBox]
-set pin_x [expr {[ord::dbu_to_microns [$pll_box xMin]] + 28.8}]
-set pin_top [ord::dbu_to_microns [$pll_box yMax]]
-set stack_top [expr {$pin_top + $pll_keep_out + 4.0}]
-set wire [odb::dbSWire_create $vdda ROUTED]
-foreach {layer width} {M5 0.96 M6 0.96 M7 0.96 M8 1.6 M9 1.6} {
-  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] \
-    [ord::microns_to_dbu [expr {$pin_x - $width / 2}]] [ord::microns_to_dbu [expr {$pin_top - 1.0}]] \
-    [ord::microns_to_dbu [expr {$pin_x + $width / 2}]] [ord::microns_to_dbu $stack_top] STRIPE
+# Find the PLL's VDDA pin
+set pll [$block findInst [lindex [instances_of $pll_master] 0]]
+set pll_north [ord::dbu_to_microns [[$pll getBBox] yMax]]
+set pin_box [[$pll findITerm VDDA] getBBox]
+set vdda_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set vdda_pin_width [ord::dbu_to_microns [$pin_box dx]]
+set vdda_pin_south [ord::dbu_to_microns [$pin_box yMin]]
+
+# Lay out the VDDA stack and its straps
+set stack_width [expr {2 * $vdda_strap_width + $vdda_strap_gap}]
+set stack_west [expr {$vdda_x - $stack_width / 2}]
+set stack_east [expr {$vdda_x + $stack_width / 2}]
+set stack_south [expr {$pll_north + $vdda_stack_gap}]
+set stack_north [expr {$stack_south + $vdda_stack_height}]
+set first_bump_y [expr {$pll_north + $pll_keep_out + $bump_pad / 2}]
+set bump_centres [list $first_bump_y [expr {$first_bump_y + $bump_pitch}]]
+set strap_north [expr {[lindex $bump_centres end] + $bump_pad / 2}]
+
+# Keep the VDD and VSS grid clear of the VDDA wiring while pdngen runs.
+# The PLL wiring script removes these obstructions again once it has drawn VDDA.
+proc clear_area {layer x0 y0 x1 y1} {
+  set margin $::vdda_clearance
+  set area [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
+    [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
+  lappend ::vdda_clearances $area
 }
+set vdda_clearances {}
+clear_area M5 [expr {$vdda_x - $vdda_pin_width / 2}] $pll_north [expr {$vdda_x + $vdda_pin_width / 2}] $stack_north
+foreach layer {M6 M7 M8} {
+  clear_area $layer $stack_west $stack_south $stack_east $stack_north
+}
+clear_area M9 $stack_west $stack_south $stack_east $strap_north

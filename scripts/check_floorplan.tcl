@@ -16,7 +16,7 @@ set targets {
     edges {bottom *}
   }
   brodick_rmc {
-    top_layer M7 supply_pin_layer M9 keep_out_um 8.0 channel_max_um 12.0
+    top_layer M7 supply_pin_layer M9 keep_out_um 8.0 channel_max_um 12.0 pin_row_um 1.0
     edges {
       top {ddr* mig_* fab_in_*}
       bottom {host_* fab_out_* core_clk_out}
@@ -212,9 +212,11 @@ foreach net $supply_nets {
   verdict grid_$net $connected [expr {$connected ? "all shapes connected" : $message}]
 }
 
-# Hold the PLL keep-out, blockages and grid hole
+# Hold the PLL keep-out, blockages and grid hole.
+# The PLL's pins lie in a row along its north edge, so routing and its own supply wires may enter that row alone.
 if {[dict exists $target keep_out_um]} {
   set keep_out [expr {round([dict get $target keep_out_um] * $dbu)}]
+  set pin_row [expr {round([dict get $target pin_row_um] * $dbu)}]
   foreach pll [instances_of rmc_pll] {
     set box [[$block findInst $pll] getBBox]
     set x0 [expr {[$box xMin] - $keep_out}]
@@ -241,7 +243,7 @@ if {[dict exists $target keep_out_um]} {
     set blocked {}
     foreach obstruction [$block getObstructions] {
       set area [$obstruction getBBox]
-      if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+      if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax] - $pin_row} {
         lappend blocked [[$area getTechLayer] getName]
       }
     }
@@ -256,7 +258,7 @@ if {[dict exists $target keep_out_um]} {
     foreach net {VDD VSS} {
       foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-          if {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+          if {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] - $pin_row && [$wire yMax] > [$box yMin]} {
             lappend grid_over "$net [[$wire getTechLayer] getName]"
           }
         }
