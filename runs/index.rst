@@ -69,3 +69,13 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 44,885 cells, 54.2%
      - bank-place-3.rst
+   * - top-place-1
+     - brodick_rmc
+     - scan
+     - -1016.7 (place), -1034.3 (scan)
+     - -376,400 (place)
+     - -22.5
+     - n/a
+     - n/a
+     - 93,526 um2, die 525.20 x 283.58 um
+     - top-place-1.rst
