@@ -203,8 +203,11 @@ module bank_sketch
     always_comb begin
       case (update_op)
         OP_COUNT: begin
-          write_data[row] = base_data;
-          write_data[row][update_lane[row]*8 +: 8] = lane_next[row];
+          // Build the word lane by lane, since a write at a variable part-select
+          // was lost when Yosys read this block back.
+          for (int lane = 0; lane < LANES; lane++) begin
+            write_data[row][lane*8 +: 8] = (LANE_W'(lane) == update_lane[row]) ? lane_next[row] : base_data[lane*8 +: 8];
+          end
         end
         OP_HALVE: begin
           write_data[row] = (base_data >> 1) & {LANES{8'h7F}};
