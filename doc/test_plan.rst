@@ -19,6 +19,12 @@ You start a run with ``build/tb/obj/Vbrodick_rmc_tb +test=NAME``. ``tb/runs.txt`
 plusargs of every run. ``+period_ns`` sets the ``ref_clk`` period (10 ns by default), and
 ``+seed`` seeds the random choices.
 
+Every run must pass from any start state and with any seed. Check a change with
+``+verilator+seed+1`` to ``+verilator+seed+4`` and with ``+verilator+rand+reset+2`` (random state)
+and ``+verilator+rand+reset+1`` (all ones). The scenarios that a run needs, such as two
+migrations from one bank at once, are built by the traffic and then checked, so they do not
+depend on the seed.
+
 Environment
 -----------
 
@@ -38,7 +44,8 @@ Environment
      - ``rmc_host_driver.sv``
      - Offers a read and a write header every cycle, or one header at a time. Blocks come from a
        pool and a list of hot blocks, each hot block with its share of traffic and of writes.
-       Every header has its own tag and random attributes.
+       Every header has its own tag and random attributes. A single header that a run sends is
+       offered ahead of the pool traffic on its port.
    * - DDR channels
      - ``rmc_ddr_channel.sv``
      - Four models with eight slots each. Requests finish in order after a random service time
@@ -106,6 +113,11 @@ Checks in every run
        where the channel model drops the header and the run prints a note. All four
        ``ddrN_rst_n`` move together. The AXI
        port accepts and answers nothing while ``axi_aresetn`` is 0.
+   * - Start state
+     - The block may start with any register value. The bench holds all three resets from time 0
+       and judges the core outputs only after three ``core_clk_out`` edges, and the AXI outputs
+       only after three ``axi_aclk`` edges in reset. Before that the DDR channel models ignore
+       their ports.
 
 Runs
 ----
@@ -135,22 +147,28 @@ Runs
        ``scan_clk`` at 100 MHz, and ``core_clk_out`` must follow it.
    * - Pass-through, R10 (clock leaves the block)
    * - ``migration``
-     - Loads channel 0 with slow service and three hot blocks in bank 0 at 20% (reads only), 5%
-       and 10% of traffic (half writes), with new blocks joining the pool every 100 cycles so
-       that misses run alongside. It needs completed migrations, two overlapping migrations from
-       one bank, copy phases within 2,000 cycles and at most 32 host headers on the source port
-       during a copy read phase. It then loads the moved block's new channel, which must move
+     - Loads channel 0 with slow service and four hot blocks in bank 0. With migration still off,
+       two read-only blocks at 20% and 15% of traffic take 40 and 24 headers, so that both are
+       in the hot list and the first is the hottest, and ``STATUS`` must show channel 0 loaded.
+       Two blocks at 10% and 5% (half writes) then join, and migration is enabled. The second
+       staging buffer takes the second block while the first is being copied. New blocks join
+       the pool every 100 cycles so that misses run alongside. The run needs completed
+       migrations, two overlapping migrations from one bank, copy phases within 2,000 cycles and
+       at most 32 host headers on the source port during a copy read phase. It then loads the moved block's new channel, which must move
        that block again, reads back every moved block and checks ``MIG_COUNT``,
        ``CANCEL_COUNT`` and ``FREE_COUNT``. It prints the outcome of review case 5 as a
        ``NOTE`` line and does not fail on it.
    * - R1, R2, R3, R4, R5, R6, C4, C5
    * - ``miss``
      - Sends traffic to new blocks and to blocks that firmware remapped before enabling, and
-       bursts of five headers to cold blocks, each of which must cost one table read. It then
-       starts migrations and, once a block's copy has begun, evicts the block with four blocks of
-       its set, writes and reads it, so that its fill returns during the hold. In the second
-       round the bench holds back the fill until the table write has left, so that the fill
-       arrives after the update.
+       bursts of five headers to cold blocks, each of which must cost one table read. Two rounds
+       follow, each with migration off at first. The bench heats one block of bank 0 until it is
+       the hottest on loaded channel 0 and stops its traffic. It then evicts the block with
+       four new blocks of its set, repeating until a read of the block costs a table read, and
+       holds that table line back on the return port. Migration is then enabled, so the watch
+       is armed with the miss open, and a write and a read of the block merge behind it. In
+       round 0 the fill is released at once and must return during the copy. In round 1 it is
+       released after the table write and must return after it. Each migration must complete.
    * - R1
    * - ``ecc``
      - Injects a single error into a fill in bank 1 on a remapped block, a double error in bank 2
@@ -167,7 +185,8 @@ Runs
        alone, drains, and checks that ``LOAD`` and the loaded mask return to 0.
    * - R11 (queue full)
    * - ``reset_core``
-     - Asserts ``rst_n`` alone during a migration under load. A core register must answer SLVERR
+     - Heats one block of bank 0 before migration is enabled, then asserts ``rst_n`` alone during
+       its migration under load. A core register must answer SLVERR
        during the reset and ``PLL_DIV`` must answer. After release every core register must hold
        its reset value and ready must stay 0 for 500 cycles until firmware sets ``TABLE_BASE`` and
        ``CTRL.enable``. The host driver keeps its header valid through the reset, so the first
@@ -201,7 +220,8 @@ Runs
        traffic, reads only until its last copy beat, after which the bench stalls the table
        line's channel for 400 cycles and half of the block's headers become writes, so that the
        hold buffer fills after the commit. The migration must complete, and the data check must
-       find every write.
+       find every write. In both cases the block takes its headers before migration is enabled,
+       so that it is the hottest when the first offer is taken.
    * - C1, C2
 
 Figures
@@ -229,8 +249,10 @@ What is not tested
 The bench cannot see inside the block, so the following are checked only through their effect at
 the ports:
 
-- The sketch counts and the hot-list choice. A migration of a block other than the one the bench
-  made hottest passes, as long as it is correct.
+- The exact sketch counts and hot-list contents. They are seen only through the choice of block:
+  the ``migration``, ``miss``, ``reset_core`` and ``counterexamples`` runs wait for the block that
+  the bench made hottest, and fail if it is never copied. Other migrations pass as long as they
+  are correct.
 - The replay of a lookup that read the set just before an update, and the watch acknowledgement
   timing. Both are exercised by traffic to a block during its migration, and only the data,
   order and location checks judge them.

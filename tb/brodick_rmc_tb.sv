@@ -203,12 +203,12 @@ module brodick_rmc_tb;
   string test_name;
   real ref_period_ns = 10.0;
   real watchdog_us = 200.0;
-  bit scan_clock_on;
-  bit ready_allowed;
-  bit host_up;
-  bit pass_check_on;
+  bit scan_clock_on = 1'b0;
+  bit ready_allowed = 1'b0;
+  bit host_up = 1'b0;
+  bit pass_check_on = 1'b0;
   int write_ready_percent = 100;
-  int quiet_cycles;
+  int quiet_cycles = 0;
   csr_model csr = new();
 
   // Clock generators
@@ -227,9 +227,31 @@ module brodick_rmc_tb;
     cycle++;
   end
 
+  // Judge no output before the resets have acted. Every run holds all three resets from time 0,
+  // and the core stays in reset until the PLL locks, so the first core edges all fall in reset.
+  int core_reset_edges = 0;
+  int axi_reset_edges = 0;
+  always @(posedge core_clk_out) begin
+    if (core_reset_edges < 3)
+      core_reset_edges++;
+    if (core_reset_edges >= 3 && !core_reset_acted) begin
+      core_reset_acted = 1'b1;
+      $display("%0t: core reset has acted, judging core outputs from here", $time);
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    if (!axi_aresetn && axi_reset_edges < 3)
+      axi_reset_edges++;
+    if (axi_reset_edges >= 3 && !axi_reset_acted) begin
+      axi_reset_acted = 1'b1;
+      $display("%0t: AXI reset has acted, judging AXI outputs from here", $time);
+    end
+  end
+
   // Host ready only when firmware allows it
   always @(negedge core_clk_out) begin
-    if ((host_rd_ready || host_wr_ready) && (!ready_allowed || !rst_n))
+    if (core_reset_acted && (host_rd_ready || host_wr_ready) && (!ready_allowed || !rst_n))
       error($sformatf("host ready high (rd %b wr %b) before CTRL.enable or in reset", host_rd_ready, host_wr_ready));
     quiet_cycles = rst_n ? quiet_cycles + 1 : 0;
   end
@@ -244,11 +266,13 @@ module brodick_rmc_tb;
   // Core reset seen by the channels
   logic port_rst_seen = 1'b1;
   always @(negedge core_clk_out) begin
-    if (port_rst_n != 4'hF && port_rst_n != 4'h0)
-      error($sformatf("ddrN_rst_n differ: %b", port_rst_n));
-    if (!port_rst_n[0] && port_rst_seen)
-      core_reset();
-    port_rst_seen = port_rst_n[0];
+    if (core_reset_acted) begin
+      if (port_rst_n != 4'hF && port_rst_n != 4'h0)
+        error($sformatf("ddrN_rst_n differ: %b", port_rst_n));
+      if (!port_rst_n[0] && port_rst_seen)
+        core_reset();
+      port_rst_seen = port_rst_n[0];
+    end
   end
 
   // Write data ready
@@ -260,7 +284,7 @@ module brodick_rmc_tb;
   int ret_beat = 4;
   always @(negedge core_clk_out) begin
     mig_ret_valid <= 1'b0;
-    if (!port_rst_n[0]) begin
+    if (!core_reset_acted || !port_rst_n[0]) begin
       ret_beat = 4;
     end else begin
       if (ret_beat == 4) begin
@@ -706,7 +730,7 @@ module brodick_rmc_tb;
   endtask
 
   // Common migration setup: channel 0 loaded, the rest fast
-  task automatic migration_setup(int hot_threshold = 8);
+  task automatic migration_setup(int hot_threshold = 8, logic [31:0] ctrl = 32'h3);
     service(0, 40, 80);
     for (int c = 1; c < CHANNELS; c++)
       service(c, 6, 14);
@@ -715,7 +739,66 @@ module brodick_rmc_tb;
     csr_write(CSR_LOAD_THRESHOLD, 32'h0000_6030);
     for (int c = 0; c < CHANNELS; c++)
       push_frames(c, 8);
-    csr_write(CSR_CTRL, 32'h3);
+    csr_write(CSR_CTRL, ctrl);
+  endtask
+
+  // Give a block a share of traffic and wait until the host port has taken enough headers to it
+  task automatic heat(logic [27:0] block, int percent, int write_percent, int count);
+    int index;
+    int waited;
+    index = u_host.hot.size();
+    add_hot(block, percent, write_percent);
+    waited = 0;
+    while (hot_accepted(index) < count && waited < 30000) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (hot_accepted(index) < count)
+      error($sformatf("block %h took only %0d headers in %0d cycles", block, hot_accepted(index), waited));
+    else
+      $display("cycle %0d: block %h is hot after %0d headers", cycle, block, hot_accepted(index));
+  endtask
+
+  function automatic longint unsigned hot_accepted(int index);
+    return index < u_host.accepted_hot.size() ? u_host.accepted_hot[index] : 0;
+  endfunction
+
+  // Stop the traffic share of one hot block
+  task automatic cool(logic [27:0] block);
+    for (int i = 0; i < u_host.hot.size(); i++)
+      if (u_host.hot[i] == block)
+        u_host.hot_percent[i] = 0;
+  endtask
+
+  // Wait until STATUS shows a channel loaded
+  task automatic wait_loaded(int chan);
+    logic [31:0] status;
+    status = '0;
+    for (int i = 0; i < 200 && !status[4 + chan]; i++) begin
+      csr_read(CSR_STATUS, status);
+      if (!status[4 + chan])
+        cycles(50);
+    end
+    if (!status[4 + chan])
+      error($sformatf("channel %0d never showed loaded in STATUS", chan));
+    else
+      $display("cycle %0d: STATUS shows channel %0d loaded", cycle, chan);
+  endtask
+
+  // Wait until a copy of one block has started on a staging buffer
+  task automatic wait_copy(logic [27:0] block, int limit, output int buffer);
+    int waited;
+    waited = 0;
+    buffer = -1;
+    while (buffer < 0 && waited < limit) begin
+      for (int b = 0; b < 2; b++)
+        if (mig[b].active && !mig[b].done && mig[b].block == block)
+          buffer = b;
+      if (buffer < 0) begin
+        cycles(1);
+        waited++;
+      end
+    end
   endtask
 
   // Background pool: blocks on channel 0 and elsewhere
@@ -745,6 +828,7 @@ module brodick_rmc_tb;
   task automatic run_migration();
     logic [27:0] pool[$];
     logic [27:0] hot20;
+    logic [27:0] hot15;
     logic [27:0] hot5;
     logic [27:0] hot10;
     logic [27:0] moved;
@@ -760,18 +844,25 @@ module brodick_rmc_tb;
     watchdog_us = 300.0;
     service_all(6, 14);
     power_up();
-    migration_setup();
+    migration_setup(8, 32'h1);
     u_host.line_span = 8;
     mixed_pool(pool, 48, 48);
     hot20 = new_block(0);
+    hot15 = new_block(0);
     hot5 = new_block(0);
     hot10 = new_block(0);
-    add_hot(hot20, 20, 0);
-    add_hot(hot5, 5, 50);
-    add_hot(hot10, 10, 50);
     traffic(pool, 1, 1);
 
-    // Phase 1: channel 0 loaded, three hot blocks in bank 0
+    // Heat two read-only blocks of bank 0 well past the threshold before migration is enabled,
+    // so that the second buffer takes the second block while the first is still being copied
+    heat(hot20, 20, 0, 40);
+    heat(hot15, 15, 0, 24);
+    add_hot(hot10, 10, 50);
+    add_hot(hot5, 5, 50);
+    wait_loaded(0);
+
+    // Phase 1: channel 0 loaded, four hot blocks in bank 0
+    csr_write(CSR_CTRL, 32'h3);
     start_count = u_host.accepted;
     start_cycle = cycle;
     run_until_migrations(pool, 3, 40000, 1);
@@ -834,11 +925,40 @@ module brodick_rmc_tb;
     check_free_counts();
   endtask
 
-  // Conflict blocks for one block: same bank and set
-  function automatic void conflict_blocks(logic [27:0] block, ref logic [27:0] list[$]);
-    for (int i = 0; i < 4; i++)
-      list.push_back(new_block(home_channel(block), block[7:0]));
-  endfunction
+  // Evict a block with four new blocks of its bank and set, then read it until a table read shows
+  // the miss. Its table line is held back from the return port until the bench lets it go.
+  task automatic open_held_miss(logic [27:0] block);
+    int reads_before;
+    int waited;
+    hold_table_line = table_line(table_base, block);
+    hold_table_line_valid = 1'b1;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      logic [27:0] conflicts[$];
+      for (int i = 0; i < 4; i++) begin
+        conflicts.push_back(new_block(home_channel(block), block[7:0]));
+        u_host.send_one(conflicts[i], 6'd0, 1'b0);
+      end
+      waited = 0;
+      while (waited < 3000 && !(fetched.exists(conflicts[0]) && fetched.exists(conflicts[1]) &&
+                                fetched.exists(conflicts[2]) && fetched.exists(conflicts[3]))) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(100);
+      reads_before = table_reads.exists(block) ? table_reads[block] : 0;
+      u_host.send_one(block, 6'd0, 1'b0);
+      waited = 0;
+      while (waited < 400 && (table_reads.exists(block) ? table_reads[block] : 0) == reads_before) begin
+        cycles(1);
+        waited++;
+      end
+      if (table_reads[block] != reads_before) begin
+        $display("cycle %0d: block %h evicted, its miss is open (attempt %0d)", cycle, block, attempt);
+        return;
+      end
+    end
+    error($sformatf("block %h stayed cached after four rounds of evictions", block));
+  endtask
 
   // Misses, merges and fills around a migration
   task automatic run_miss();
@@ -847,7 +967,6 @@ module brodick_rmc_tb;
     logic [27:0] burst[$];
     logic [27:0] hot_a;
     logic [27:0] hot_b;
-    logic [27:0] evict[$];
     int merged;
     watchdog_us = 300.0;
     service_all(10, 40);
@@ -898,58 +1017,66 @@ module brodick_rmc_tb;
     if (merged != burst.size())
       error("a burst to one cold block sent more than one table read");
 
-    // Fill during the hold and after the update
-    migration_setup(6);
+    // Fills of a block whose watch is armed: one during the copy, one after the update
+    migration_setup(6, 32'h1);
     pool.delete();
     mixed_pool(pool, 32, 32);
     hot_a = new_block(0);
     hot_b = new_block(0);
-    conflict_blocks(hot_a, evict);
-    conflict_blocks(hot_b, evict);
-    add_hot(hot_a, 30, 0);
-    add_hot(hot_b, 20, 0);
     traffic(pool, 1, 1);
     for (int round = 0; round < 2; round++) begin
       int b;
       int waited;
+      longint unsigned released;
       logic [27:0] target;
-      waited = 0;
-      while (!(mig[0].active && !mig[0].done) && !(mig[1].active && !mig[1].done) && waited < 30000) begin
-        cycles(1);
-        waited++;
-      end
-      b = (mig[0].active && !mig[0].done) ? 0 : 1;
-      target = mig[b].block;
-      if (!mig[b].active) begin
-        error("no migration started in the miss run");
+      target = round == 0 ? hot_a : hot_b;
+
+      // Make the block the hottest of channel 0, then stop its traffic
+      heat(target, 30, 0, 40);
+      cool(target);
+      cycles(300);
+      wait_loaded(0);
+
+      // Leave a miss for the block open, its table line held back
+      open_held_miss(target);
+
+      // The arm finds the miss open; a write then merges behind the read
+      csr_write(CSR_CTRL, 32'h3);
+      wait_copy(target, 20000, b);
+      if (b < 0) begin
+        error($sformatf("round %0d: block %h was not migrated", round, target));
+        hold_table_line_valid = 1'b0;
         break;
       end
-      $display("cycle %0d: evicting block %h during its copy (round %0d)", cycle, target, round);
-      for (int i = 0; i < u_host.hot.size(); i++)
-        if (u_host.hot[i] == target)
-          u_host.hot_percent[i] = 0;
-      if (round == 1) begin
-        hold_table_line = table_line(table_base, target);
-        hold_table_line_valid = 1'b1;
-      end
-      for (int i = 0; i < evict.size(); i++)
-        if (evict[i][7:0] == target[7:0])
-          u_host.send_one(evict[i], 6'd0, 1'b0);
-      cycles(30);
+      $display("cycle %0d: copy of block %h started on buffer %0d with its miss open (round %0d)", cycle, target, b, round);
       u_host.send_one(target, 6'd1, 1'b1);
-      u_host.send_one(target, 6'd1, 1'b0);
+      u_host.send_one(target, 6'd2, 1'b0);
+
+      // Return the fill at once in round 0, and after the table write in round 1
       waited = 0;
-      while (mig[b].active && !mig[b].table_sent && waited < 20000) begin
+      while (round == 1 && mig[b].active && !mig[b].table_sent && waited < 20000) begin
         cycles(1);
         waited++;
       end
       cycles(20);
+      released = cycle;
       hold_table_line_valid = 1'b0;
-      cycles(200);
-      $display("round %0d: block %h table write at %0d, its last table line return at %0d, copy writes from %0d",
-               round, target, mig[b].table_cycle, fill_return_cycle.exists(target) ? fill_return_cycle[target] : 0,
-               mig[b].first_write);
-      while (mig[b].active && !mig[b].done && waited < 20000) begin
+      waited = 0;
+      while ((fill_return_cycle[target] < released || (mig[b].active && !mig[b].done)) && waited < 20000) begin
+        cycles(1);
+        waited++;
+      end
+      $display("round %0d: block %h copy from %0d, table write at %0d, fill returned at %0d",
+               round, target, mig[b].first_read, mig[b].table_cycle, fill_return_cycle[target]);
+      if (!mig[b].done)
+        error($sformatf("round %0d: migration of block %h did not complete", round, target));
+      else if (round == 0 && !(fill_return_cycle[target] > mig[b].first_read && fill_return_cycle[target] < mig[b].table_cycle))
+        error($sformatf("round 0: the fill of block %h did not return during its copy", target));
+      else if (round == 1 && fill_return_cycle[target] <= mig[b].table_cycle)
+        error($sformatf("round 1: the fill of block %h did not return after its table write", target));
+      csr_write(CSR_CTRL, 32'h1);
+      waited = 0;
+      while (migration_busy() && waited < 20000) begin
         cycles(1);
         waited++;
       end
@@ -1074,10 +1201,12 @@ module brodick_rmc_tb;
     watchdog_us = 250.0;
     service_all(6, 14);
     power_up();
-    migration_setup();
+    migration_setup(8, 32'h1);
     mixed_pool(pool, 48, 48);
-    add_hot(new_block(0), 30, 0);
     traffic(pool, 1, 1);
+    heat(new_block(0), 30, 0, 24);
+    wait_loaded(0);
+    csr_write(CSR_CTRL, 32'h3);
     waited = 0;
     while (!migration_busy() && waited < 30000) begin
       cycles(1);
@@ -1408,13 +1537,15 @@ module brodick_rmc_tb;
     watchdog_us = 300.0;
     service_all(6, 14);
     power_up();
-    migration_setup();
+    migration_setup(8, 32'h1);
     mixed_pool(pool, 64, 48);
 
     // Case 1: one very hot block, both staging buffers free
     single = new_block(0);
-    add_hot(single, 40, 2);
     traffic(pool, 1, 1);
+    heat(single, 40, 2, 24);
+    wait_loaded(0);
+    csr_write(CSR_CTRL, 32'h3);
     run_until_migrations(pool, 1, 30000, 0);
     cycles(3000);
     $display("review case 1: %0d migrations, %0d without update; the block was never on both buffers at once",
@@ -1430,10 +1561,11 @@ module brodick_rmc_tb;
       commit_block = new_block(0);
       table_chan = table_channel(table_base, commit_block);
     end while (table_chan == 0);
-    add_hot(commit_block, 50, 0);
     for (int i = 0; i < 12; i++)
       pool.push_back(new_block(table_chan));
     u_host.pool = pool;
+    heat(commit_block, 50, 0, 32);
+    wait_loaded(0);
     csr_write(CSR_CTRL, 32'h3);
     waited = 0;
     b = 0;

@@ -25,7 +25,7 @@ module rmc_axi_master
 );
 
   int timeout_cycles = 4000;
-  int transfers;
+  int transfers = 0;
 
   initial begin
     awvalid = 1'b0;
@@ -41,7 +41,7 @@ module rmc_axi_master
 
   // Nothing may be accepted or answered while the port is in reset
   always @(negedge aclk)
-    if (!aresetn && (awready || wready || arready || bvalid || rvalid))
+    if (axi_reset_acted && !aresetn && (awready || wready || arready || bvalid || rvalid))
       error($sformatf("AXI port active in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                       awready, wready, arready, bvalid, rvalid));
 

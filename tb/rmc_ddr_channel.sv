@@ -34,9 +34,9 @@ module rmc_ddr_channel
   int service_min = 20;
   int service_max = 60;
   int outlier_percent = 10;
-  bit stalled;
-  int requests;
-  int max_in_use;
+  bit stalled = 1'b0;
+  int requests = 0;
+  int max_in_use = 0;
 
   slot_t slots[$];
   write_line_t write_lines[logic [15:0]][$];
@@ -164,8 +164,12 @@ module rmc_ddr_channel
   always @(negedge clk) begin
     req_credit <= 1'b0;
 
+    // Ignore the port until the core reset has acted at power-up
+    if (!core_reset_acted) begin
+      port_rst_seen = 1'b1;
+
     // A header in the first cycle of the reset is dropped, as a controller in reset would
-    if (!port_rst_n) begin
+    end else if (!port_rst_n) begin
       if (req_valid && port_rst_seen)
         note($sformatf("ddr%0d_req_valid high in the first cycle of ddr%0d_rst_n low, header %h dropped", channel, channel, req_hdr));
       else if (req_valid)

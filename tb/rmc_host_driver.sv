@@ -14,25 +14,27 @@ module rmc_host_driver
 );
 
   // Traffic settings
-  bit read_on;
-  bit write_on;
+  bit read_on = 1'b0;
+  bit write_on = 1'b0;
   int offer_percent = 100;
   logic [27:0] pool[$];
   logic [27:0] hot[$];
   int hot_percent[$];
   int hot_write_percent[$];
   int line_span = 64;
-  logic [27:0] single_block;
-  bit single_pending;
-  bit single_write;
+
+  // One header a port from send_one, offered ahead of the pool traffic
+  bit single_pending[2] = '{1'b0, 1'b0};
+  bit single_shown[2] = '{1'b0, 1'b0};
+  logic [33:0] single_line[2];
 
   // Accept counters
-  longint unsigned accepted;
+  longint unsigned accepted = 0;
   longint unsigned accepted_hot[$];
-  longint unsigned window_accepted;
+  longint unsigned window_accepted = 0;
 
-  bit rd_fired;
-  bit wr_fired;
+  bit rd_fired = 1'b0;
+  bit wr_fired = 1'b0;
   logic [15:0] tag_next = 16'h0001;
 
   initial begin
@@ -88,37 +90,41 @@ module rmc_host_driver
       end
   endfunction
 
-  // Send one header and wait until it is accepted
+  function automatic logic [79:0] single_header(bit write, logic [15:0] other_tag);
+    single_shown[write] = 1'b1;
+    return make_hdr(24'($urandom), free_tag(other_tag), write ? OP_HOST_WRITE : OP_HOST_READ, single_line[write]);
+  endfunction
+
+  // Send one header and wait until it is accepted. Only the clocked block below drives the
+  // port, so a single header cannot be overwritten by the pool traffic of the same edge.
   task automatic send_one(logic [27:0] block, logic [5:0] line, bit write);
-    logic [79:0] hdr;
-    @(negedge clk);
-    hdr = make_hdr(24'($urandom), free_tag(write ? rd_hdr[55:40] : wr_hdr[55:40]), write ? OP_HOST_WRITE : OP_HOST_READ, {block, line});
-    if (write) begin
-      wr_hdr = hdr;
-      wr_valid = 1'b1;
-    end else begin
-      rd_hdr = hdr;
-      rd_valid = 1'b1;
-    end
-    single_pending = 1'b1;
-    single_write = write;
-    while (single_pending)
+    while (single_pending[write])
+      @(negedge clk);
+    single_line[write] = {block, line};
+    single_pending[write] = 1'b1;
+    while (single_pending[write])
       @(negedge clk);
   endtask
 
   always @(negedge clk) begin
 
-    // Present the next headers after a handshake
-    if (rd_fired || (!rd_valid && !single_pending)) begin
+    // Present the next headers after a handshake, a single header first
+    if (rd_fired || !rd_valid) begin
       rd_valid = 1'b0;
-      if (read_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
+      if (single_pending[0] && !single_shown[0]) begin
+        rd_hdr = single_header(1'b0, wr_hdr[55:40]);
+        rd_valid = 1'b1;
+      end else if (read_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
         rd_hdr = next_header(1'b0, wr_hdr[55:40]);
         rd_valid = 1'b1;
       end
     end
-    if (wr_fired || (!wr_valid && !single_pending)) begin
+    if (wr_fired || !wr_valid) begin
       wr_valid = 1'b0;
-      if (write_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
+      if (single_pending[1] && !single_shown[1]) begin
+        wr_hdr = single_header(1'b1, rd_hdr[55:40]);
+        wr_valid = 1'b1;
+      end else if (write_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
         wr_hdr = next_header(1'b1, rd_hdr[55:40]);
         wr_valid = 1'b1;
       end
@@ -135,8 +141,14 @@ module rmc_host_driver
       host_accept(wr_hdr, 1'b1);
       count_accept(wr_hdr);
     end
-    if (single_pending && ((single_write && wr_fired) || (!single_write && rd_fired)))
-      single_pending = 1'b0;
+    if (single_shown[0] && rd_fired) begin
+      single_shown[0] = 1'b0;
+      single_pending[0] = 1'b0;
+    end
+    if (single_shown[1] && wr_fired) begin
+      single_shown[1] = 1'b0;
+      single_pending[1] = 1'b0;
+    end
   end
 
 endmodule

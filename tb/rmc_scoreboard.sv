@@ -52,10 +52,14 @@ package rmc_scoreboard;
   } migration_t;
 
   // Run state
-  longint unsigned cycle;
-  int errors;
-  int notes;
-  bit verbose;
+  longint unsigned cycle = 0;
+  int errors = 0;
+  int notes = 0;
+  bit verbose = 0;
+
+  // Outputs are judged only once each domain's reset has acted
+  bit core_reset_acted = 0;
+  bit axi_reset_acted = 0;
   logic [27:0] table_base = 28'h0C0_0000;
   longint unsigned serial_next = 1;
   localparam logic [27:0] FRAME_POOL_BASE = 28'h0E0_0000;
@@ -71,15 +75,15 @@ package rmc_scoreboard;
   bit touched[logic [27:0]];
   bit fetched[logic [27:0]];
   int table_reads[logic [27:0]];
-  longint unsigned accepted_reads;
-  longint unsigned accepted_writes;
-  longint unsigned departed_host;
-  longint unsigned checked_reads;
-  longint unsigned max_latency;
-  int latency_by_bank[CHANNELS];
+  longint unsigned accepted_reads = 0;
+  longint unsigned accepted_writes = 0;
+  longint unsigned departed_host = 0;
+  longint unsigned checked_reads = 0;
+  longint unsigned max_latency = 0;
+  int latency_by_bank[CHANNELS] = '{default: 0};
   int latency_bound = 2000;
   longint unsigned last_move[logic [27:0]];
-  int late_headers;
+  int late_headers = 0;
 
   // Block locations
   bit remapped_block[logic [27:0]];
@@ -89,14 +93,14 @@ package rmc_scoreboard;
 
   // Free frames and migrations
   bit free_pool[CHANNELS][logic [27:0]];
-  int pool_next[CHANNELS];
-  migration_t mig[2];
-  int migrations_done;
-  int migrations_cancelled;
-  int overlap_same_bank;
-  longint unsigned copy_read_cycles_max;
-  longint unsigned copy_write_cycles_max;
-  int host_on_source_max;
+  int pool_next[CHANNELS] = '{default: 0};
+  migration_t mig[2] = '{default: '{default: 0}};
+  int migrations_done = 0;
+  int migrations_cancelled = 0;
+  int overlap_same_bank = 0;
+  longint unsigned copy_read_cycles_max = 0;
+  longint unsigned copy_write_cycles_max = 0;
+  int host_on_source_max = 0;
   logic [27:0] completed_blocks[$];
   logic [27:0] cancelled_blocks[$];
 
@@ -109,8 +113,8 @@ package rmc_scoreboard;
     bit held;
   } return_t;
   return_t returns[$];
-  bit hold_table_line_valid;
-  logic [33:0] hold_table_line;
+  bit hold_table_line_valid = 0;
+  logic [33:0] hold_table_line = '0;
   longint unsigned fill_return_cycle[logic [27:0]];
 
   function automatic void error(string text);
@@ -446,8 +450,10 @@ package rmc_scoreboard;
         $display("cycle %0d: migration on buffer %0d of block %h from channel %0d frame %h", cycle, b, block, chan, hdr[33:6]);
         if (mig[1 - b].active && !mig[1 - b].done && mig[1 - b].block == block)
           error($sformatf("block %h is being copied on both staging buffers", block));
-        if (mig[1 - b].active && !mig[1 - b].done && home_channel(mig[1 - b].block) == home_channel(block))
+        if (mig[1 - b].active && !mig[1 - b].done && home_channel(mig[1 - b].block) == home_channel(block)) begin
           overlap_same_bank++;
+          $display("cycle %0d: blocks %h and %h of bank %0d migrate at the same time", cycle, mig[1 - b].block, block, home_channel(block));
+        end
       end
       mig[b].reads[l] = 1;
       mig[b].last_read = cycle;
