@@ -135,17 +135,17 @@ Runs
        threshold is then set to half a credit, which every channel stays above at this rate, and
        migration is enabled for 3,000 cycles with frames in every free queue. No migration may
        start, because no channel can be a target.
-   * - R7, R11
+     - R7, R11
    * - ``latency``
      - Sends one header at a time, read and write, to eight cached blocks in every bank, and
        prints the largest hit latency of the four banks as ``FIGURE hit_latency_cycles``. It must
        not exceed 9. A value other than 7 is printed as a note.
-   * - Hit pipeline
+     - Hit pipeline
    * - ``passthrough``
      - Checks ``fab_out`` against ``fab_in`` two cycles earlier for 2,000 cycles and measures one
        marked transfer as ``FIGURE passthrough_cycles``. It then sets ``test_mode`` and runs
        ``scan_clk`` at 100 MHz, and ``core_clk_out`` must follow it.
-   * - Pass-through, R10 (clock leaves the block)
+     - Pass-through, R10 (clock leaves the block)
    * - ``migration``
      - Loads channel 0 with slow service and four hot blocks in bank 0. With migration still off,
        two read-only blocks at 20% and 15% of traffic take 40 and 24 headers, so that both are
@@ -158,7 +158,7 @@ Runs
        that block again, reads back every moved block and checks ``MIG_COUNT``,
        ``CANCEL_COUNT`` and ``FREE_COUNT``. It prints the outcome of review case 5 as a
        ``NOTE`` line and does not fail on it.
-   * - R1, R2, R3, R4, R5, R6, C4, C5
+     - R1, R2, R3, R4, R5, R6, C4, C5
    * - ``miss``
      - Sends traffic to new blocks and to blocks that firmware remapped before enabling, and
        bursts of five headers to cold blocks, each of which must cost one table read. Two rounds
@@ -169,13 +169,13 @@ Runs
        is armed with the miss open, and a write and a read of the block merge behind it. In
        round 0 the fill is released at once and must return during the copy. In round 1 it is
        released after the table write and must return after it. Each migration must complete.
-   * - R1
+     - R1
    * - ``ecc``
      - Injects a single error into a fill in bank 1 on a remapped block, a double error in bank 2
        and an error on the overall parity bit in bank 3. ``ECC_INJECT`` bit 31 must read 0 after
        the write, which arms the injection, the counters must count, the remapped block must still route to its frame, and
        the double error must cost a second table read.
-   * - Cache entry code
+     - Cache entry code
    * - ``credits``
      - Stops all four channels under full traffic. Ready must fall and at least one port must
        use all eight credits. Because ready is shared, the first full bank queue stops the other
@@ -183,7 +183,7 @@ Runs
        from below and from above for its credits in use (121 to 128 for eight), and a channel
        with every credit in use must show as loaded in ``STATUS``. The run then stalls one channel
        alone, drains, and checks that ``LOAD`` and the loaded mask return to 0.
-   * - R11 (queue full)
+     - R11 (queue full)
    * - ``reset_core``
      - Heats one block of bank 0 before migration is enabled, then asserts ``rst_n`` alone during
        its migration under load. A core register must answer SLVERR
@@ -192,7 +192,7 @@ Runs
        ``CTRL.enable``. The host driver keeps its header valid through the reset, so the first
        header is offered in the first cycle after the reset ends. A second reset of 20 ns follows
        in plain traffic.
-   * - R9, C3
+     - R9, C3
    * - ``reset_other``
      - Asserts ``axi_aresetn`` alone during a read and traffic, then reads ``ID`` in the first
        cycle after release. Core registers and host traffic must be unaffected. Asserts
@@ -200,20 +200,20 @@ Runs
        SLVERR, and a read in the first cycle after it must answer SLVERR or the reset value.
        Finally it sets ``PLL_DIV`` to 8 and checks that a reference reset brings it back to 10
        and the PLL locks again.
-   * - R8
+     - R8
    * - ``reset_all``
      - Starts a write to ``HOT_THRESHOLD`` and, 0 to 15 AXI cycles later with a random phase,
        asserts all three resets at their minimum lengths (20, 20 and 50 ns), the core reset
        alone, or the AXI reset alone. After each, the write must have answered OKAY or SLVERR
        (core reset alone) or left the old or new value (AXI reset alone), and every domain must
        restart.
-   * - R9, C3
+     - R9, C3
    * - ``axi``
      - Reads every register's reset value, writes every RW register whole and byte by byte,
        writes the read-only registers, checks DECERR on six unmapped addresses and SLVERR on core
        registers during a core reset. It fills every free queue to 16 (one push with no strobes),
        and a 17th push and a push with the wrong channel must answer SLVERR with no effect.
-   * - Register map
+     - Register map
    * - ``counterexamples``
      - Case 1: one block with 40% of traffic on the loaded channel while both staging buffers
        are free, so that the second buffer could pick it again. Case 2: a block that draws 50% of
@@ -222,7 +222,7 @@ Runs
        hold buffer fills after the commit. The migration must complete, and the data check must
        find every write. In both cases the block takes its headers before migration is enabled,
        so that it is the hottest when the first offer is taken.
-   * - C1, C2
+     - C1, C2
 
 Figures
 -------
