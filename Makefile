@@ -146,10 +146,10 @@ clean-%:
 -include model/model.mk
 
 # Sign-off checks that continuous integration runs
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 6
 
 ci-function:
-	signoff run signoff/brodick_rmc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	signoff run signoff/brodick_rmc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 	signoff run signoff/remap_bank.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_bank_design
 
 ci-early: build/remap_bank/scan.odb build/brodick_rmc/synth.v

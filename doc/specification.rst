@@ -329,7 +329,7 @@ placement keep-out, a routing blockage on every layer over it and a hole in the 
      - Size
      - Contents
    * - Bank
-     - 90 x 135 um (first size, set from 54% utilization)
+     - 110.16 x 165.24 um core (from 54% utilization of the placed cells)
      - Ways in two stacks of two against the west and east edges, pins facing the centre; sketch
        register files along the north edge; all signal pins on the south edge
    * - Channels
@@ -339,13 +339,40 @@ placement keep-out, a routing blockage on every layer over it and a hole in the 
      - die width x 92 um
      - Set by the 84 um staging SRAMs
    * - Die
-     - about 410 x 240 um
+     - 525.20 x 283.58 um
      - 10 um side margins, 5 um at the north edge
 
 The bank outline follows from 54% utilization, counted as standard cells and taps plus macros over
 the core area. The four ways take 4 x 702 um2 and the two register files 2 x 281 um2, 3,371 um2 in
-all. At 24,000 cells of about 0.13 um2 the bank needs (3,120 + 3,371) / 0.54 = 12,020 um2, which
-is 90 x 134 um at the planned 1:1.5 aspect.
+all. The plan's 24,000 cells of about 0.13 um2 would need (3,120 + 3,371) / 0.54 = 12,020 um2, or
+90 x 134 um at the planned 1:1.5 aspect.
+
+The first synthesis gave far more. ``HOT_ENTRIES`` sets the size of the hot list, and it is set to
+8, the smallest accepted value, which comes nearest the planned 24,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HOT_ENTRIES``
+     - Hot list alone (cells)
+     - Bank after synthesis (cells)
+   * - 8
+     - 6,156
+     - 44,885
+   * - 16
+     - 12,086
+     - 51,504
+   * - 24
+     - 17,468
+     - not synthesized
+   * - 32
+     - 24,887
+     - not synthesized
+
+Most of the bank's 7,273 flops hold headers: 14 in the queue, 32 in the hold buffer and up to 32
+waiting in the miss entries. The placement at 8 entries measured 9,251 um2 of cells, taps, repair
+buffers and macros, and the scan flops add 530 um2, so the core is (9,251 + 530) / 0.54 = 18,113
+um2, or 110.16 x 165.24 um. The die grows with the banks to about 525 x 284 um.
 
 Power
 -----

@@ -20,9 +20,9 @@ the review findings in [doc/design_review.rst](doc/design_review.rst), the proto
 ## Status
 
 The design is not signed off. The RTL is complete at full size, the testbench and the protocol
-models run, and `remap_bank` is placed and scan-stitched on its designed floorplan. The top level
-is synthesized and floorplanned. Clock trees, routing, GDS and the full sign-off runs have not been
-made yet.
+models run, and both levels are placed and scan-stitched on their designed floorplans. The bank is
+within 1% of the 1.0 GHz period at SS after placement; the top is not (WNS -1,017 ps). Clock
+trees, routing, GDS and the full sign-off runs have not been made yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -31,8 +31,10 @@ made yet.
 | Pass-through | exactly 2 cycles | 2 | `signoff run --only bench` | see below |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 44,885 at `HOT_ENTRIES` 8 | bank-place-5 | see below |
 | Bank utilization | 54% | 54.2% after the scan swap | bank-place-5 | see below |
-| Bank setup at SS, placed, ideal clocks (estimate) | 0 ps | see runs/index.rst | bank-place-5 | see below |
-| Top timing, clock trees, routing, IR drop, DRC, LVS | sign-off | not run | | |
+| Bank setup at SS after scan stitching, ideal clocks (estimate) | 0 ps | WNS -6.3 ps, TNS -240 ps | bank-place-5 | see below |
+| Top setup at SS after placement, ideal clocks (estimate) | 0 ps | WNS -1,017 ps, TNS -376 ns | top-place-1 | see below |
+| Channels between banks | at most 12 um | 10.03 um | top-place-1 | see below |
+| Clock trees, routing, hold, IR drop, DRC, LVS, flat timing | sign-off | not run | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
@@ -61,7 +63,7 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
     make remap_bank-scan     # the bank through synthesis, floorplan, grid, placement and scan
     make check-remap_bank CHECK_STAGE=scan
 
-`make ci` runs `signoff run` with lock, design and bench at the top, lock and design at the bank,
+`make ci` runs `signoff run` with lock, design, bench and mutants at the top, lock and design at the bank,
 the bank flow through scan stitching with its floorplan and scan check and the check's bad cases,
 and `signoff run --early` on the placed bank and the synthesized top. Stages are redone when the
 content of their inputs changes. Outputs go to `build/`.
