@@ -34,7 +34,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Every port at the tester's budget
 set outside [at_mean_arrival scan_clk]
-set clock_ports [get_ports {scan_clk ref_clk axi_aclk test_mode scan_en core_clk_out}]
+set clock_ports [get_ports {scan_clk ref_clk axi_aclk test_mode core_clk_out}]
 set inputs {}
 foreach port [all_inputs] {
   if {[lsearch $clock_ports $port] < 0} {

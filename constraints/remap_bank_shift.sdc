@@ -49,7 +49,7 @@ proc budget_outputs {ports} {
 }
 
 # Reset and test
-budget_inputs [get_ports {rst_n test_mode scan_in[*]}]
+budget_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
 budget_outputs [get_ports {scan_out[*]}]
 
 # Requests from the ingress
