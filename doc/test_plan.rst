@@ -264,3 +264,35 @@ the ports:
 - A cancel before the first copy read, which leaves no trace at the ports other than
   ``CANCEL_COUNT``.
 - Review case 5 (C5) is reported, not judged, because the design may still cancel such a block.
+
+Mutant survivors
+----------------
+
+The mutant check catches 15 of 30 mutants over all modules (the bar is 26) and 14 of 20 in control
+logic (the bar is 14). The survivors, grouped by why no run sees them, and the test each needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivors
+     - Why no run fails
+     - Test that would catch them
+   * - Sketch row bit, sketch read clock, hottest-entry search, channel of the victim entry
+     - Counts only decide which block is hot, and no run reads a count
+     - Heat two blocks with known shares and require that the hotter one migrates first
+   * - Pseudo-LRU bits
+     - Replacement order changes only the number of table reads
+     - Reuse five blocks of one set in a fixed order and count table reads at the DDR ports
+   * - Watch and dispatch logic of banks 2 and 3
+     - Migrations start only from bank 0 blocks
+     - Load channels 2 and 3 in turn and migrate remapped blocks from them, checking ``FREE_COUNT``
+   * - Cache-entry encoder bit, correction compare in bank 3
+     - Runs without injection do not read the error counters
+     - Require ``ECC_CORRECTED`` and ``ECC_DETECTED`` to stay 0 in every run without injection, and
+       inject single errors at more bit positions
+   * - AXI state machine constant
+     - Read and write requests never overlap
+     - Offer a read and a write in the same cycle
+   * - Migration beat queue, sketch clear, queue estimate, watch acknowledge
+     - No visible effect was found, and the check's proof did not finish
+     - Not known yet
