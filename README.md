@@ -26,14 +26,14 @@ trees, routing, GDS and the full sign-off runs have not been made yet.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench` | see below |
-| Hit latency without contention | at most 9 cycles | 7 | `signoff run --only bench` | see below |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench` | see below |
-| Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 44,885 at `HOT_ENTRIES` 8 | bank-place-5 | see below |
-| Bank utilization | 54% | 54.2% after the scan swap | bank-place-5 | see below |
-| Bank setup at SS after scan stitching, ideal clocks (estimate) | 0 ps | WNS -6.3 ps, TNS -240 ps | bank-place-5 | see below |
-| Top setup at SS after placement, ideal clocks (estimate) | 0 ps | WNS -1,017 ps, TNS -376 ns | top-place-1 | see below |
-| Channels between banks | at most 12 um | 10.03 um | top-place-1 | see below |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench` | 3bb793c |
+| Hit latency without contention | at most 9 cycles | 7 | `signoff run --only bench` | 3bb793c |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench` | 3bb793c |
+| Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 44,885 at `HOT_ENTRIES` 8 | bank-place-5 | c6cf33c |
+| Bank utilization | 54% | 54.2% after the scan swap | bank-place-5 | c6cf33c |
+| Bank setup at SS after scan stitching, ideal clocks (estimate) | 0 ps | WNS -6.3 ps, TNS -240 ps | bank-place-5 | c6cf33c |
+| Top setup at SS after placement, ideal clocks (estimate) | 0 ps | WNS -1,017 ps, TNS -376 ns | top-place-1 | df6c6d5 |
+| Channels between banks | at most 12 um | 10.03 um | top-place-1 | df6c6d5 |
 | Clock trees, routing, hold, IR drop, DRC, LVS, flat timing | sign-off | not run | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
@@ -47,7 +47,11 @@ entries is about 6,000 cells. The die grows with it (about 525 x 284 um against 
 - The top level through placement on its floorplan.
 - Coverage and gate-level simulation have not been run.
 - Review case C5 (a block hot with writes cancels its migration again and again) is not fixed.
-- signoff/pending lists each check that CI runs and that does not pass yet.
+- Mutants: 15 of 30 caught over all modules against a bar of 26 (control logic passes, 14 of 20).
+  The survivors and the tests they need are in the test plan.
+- The early check of the top fails on the input delay that the constraints put on the PLL's lock
+  pin, which has no timing arc.
+- signoff/pending lists each check that CI runs and that does not pass yet, with its figure.
 
 ## Tools
 
