@@ -70,4 +70,7 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 `make ci` runs `signoff run` with lock, design, bench and mutants at the top, lock and design at the bank,
 the bank flow through scan stitching with its floorplan and scan check and the check's bad cases,
 and `signoff run --early` on the placed bank and the synthesized top. Stages are redone when the
-content of their inputs changes. Outputs go to `build/`.
+content of their inputs changes. Outputs go to `build/`. In a clean clone of commit 2675e07,
+`.ci/run` took 15 minutes and ended with SIGNOFF PARTIAL at both levels, the mutant bar and the
+top's early lock-pin item open as listed in signoff/pending. `make model` passed on the same
+commit.
