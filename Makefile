@@ -104,10 +104,10 @@ $(bank_abstract) &: build/remap_bank/abstract.sum | build/remap_bank/scan.odb
 remap_bank-abstract: $(bank_abstract)
 .PHONY: remap_bank-abstract
 
-# Top, with the bank's abstract behind its floorplan.
-# BANK_VIEWS names the folder that holds remap_bank.lef and remap_bank.lib. Point it at a copy to build the top
-# while the bank itself is being rebuilt, since the default folder is remade with the bank.
-BANK_VIEWS ?= build/remap_bank
+# Top, with the bank's views behind its floorplan.
+# BANK_VIEWS names the folder that holds remap_bank.lef, remap_bank.lib and the corner views. The default is the
+# routed bank's. Point it at build/remap_bank, the placement abstract, or at a copy to start the top early.
+BANK_VIEWS ?= build/remap_bank/views
 export BANK_VIEWS
 top_bank_views := $(BANK_VIEWS)/remap_bank.lef $(BANK_VIEWS)/remap_bank.lib
 $(eval $(call checksum_rule,brodick_rmc,synth))
@@ -162,19 +162,23 @@ ci-function:
 	signoff run signoff/brodick_rmc.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 	signoff run signoff/remap_bank.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_bank_design
 
+ci-coverage:
+	signoff run signoff/brodick_rmc.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_coverage
+
 ci-early: build/remap_bank/scan.odb build/brodick_rmc/synth.v
 	signoff run signoff/remap_bank.toml --early build/remap_bank/scan.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_bank_early
 	signoff run signoff/brodick_rmc.toml --early build/brodick_rmc/synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 
 # Run the sign-off checks beside the flow, each with its own log
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-layout
+	$(MAKE) -j 3 --output-sync=target ci-function ci-coverage ci-layout
 	@echo "ci: done"
 
 ci-layout: ci-flow check-cases ci-early scan-sim-remap_bank scan-sim-cases xstate-sim xstate-cases
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-coverage ci-layout ci-early
 
 # Back end of the bank, and the scan and reset simulations
 -include flow/backend.mk
 -include scripts/sim.mk
+-include scripts/flat_timing/flat.mk

@@ -102,6 +102,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 
+# Scan enable is held low in this mode, so the chains' ends are no crossings. A chain that starts on an AXI or
+# reference flop takes scan_in at its SI pin and never passes it on, and one that ends there drives scan_out with
+# no receiver in this mode. The shift mode times both ends against scan_clk, so they are cut from the core budget.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {axi_clk ref_clk}]
+set_false_path -from [get_clocks {axi_clk ref_clk}] -to [get_ports {scan_out[*]}]
+
 # PLL_DIV and PLL_CTRL cross between the AXI and reference domains the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks ref_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks axi_clk]

@@ -1,6 +1,7 @@
 # Back end of the bank: clock tree, routing, finishing and the routed views
 
 backend_common = flow/corners.tcl flow/$(1).tcl flow/$(1)_backend.tcl
+tree_inputs = $(backend_common) flow/tree.tcl constraints/$(1)_func.sdc $(sdc_library)
 cts_inputs = $(backend_common) flow/cts.tcl constraints/$(1)_func.sdc $(sdc_library)
 groute_inputs = $(backend_common) flow/groute.tcl constraints/$(1)_func.sdc $(sdc_library)
 route_inputs = $(backend_common) flow/route.tcl
@@ -8,10 +9,12 @@ final_inputs = $(backend_common) flow/finish.tcl constraints/$(1)_func.sdc $(sdc
 gds_inputs = scripts/merge_gds.py
 picture_inputs = scripts/layout_picture.py
 views_inputs = $(backend_common) flow/views.tcl constraints/$(1)_func.sdc $(sdc_library)
+tree_output := tree.odb
 cts_output := cts.odb
 groute_output := groute.odb
 route_output := route.odb
-cts_after := scan
+tree_after := scan
+cts_after := tree
 groute_after := cts
 route_after := groute
 final_after := route
@@ -19,8 +22,8 @@ gds_after := final
 views_after := final
 picture_after := final
 
-$(foreach stage,cts groute route final gds views picture,$(eval $(call checksum_rule,remap_bank,$(stage))))
-$(foreach stage,cts groute route,$(eval $(call openroad_rule,remap_bank,$(stage))))
+$(foreach stage,tree cts groute route final gds views picture,$(eval $(call checksum_rule,remap_bank,$(stage))))
+$(foreach stage,tree cts groute route,$(eval $(call openroad_rule,remap_bank,$(stage))))
 
 # Finishing writes the layout, the netlist and one SPEF a corner
 bank_final := $(addprefix build/remap_bank/,final.odb final.def final.v final_ss.spef final_tt.spef final_ff.spef)
@@ -47,16 +50,18 @@ build/remap_bank/final.gds: build/remap_bank/gds.sum | build/remap_bank/final.de
 remap_bank-final: $(bank_final) build/remap_bank/final.gds
 .PHONY: remap_bank-final
 
-# Routed views for the top, one corner a session.
-# They stand beside the placement abstract (remap_bank.lef and remap_bank.lib), which the top reads until it moves.
-bank_views := $(addprefix build/remap_bank/,remap_bank_ss.lib remap_bank_tt.lib remap_bank_ff.lib remap_bank_routed.lef)
+# Routed views for the top, one corner a session, in a folder of their own that the top reads as BANK_VIEWS.
+# The top's placement stages read remap_bank.lib, the slow view.
+bank_views := $(addprefix build/remap_bank/views/,remap_bank_ss.lib remap_bank_tt.lib remap_bank_ff.lib remap_bank.lef remap_bank.lib)
 $(bank_views) &: build/remap_bank/views.sum | $(bank_final)
+	@mkdir -p build/remap_bank/views
 	@rm -f $(bank_views)
 	@for corner in ss tt ff; do \
 	  echo "remap_bank views: openroad flow/views.tcl at $$corner, log in build/remap_bank/views_$$corner.log"; \
 	  CORNER=$$corner LEVEL=remap_bank $(OPENROAD) flow/views.tcl 2>&1 | tee build/remap_bank/views_$$corner.log \
 	    | awk '/^(views|constraints):|ERROR|Error/' || { tail -n 20 build/remap_bank/views_$$corner.log; exit 1; }; \
 	done
+	@cp build/remap_bank/views/remap_bank_ss.lib build/remap_bank/views/remap_bank.lib
 
 remap_bank-views: $(bank_views)
 .PHONY: remap_bank-views
@@ -71,5 +76,54 @@ remap_bank-picture: build/remap_bank/routed.png
 
 # Whole sign-off run of the bank in both modes
 remap_bank-signoff: remap_bank-final remap_bank-views
-	signoff run signoff/remap_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/bank_full
+	signoff run signoff/remap_bank.toml -j $(SIGNOFF_CORES)
 .PHONY: remap_bank-signoff
+
+# Back end of the top. The tree stage reads the bank's and the PLL's corner views beside the netlist.
+top_corner_views := $(BANK_VIEWS)/remap_bank_ss.lib $(BANK_VIEWS)/remap_bank_ff.lib views/rmc_pll_ss.lib views/rmc_pll_ff.lib
+$(eval $(call checksum_rule,brodick_rmc,tree,$(top_corner_views)))
+$(foreach stage,cts groute route final,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
+$(foreach stage,tree cts groute route,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
+
+top_final := $(addprefix build/brodick_rmc/,final.odb final.def final.v final_ss.spef final_tt.spef final_ff.spef)
+$(top_final) &: build/brodick_rmc/final.sum | build/brodick_rmc/route.odb
+	@echo "brodick_rmc final: openroad flow/finish.tcl, log in build/brodick_rmc/final.log"
+	@rm -f $(top_final)
+	@LEVEL=brodick_rmc $(OPENROAD) flow/finish.tcl 2>&1 | tee build/brodick_rmc/final.log | awk '/^(finish|constraints):|ERROR|Error/' \
+	  || { tail -n 20 build/brodick_rmc/final.log; exit 1; }
+
+brodick_rmc-final: $(top_final)
+.PHONY: brodick_rmc-final
+
+# Merge the cells, the routed bank and the SRAMs into the top's DEF. The PLL is a black box with no layout here.
+top_lefs := $(platform_dir)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(platform_dir)/lef/fakeram_256x128.lef $(platform_dir)/lef/fakeram7_64x28.lef $(BANK_VIEWS)/remap_bank.lef views/rmc_pll.lef
+top_gds := $(bank_cell_gds) build/remap_bank/final.gds
+$(eval $(call checksum_rule,brodick_rmc,gds,$(top_gds) $(BANK_VIEWS)/remap_bank.lef))
+build/brodick_rmc/final.gds: build/brodick_rmc/gds.sum | build/brodick_rmc/final.def
+	@echo "brodick_rmc gds: klayout scripts/merge_gds.py, log in build/brodick_rmc/gds.log"
+	@rm -f $@
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=build/brodick_rmc/final.def -rd top=brodick_rmc -rd out=$@ \
+	  -rd lef_files="$(top_lefs)" -rd gds_files="$(top_gds)" -rd allow_empty='^(fake(ram|regfile)_|rmc_pll$$)' 2>&1 \
+	  | tee build/brodick_rmc/gds.log | awk '/^gds:|ERROR/' || { tail -n 20 build/brodick_rmc/gds.log; exit 1; }
+	@test -s $@
+
+brodick_rmc-gds: build/brodick_rmc/final.gds
+.PHONY: brodick_rmc-gds
+
+# Whole sign-off of both levels from the RTL: the bank to its routed views, the top on them, then the sign-off
+# command at each level and the project's own checks. Every step runs, and the target fails at the end if any did.
+signoff:
+	@status=0; \
+	for step in remap_bank-final remap_bank-views remap_bank-picture; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	signoff run signoff/remap_bank.toml -j $(SIGNOFF_CORES) || status=1; \
+	for step in brodick_rmc-final brodick_rmc-gds flat-timing scan-sim-remap_bank scan-sim-brodick_rmc xstate-sim; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-remap_bank CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-brodick_rmc CHECK_STAGE=final || status=1; \
+	signoff run signoff/brodick_rmc.toml -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+.PHONY: signoff

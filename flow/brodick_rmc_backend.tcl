@@ -10,6 +10,9 @@ set black_box_corner_libs [dict create \
 # The core tree starts at the output of the clock mux beside the PLL keep-out and runs east along the band.
 # It is estimated on M5 like the bank's, with LVT buffers.
 set clock_root_pin {u_clock_reset.u_core_clock_mux.u_mux Y}
+set clock_source_pin {u_pll clk_out}
+set clock_root_cells {u_clock_reset.u_core_clock_mux.u_mux}
+set clock_name core_clk
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -17,8 +20,10 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set hold_margin 10
 
-# The tree builder's balancing of the clock-gate tree against the register tree stops with a segmentation fault
-# when the root is an instance pin, as the clock mux output is here, so the balancing is left out.
+
+# The tree builder's balancing of macro and register latencies stops with a segmentation fault when the root is an
+# instance pin, as the clock mux output is here, so it is left out. The clock stage balances the clock-gate branches
+# and the bank pins instead.
 set clock_tree_options {-no_insertion_delay}
 
 # The PLL's output stays one wire to the clock mux. With the long-wire buffers that the tree builder's repair
@@ -28,6 +33,18 @@ set clock_unbuffered_nets {pll_clk_out}
 # Drive core_clk_out from the root through a buffer of its own rather than from a leaf of the register tree.
 # As a sink of the tree the port also loses its path from core_clk (STA-1062).
 set forward_clock_outputs 1
+
+# Bank clock pins are driven early by the insertion delay in the bank's slow view, and clock gates by the delay of
+# their branches. The buffer and wire figures only rank the tree nets, and the clock stage reports each arrival.
+set early_clock_master remap_bank
+set early_clock_view $bank_views/remap_bank_ss.lib
+set early_clock_pin clk
+set early_clock_buffer_ps 40
+set early_clock_wire_ps_per_um 0.2
+
+# Hold buffers for the fabric inputs crowd the pass-through rows, whose leaves the tree builder clocks about 130 ps
+# after the mean, so legalizing after repair may move cells further than the default window.
+set legalize_displacement {1500 300}
 
 # Global routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -1,160 +1,162 @@
-# Clock tree
+# Clock tree timing repair
 
 set corners {ss ff}
 source [file dirname [info script]]/corners.tcl
 puts "cts: $level"
-read_db $out_dir/scan.odb
-read_checked_sdc $func_sdc
+read_db $out_dir/tree.odb
 
 # Set wire models and cell choice
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use $dont_use_cells
-
-# The kit's clock wire model is 51 ohm/um. The tree is routed mostly on M5, which has 19, so it is estimated there.
 set_wire_rc -clock -layer $clock_wire_layer
-
-# Take the SRAM clock pins off the clock net.
-# The tree builder would give the macros a tree of their own, clocked well before the registers around them.
-set block [ord::get_db_block]
-proc clock_root_net {} {
-  set block [ord::get_db_block]
-  if {[info exists ::clock_root_pin]} {
-    return [[[$block findInst [lindex $::clock_root_pin 0]] findITerm [lindex $::clock_root_pin 1]] getNet]
-  }
-  return [[$block findBTerm $::clock_port] getNet]
-}
-set clock_net [clock_root_net]
-set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
-  }
-}
-puts "cts: [llength $sram_clock_pins] SRAM clock pins held back"
-
-# Take forwarded clock outputs off the clock net too. The tree builder fails on a port among its sinks, and a
-# forwarded clock is driven from the root instead.
-set forwarded_nets {}
-foreach bterm [$clock_net getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![info exists forward_clock_outputs] || !$forward_clock_outputs} continue
-  set net [odb::dbNet_create $block [$bterm getName]_forward]
-  $net setSigType CLOCK
-  $bterm disconnect
-  $bterm connect $net
-  lappend forwarded_nets [list $net $bterm]
-}
-puts "cts: [llength $forwarded_nets] forwarded clock outputs held back"
-
-# Build the register tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
-  {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
-puts "cts: clock_tree_synthesis done"
-
-# Take the long-wire buffers off listed clock nets, which must stay one wire
-if {[info exists clock_unbuffered_nets]} {
-  foreach name $clock_unbuffered_nets {
-    set net [$block findNet $name]
-    set removed 0
-    while {1} {
-      set buffer ""
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-          set buffer $inst
-        }
-      }
-      if {$buffer eq ""} break
-      set output [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      foreach iterm [$output getITerms] {
-        $iterm connect $net
-      }
-      odb::dbNet_destroy $output
-      incr removed
-    }
-    puts "cts: $removed buffers taken off $name"
-  }
-}
-
-# Find the leaf buffers of the ungated tree by walking down from the root through buffers alone, so that no
-# macro is hung on a branch behind a clock gate.
-set leaves {}
-set nets [list $clock_net]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-      # Dummy loads of the tree builder drive nothing
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-      set drives_register 1
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$drives_register && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend leaves [$driver getInst]
-  }
-}
-puts "cts: [llength $leaves] leaf buffers drive registers"
-
-# Return each SRAM clock pin through its own buffer beside the nearest leaf buffer, on the same input net, so that
-# the SRAM is clocked with the registers around it.
-set count 0
-foreach iterm $sram_clock_pins {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach inst $leaves {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$count]
-  set net [odb::dbNet_create $block sram_clock_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "cts: [[$iterm getInst] getName] clocked beside [$best getName]"
-  incr count
-}
-
-# Drive each forwarded clock output from the root net through a buffer beside its pin. The tree builder may
-# have moved the root's loads to a net of its own, so the root net is found again.
-foreach entry $forwarded_nets {
-  lassign $entry net bterm
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$bterm getName]_buffer]
-  [$buffer findITerm A] connect [clock_root_net]
-  [$buffer findITerm Y] connect $net
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: [$bterm getName] driven from the root net"
-}
-detailed_placement
-global_connect
-
-# Read the constraints again with the tree built, so that port delays count from the mean register arrival
 estimate_parasitics -placement
+
+# Read the constraints once, with the tree built, so that port delays count from the mean register arrival.
+# The tree is timed in a session of its own. Read again in the session that built the tree, the top's constraints
+# lost the path from core_clk to the forwarded clock core_clk_out (STA-1062), and read fresh they kept it.
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
+# Balance the clock-gate branches and the banks' clock pins by hand, since the tree builder's own balancing is off
+# at the top. The clock pin of each gate, and the input of each bank's clock buffer, moves to the ungated tree net
+# whose arrival, plus an estimate of the wire and buffer, comes closest to the ungated registers' mean arrival less
+# the delay behind the pin. That delay is the gate's branch as timed here, or the insertion delay that the bank's
+# view gives.
+if {[info exists early_clock_master]} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+  # Walk the ungated tree for its nets and its registers' arrivals
+  set candidates {}
+  set register_arrivals {}
+  set nets [list [[[$block findInst [lindex $clock_root_pin 0]] findITerm [lindex $clock_root_pin 1]] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend candidates [list $net [$driver getInst] [get_property $pin arrival_max_rise]]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set mterm [[$iterm getMTerm] getName]
+      if {[string match BUF* $master] && $mterm eq "A" && ![string match sram_clock_buffer_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {$mterm eq "CLK" && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        lappend register_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  puts [format "cts: ungated tree has %d nets and %d registers, mean arrival %.1f ps" \
+    [llength $candidates] [llength $register_arrivals] $register_mean]
+
+  # Measure the delay behind each clock gate, from its clock pin to the mean of its registers
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set arrivals {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        set mterm [[$iterm getMTerm] getName]
+        if {[string match BUF* [[$sink getMaster] getName]] && $mterm eq "A"} {
+          set output [[$sink findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        } elseif {$mterm eq "CLK"} {
+          lappend arrivals [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
+        }
+      }
+    }
+    if {[llength $arrivals] == 0} continue
+    set behind [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $gate_arrival}]
+    lappend moves [list [$inst findITerm CLK] $inst $behind $early_clock_buffer_ps gate]
+  }
+
+  # Take each bank's insertion delay from its slow view
+  set view [open $early_clock_view]
+  set text [read $view]
+  close $view
+  set start [string first "pin(\"$early_clock_pin\")" $text]
+  set times [regexp -all -inline -start $start {(min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text]
+  if {[llength $times] < 6} {
+    error "no clock tree path on pin $early_clock_pin in $early_clock_view"
+  }
+  set insertion [expr {([lindex $times 2] + [lindex $times 5]) / 2.0}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $early_clock_master} continue
+    set buffer [[[[$inst findITerm $early_clock_pin] getNet] getFirstOutput] getInst]
+    lappend moves [list [$buffer findITerm A] $inst $insertion $early_clock_buffer_ps bank]
+  }
+
+  # Move each pin to its net. Clock gates that share a net get one buffer beside the net's driver, which keeps their
+  # wires off the tree. A bank's own buffer stands at its pin.
+  set gate_groups [dict create]
+  foreach move $moves {
+    lassign $move iterm inst behind buffer_delay kind
+    set target [expr {$register_mean - $behind}]
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net driver arrival
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set error [expr {abs($arrival + $buffer_delay + $early_clock_wire_ps_per_um * $distance - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$kind eq "gate"} {
+      dict lappend gate_groups [$best getName] $iterm
+    } else {
+      $iterm disconnect
+      $iterm connect $best
+    }
+    puts [format "cts: %s clock aimed at %.1f ps (%.1f ps behind it), from %s" [$inst getName] $target $behind \
+      [$best getName]]
+  }
+  set count 0
+  dict for {name iterms} $gate_groups {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] gate_clock_buffer_$count]
+    set output [odb::dbNet_create $block gate_clock_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "cts: $count buffers drive the clock gates"
+  detailed_placement
+
+  # Report the arrivals that result
+  estimate_parasitics -placement
+  foreach move $moves {
+    lassign $move iterm inst
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "cts: %s clock pin arrives at %.1f ps" [$inst getName] [get_property [get_pins $name] arrival_max_rise]]
+  }
+}
+
 check_constraints
 report_clock_skew
 report_worst_slack -max
@@ -167,7 +169,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 puts "cts: hold repair done"
 
 # Legalize
-detailed_placement
+detailed_placement {*}[expr {[info exists legalize_displacement] ? [list -max_displacement $legalize_displacement] : {}}]
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -40,6 +40,6 @@ model = ["models/rmc_pll_model.sv"]
 
 [[macro]]
 name = "remap_bank"
-lef = "build/remap_bank/remap_bank.lef"
+lef = "build/remap_bank/views/remap_bank.lef"
 gds = "build/remap_bank/final.gds"
-lib = { slow = "build/remap_bank/remap_bank_ss.lib", typical = "build/remap_bank/remap_bank_tt.lib", fast = "build/remap_bank/remap_bank_ff.lib" }
+lib = { slow = "build/remap_bank/views/remap_bank_ss.lib", typical = "build/remap_bank/views/remap_bank_tt.lib", fast = "build/remap_bank/views/remap_bank_ff.lib" }
