@@ -101,7 +101,9 @@
   "model": "model/rmc_ref_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {

@@ -32,6 +32,19 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The bank is tested where it stands, in the top's testbench, which also needs the top's macros and PLL.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "rmc_pll"
+model = ["models/rmc_pll_model.sv"]
+
 # Port budgets from the top's floorplan: a band register, the hash and about 300 um of wire in front of every
 # input, and the wire, the crossbar's arbitration and a port register's setup behind every output.
 [[timing.port]]

@@ -638,11 +638,36 @@ module brodick_rmc_tb;
   task automatic settle_migrations(logic [31:0] ctrl = 32'h1);
     int waited;
     csr_write(CSR_CTRL, ctrl);
+    wait_status_idle();
     waited = 0;
     while (migration_busy() && waited < 20000) begin
       cycles(1);
       waited++;
     end
+    cycles(200);
+    for (int b = 0; b < 2; b++)
+      end_migration(b);
+  endtask
+
+  // Wait until STATUS shows no migration in progress. A copy may start just before a write of
+  // CTRL that stops migration lands, and show its first read only after that write.
+  task automatic wait_status_idle();
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    status = 32'h2;
+    while (status[1] && waited < 20000) begin
+      cycles(50);
+      waited += 50;
+      csr_read(CSR_STATUS, status);
+    end
+    if (status[1])
+      error("STATUS still shows a migration in progress after 20000 cycles");
+  endtask
+
+  // Close the copies that the ports saw once the controller is idle, since a cancel sends nothing
+  task automatic wait_migration_idle();
+    wait_status_idle();
     cycles(200);
     for (int b = 0; b < 2; b++)
       end_migration(b);
@@ -1880,6 +1905,28 @@ module brodick_rmc_tb;
     #100;
     csr_expect(CSR_PLL_DIV, 10);
     csr_expect(CSR_PLL_CTRL, 32'h3);
+
+    // Reference reset while a PLL register read waits for the reference domain. The read starts
+    // once the handshake of the last access has returned to zero, so that it leaves dispatch.
+    #100;
+    fork
+      u_axi.read(CSR_PLL_DIV, data, resp, completed);
+      begin
+        @(posedge axi_aclk iff (axi_arvalid && axi_arready));
+        repeat (4) @(posedge axi_aclk);
+        ref_rst_n = 1'b0;
+        #60;
+        @(posedge ref_clk);
+        #1;
+        ref_rst_n = 1'b1;
+      end
+    join
+    $display("PLL_DIV read with the reference reset asserted during its wait: completed %b, %b %0d", completed, resp, data);
+    if (!completed || resp != RESP_SLVERR)
+      error("a PLL register read caught by the reference reset did not end with SLVERR");
+    #100;
+    csr_expect(CSR_PLL_DIV, 10);
+    csr_expect(CSR_PLL_CTRL, 32'h3);
     cycles(1000);
     drain();
 
@@ -2034,6 +2081,8 @@ module brodick_rmc_tb;
     csr_expect(CSR_PLL_DIV, 10);
     csr_write(CSR_PLL_CTRL, 32'h0, 4'h0);
     csr_expect(CSR_PLL_CTRL, 32'h3);
+    csr_write(CSR_PLL_CTRL, 32'hFFFF_FFFD);
+    csr_expect(CSR_PLL_CTRL, 32'h3);
 
     // Read-only registers ignore writes
     map = '{CSR_ID, CSR_STATUS, CSR_FREE_COUNT, CSR_MIG_COUNT, CSR_CANCEL_COUNT, CSR_ECC_CORRECTED, CSR_ECC_DETECTED, CSR_LOAD};
@@ -2074,8 +2123,8 @@ module brodick_rmc_tb;
         error($sformatf("two reads in a row gave %0d answers, %h and %h", answers, first, second));
     end
 
-    // Addresses outside the map
-    holes = '{12'h00C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    // Addresses outside the map, and misaligned addresses of registers
+    holes = '{12'h00C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h006, 12'h017, 12'h042, 12'h045};
     foreach (holes[i]) begin
       csr_read(holes[i], data, RESP_DECERR);
       csr_write(holes[i], 32'h1, 4'hF, RESP_DECERR);
@@ -2100,11 +2149,19 @@ module brodick_rmc_tb;
     check_free_counts();
   endtask
 
-  // Review cases 1 and 2 of the protocol model
+  // Review cases 1 and 2 of the protocol model, then the sweeps and a cancel
   task automatic run_counterexamples();
     logic [27:0] pool[$];
     logic [27:0] single;
     logic [27:0] commit_block;
+    logic [27:0] flood_block;
+    logic [27:0] faded_block;
+    logic [27:0] steady_block;
+    logic [31:0] cancels_before;
+    logic [31:0] cancels;
+    int started_before;
+    int steady_index;
+    int faded_index;
     int b;
     int waited;
     int table_chan;
@@ -2175,6 +2232,90 @@ module brodick_rmc_tb;
     read_block(commit_block);
     read_block(single);
     drain();
+
+    // Sweeps halve the hot-list count of a block that is no longer read, so the block still read
+    // migrates before it
+    traffic(pool, 1, 1);
+    faded_block = new_block(0);
+    steady_block = new_block(0);
+    heat(faded_block, 50, 0, 400);
+    cool(faded_block);
+
+    // Set an epoch shorter than the sweep first, which gives back-to-back sweeps
+    csr_write(CSR_EPOCH, 100);
+    cycles(400);
+    csr_write(CSR_EPOCH, 300);
+    heat(steady_block, 20, 0, 60);
+    cycles(2500);
+
+    // Stop the sweeps and let the block still read count up again
+    csr_write(CSR_EPOCH, 0);
+    cycles(1000);
+    wait_loaded(0);
+    started_before = started_blocks.size();
+    csr_write(CSR_CTRL, 32'h3);
+    steady_index = -1;
+    faded_index = -1;
+    waited = 0;
+    while (steady_index < 0 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+      for (int i = started_before; i < started_blocks.size(); i++) begin
+        if (started_blocks[i] == steady_block && steady_index < 0)
+          steady_index = i;
+        if (started_blocks[i] == faded_block && faded_index < 0)
+          faded_index = i;
+      end
+    end
+    csr_write(CSR_CTRL, 32'h1);
+    wait_migration_idle();
+    $display("cycle %0d: after the sweeps %0d migrations started, block still read %h started %0d, faded block %h started %0d",
+             cycle, started_blocks.size() - started_before, steady_block, steady_index >= 0, faded_block, faded_index >= 0);
+    if (steady_index < 0)
+      error($sformatf("sweeps: block %h, still read, never migrated", steady_block));
+    else if (faded_index >= 0 && faded_index < steady_index)
+      error($sformatf("sweeps: block %h migrated before %h, although it was no longer read over the sweeps", faded_block,
+                      steady_block));
+    clear_hot();
+    settle_migrations();
+    drain();
+    read_block(faded_block);
+    read_block(steady_block);
+    drain();
+
+    // Writes fill the hold buffer before the commit, which cancels the migration. Sweeps keep
+    // running, so that the blocks hot before fade and only this block is offered.
+    clear_hot();
+    traffic(pool, 1, 1);
+    csr_write(CSR_EPOCH, 300);
+    flood_block = new_block(0);
+    heat(flood_block, 40, 0, 32);
+    u_host.hot_write_percent[0] = 100;
+    wait_loaded(0);
+    csr_read(CSR_CANCEL_COUNT, cancels_before);
+    csr_write(CSR_CTRL, 32'h3);
+    cancels = cancels_before;
+    waited = 0;
+    while (cancels == cancels_before && waited < 20000) begin
+      cycles(50);
+      waited += 50;
+      csr_read(CSR_CANCEL_COUNT, cancels);
+    end
+    csr_write(CSR_CTRL, 32'h1);
+    csr_write(CSR_EPOCH, 0);
+    $display("cycle %0d: block %h hot with writes, CANCEL_COUNT %0d to %0d", cycle, flood_block, cancels_before, cancels);
+    if (cancels == cancels_before)
+      error("a full hold buffer before the commit cancelled no migration");
+    clear_hot();
+
+    // Close the cancelled copies and read the block back
+    wait_migration_idle();
+    settle_migrations();
+    drain();
+    read_block(flood_block);
+    drain();
+    check_free_counts();
+
     check_migration_counts();
   endtask
 

@@ -95,6 +95,7 @@ package rmc_scoreboard;
   bit free_pool[CHANNELS][logic [27:0]];
   int pool_next[CHANNELS] = '{default: 0};
   migration_t mig[2] = '{default: '{default: 0}};
+  bit restarted[2] = '{0, 0};
   int migrations_done = 0;
   int migrations_cancelled = 0;
   int overlap_same_bank = 0;
@@ -427,6 +428,7 @@ package rmc_scoreboard;
     int b;
     int l;
     logic [27:0] block;
+    bit was_restarted;
     tag = hdr_tag(hdr);
     b = tag[6];
     l = tag[5:0];
@@ -436,6 +438,8 @@ package rmc_scoreboard;
       if (mig[b].active && (mig[b].reads[l] || mig[b].src_chan != chan || mig[b].src_frame != hdr[33:6]))
         end_migration(b);
       if (!mig[b].active) begin
+        was_restarted = restarted[b];
+        restarted[b] = 0;
         if (!owner(chan, hdr[33:6], block)) begin
           error($sformatf("copy read from channel %0d frame %h that no block occupies", chan, hdr[33:6]));
           return;
@@ -449,8 +453,15 @@ package rmc_scoreboard;
         mig[b].first_read = cycle;
         started_blocks.push_back(block);
         $display("cycle %0d: migration on buffer %0d of block %h from channel %0d frame %h", cycle, b, block, chan, hdr[33:6]);
-        if (mig[1 - b].active && !mig[1 - b].done && mig[1 - b].block == block)
+        // A cancel shows nothing at the ports, so a copy taken up again on the other buffer closes
+        // the earlier one. Any later activity of the closed copy means that both buffers copy it.
+        if (was_restarted && mig[1 - b].active && !mig[1 - b].done && mig[1 - b].block == block)
           error($sformatf("block %h is being copied on both staging buffers", block));
+        else if (mig[1 - b].active && !mig[1 - b].done && mig[1 - b].block == block) begin
+          $display("cycle %0d: copy of block %h on buffer %0d taken up again on buffer %0d", cycle, block, 1 - b, b);
+          end_migration(1 - b);
+          restarted[1 - b] = 1;
+        end
         if (mig[1 - b].active && !mig[1 - b].done && home_channel(mig[1 - b].block) == home_channel(block)) begin
           overlap_same_bank++;
           $display("cycle %0d: blocks %h and %h of bank %0d migrate at the same time", cycle, mig[1 - b].block, block, home_channel(block));
@@ -544,6 +555,8 @@ package rmc_scoreboard;
 
   // Copy data returned on the return port
   function automatic void copy_return(logic [15:0] tag);
+    if (restarted[tag[6]])
+      error($sformatf("copy data returned on buffer %0d after its block was taken up on the other buffer", tag[6]));
     if (mig[tag[6]].active) begin
       mig[tag[6]].return_beats++;
       mig[tag[6]].last_return = cycle;
@@ -552,6 +565,8 @@ package rmc_scoreboard;
 
   // Copy write beat accepted
   function automatic void copy_write_beat(logic [15:0] tag);
+    if (restarted[tag[6]])
+      error($sformatf("copy write beat on buffer %0d after its block was taken up on the other buffer", tag[6]));
     if (mig[tag[6]].active) begin
       mig[tag[6]].write_beats++;
       mig[tag[6]].last_write_beat = cycle;
@@ -586,6 +601,7 @@ package rmc_scoreboard;
       if (mig[b].active && !mig[b].done)
         $display("cycle %0d: migration of block %h abandoned by the core reset", cycle, mig[b].block);
       mig[b] = '{default: 0};
+      restarted[b] = 0;
     end
     for (int c = 0; c < CHANNELS; c++)
       free_pool[c].delete();
