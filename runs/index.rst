@@ -129,3 +129,33 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 9,756 um2, 54%
      - bank-route-2.rst
+   * - top-cts-2
+     - brodick_rmc
+     - clock tree and repair, bank views from global routing
+     - -143.9 (tree), -65.1 (repair)
+     - -31,382 (tree), -1,779 (repair)
+     - -198.0 (tree), -50.2 (repair)
+     - n/a
+     - n/a
+     - 85,027 um2, 63%
+     - top-cts-2.rst
+   * - bank-route-3
+     - remap_bank
+     - detailed route, fill, SPEF, GDS, routed views
+     - -11.9 (extracted)
+     - -255
+     - -2.2 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 9,756 um2, 54%
+     - bank-route-3.rst
+   * - bank-signoff-1
+     - remap_bank
+     - whole sign-off run, both modes
+     - -11.9
+     - -255
+     - -2.2
+     - 0
+     - pass
+     - die 18,802 um2
+     - bank-signoff-1.rst

@@ -87,3 +87,17 @@ repair first failed (DPL-0036, 387 cells in the pass-through rows), and passed w
 
 Open after this run: the pass-through leaves, the remaining gate skew, the hold misses on the
 fabric inputs, and the top's routing.
+
+With the routed bank's views
+----------------------------
+
+A second run rebuilt the top from its floorplan with the routed bank's views
+(``BANK_VIEWS=build/remap_bank/views``, commit 4487812, separate build folder). Scan stitching
+gave WNS -52.5 ps and TNS -343 ps at SS with ideal clocks. After the tree, the ungated mean was
+601.4 ps, the bank pins arrived at 345 to 446 ps against an aim of 375 ps, and the gate pins at
+492 to 671 ps. Before repair, WNS was -177.0 ps and the worst hold -189.7 ps. Setup repair reached
+-75.2 ps (33 endpoints, -482 ps). Hold repair found 2,769 endpoints, the worst on scan inputs of
+the gated table-unit registers (``u_table_unit.g_bank[2].g_id[1].block[26]_reg/SI``), inserted
+8,391 buffers to reach -125.9 ps and stopped with RSZ-0060 (maximum buffer count), so that run has
+no clock-stage database. The chains cross from ungated to gated branches without lockup latches,
+and functional mode still checks hold on those scan inputs.

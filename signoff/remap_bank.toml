@@ -32,6 +32,29 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Inputs that the bank takes for a uniform interface but never reads
+[[allow]]
+what = "unread_input"
+names = [
+  "fill_entry[31]", "fill_entry[32]", "fill_entry[33]", "fill_entry[34]", "fill_entry[35]", "fill_entry[36]",
+  "fill_entry[37]", "fill_entry[38]", "fill_entry[39]", "fill_entry[40]", "fill_entry[41]", "fill_entry[42]",
+  "fill_entry[43]", "fill_entry[44]", "fill_entry[45]", "fill_entry[46]", "fill_entry[47]", "fill_entry[48]",
+  "fill_entry[49]", "fill_entry[50]", "fill_entry[51]", "fill_entry[52]", "fill_entry[53]", "fill_entry[54]",
+  "fill_entry[55]", "fill_entry[56]", "fill_entry[57]", "fill_entry[58]", "fill_entry[59]", "fill_entry[60]",
+  "fill_entry[61]", "fill_entry[62]", "fill_entry[63]"
+]
+reason = "bits 63 to 31 of a remap table entry are zero by the table format, so the bank reads only frame, channel and remapped"
+
+[[allow]]
+what = "unread_input"
+names = ["ecc_inject_bits[7]", "ecc_inject_bits[15]"]
+reason = "each byte of the ECC_INJECT field holds a six-bit index and an enable, and its top bit is unused"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank's clock gates take scan_en as their test enable and it has no clock mux or reset bypass of its own"
+
 # The bank is tested where it stands, in the top's testbench, which also needs the top's macros and PLL.
 [[macro]]
 name = "fakeram_256x128"
