@@ -113,3 +113,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clo
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks axi_clk]
+
+# The core and reference domains share no functional path. The scan chains pass between them through lockup latches
+# clocked by the core tree, which shift mode times. Bound those paths to one core period here and drop their hold
+# check, as for the AXI crossings, since scan enable is held low in this mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]

@@ -140,9 +140,12 @@ Runs
      - Warms 512 blocks on distinct sets, then offers hits on both ports every cycle for 5,000
        cycles with fast channels, and prints ``FIGURE hit_requests_per_cycle`` over the last
        4,000. The rate must be at least 1.99. This window gives the power activity. The low load
-       threshold is then set to half a credit, which every channel stays above at this rate, and
-       migration is enabled for 3,000 cycles with frames in every free queue. No migration may
-       start, because no channel can be a target.
+       threshold is then set to half a credit and migration is enabled for 3,000 cycles with frames
+       in every free queue. The testbench rebuilds each channel's load average from the DDR ports.
+       A pause of about 20 cycles in the random traffic can bring a channel below the threshold
+       (3 of 24 seeds), and a migration may then start toward that channel only. Each first copy
+       read must follow such a dip within 400 cycles, and each first copy write must go to a
+       channel that dipped.
      - R7, R11
    * - ``latency``
      - Sends one header at a time, read and write, to eight cached blocks in every bank, and

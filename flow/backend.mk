@@ -5,6 +5,7 @@ tree_inputs = $(backend_common) flow/tree.tcl constraints/$(1)_func.sdc $(sdc_li
 cts_inputs = $(backend_common) flow/cts.tcl constraints/$(1)_func.sdc $(sdc_library)
 groute_inputs = $(backend_common) flow/groute.tcl constraints/$(1)_func.sdc $(sdc_library)
 route_inputs = $(backend_common) flow/route.tcl
+eco_inputs = $(backend_common) flow/eco.tcl constraints/$(1)_func.sdc $(sdc_library)
 final_inputs = $(backend_common) flow/finish.tcl constraints/$(1)_func.sdc $(sdc_library)
 gds_inputs = scripts/merge_gds.py
 picture_inputs = scripts/layout_picture.py
@@ -13,21 +14,23 @@ tree_output := tree.odb
 cts_output := cts.odb
 groute_output := groute.odb
 route_output := route.odb
+eco_output := eco.odb
 tree_after := scan
 cts_after := tree
 groute_after := cts
 route_after := groute
-final_after := route
+eco_after := route
+final_after := eco
 gds_after := final
 views_after := final
 picture_after := final
 
-$(foreach stage,tree cts groute route final gds views picture,$(eval $(call checksum_rule,remap_bank,$(stage))))
-$(foreach stage,tree cts groute route,$(eval $(call openroad_rule,remap_bank,$(stage))))
+$(foreach stage,tree cts groute route eco final gds views picture,$(eval $(call checksum_rule,remap_bank,$(stage))))
+$(foreach stage,tree cts groute route eco,$(eval $(call openroad_rule,remap_bank,$(stage))))
 
 # Finishing writes the layout, the netlist and one SPEF a corner
 bank_final := $(addprefix build/remap_bank/,final.odb final.def final.v final_ss.spef final_tt.spef final_ff.spef)
-$(bank_final) &: build/remap_bank/final.sum | build/remap_bank/route.odb
+$(bank_final) &: build/remap_bank/final.sum | build/remap_bank/eco.odb
 	@echo "remap_bank final: openroad flow/finish.tcl, log in build/remap_bank/final.log"
 	@rm -f $(bank_final)
 	@LEVEL=remap_bank $(OPENROAD) flow/finish.tcl 2>&1 | tee build/remap_bank/final.log | awk '/^(finish|constraints):|ERROR|Error/' \
@@ -82,11 +85,11 @@ remap_bank-signoff: remap_bank-final remap_bank-views
 # Back end of the top. The tree stage reads the bank's and the PLL's corner views beside the netlist.
 top_corner_views := $(BANK_VIEWS)/remap_bank_ss.lib $(BANK_VIEWS)/remap_bank_ff.lib views/rmc_pll_ss.lib views/rmc_pll_ff.lib
 $(eval $(call checksum_rule,brodick_rmc,tree,$(top_corner_views)))
-$(foreach stage,cts groute route final,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
-$(foreach stage,tree cts groute route,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
+$(foreach stage,cts groute route eco final,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
+$(foreach stage,tree cts groute route eco,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
 
 top_final := $(addprefix build/brodick_rmc/,final.odb final.def final.v final_ss.spef final_tt.spef final_ff.spef)
-$(top_final) &: build/brodick_rmc/final.sum | build/brodick_rmc/route.odb
+$(top_final) &: build/brodick_rmc/final.sum | build/brodick_rmc/eco.odb
 	@echo "brodick_rmc final: openroad flow/finish.tcl, log in build/brodick_rmc/final.log"
 	@rm -f $(top_final)
 	@LEVEL=brodick_rmc $(OPENROAD) flow/finish.tcl 2>&1 | tee build/brodick_rmc/final.log | awk '/^(finish|constraints):|ERROR|Error/' \
@@ -110,6 +113,12 @@ build/brodick_rmc/final.gds: build/brodick_rmc/gds.sum | build/brodick_rmc/final
 
 brodick_rmc-gds: build/brodick_rmc/final.gds
 .PHONY: brodick_rmc-gds
+
+# Bump feed points for the top's IR-drop check, written from its grid into the sign-off configuration
+brodick_rmc-sources: | build/brodick_rmc/pdn.odb
+	POWER_LAYOUT=build/brodick_rmc/pdn.odb POWER_SOURCES=signoff/brodick_rmc.sources.toml \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/power_sources.tcl
+.PHONY: brodick_rmc-sources
 
 # Whole sign-off of both levels from the RTL: the bank to its routed views, the top on them, then the sign-off
 # command at each level and the project's own checks. Every step runs, and the target fails at the end if any did.

@@ -93,6 +93,10 @@ set bump_pad 16.0
 
 # Placement
 set place_density 0.60
+
+# Buffers on the wires that cross the bank row are legalized into the nearest channel or margin, up to 56 um
+# across and 85 um up from where repair put them.
+set place_legalize_displacement {1100 350}
 set repair_max_wire_um 200
 set repair_max_fanout 24
 
@@ -105,4 +109,6 @@ set scan_enable_port scan_en
 set scan_first_port 16
 set scan_exclude_patterns {*reset_sync* scan_out*}
 set scan_band_um 5.0
+# Lockup latch between clock branches along a chain: open while the clock is low
+set lockup_cell DLLx1_ASAP7_75t_R
 set scan_order loops

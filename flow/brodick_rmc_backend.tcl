@@ -41,13 +41,26 @@ set early_clock_view $bank_views/remap_bank_ss.lib
 set early_clock_pin clk
 set early_clock_buffer_ps 40
 set early_clock_wire_ps_per_um 0.2
+set balance_passes 3
 
 # Hold buffers for the fabric inputs crowd the pass-through rows, whose leaves the tree builder clocks about 130 ps
 # after the mean, so legalizing after repair may move cells further than the default window.
 set legalize_displacement {1500 300}
 
+# ECO on the routed layout.
+# Sign-off's extraction read up to 4.4% more slew than the flow's on the bank's long nets, so slew is repaired 10%
+# below the limit; setup keeps 5 ps for the wires that the ECO routes again.
+set eco_slew_margin 10
+set eco_setup_margin 5
+
 # Global routing
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+#
+# The global router takes the top routing layer as blocked wherever a macro obstructs the layer below it, so it left
+# M7 closed over the banks and routed the bank row's crossings on M3 and M5 through the banks (48,000 overflows).
+# Global routing therefore runs up to M8 with M8's capacity taken away, and detailed routing stops at M7.
+# The horizontal layers keep more of their tracks, since the band's traffic passes the staging SRAMs on M6 alone.
+set groute_max_layer M8
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25 M8 1.0}
 
 # Finishing
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

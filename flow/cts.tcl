@@ -101,59 +101,92 @@ if {[info exists early_clock_master]} {
   }
 
   # Move each pin to its net. Clock gates that share a net get one buffer beside the net's driver, which keeps their
-  # wires off the tree. A bank's own buffer stands at its pin.
-  set gate_groups [dict create]
-  foreach move $moves {
-    lassign $move iterm inst behind buffer_delay kind
-    set target [expr {$register_mean - $behind}]
-    lassign [[$iterm getInst] getLocation] pin_x pin_y
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate net driver arrival
-      lassign [$driver getLocation] x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set error [expr {abs($arrival + $buffer_delay + $early_clock_wire_ps_per_um * $distance - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
+  # wires off the tree. A bank's own buffer stands at its pin. The wire estimate misses long branches by up to 140 ps,
+  # so each later pass aims every pin earlier by the error that the previous pass left.
+  set corrections [dict create]
+  set gate_buffers {}
+  for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+
+    # Take off the previous pass's gate buffers
+    foreach buffer $gate_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    set gate_buffers {}
+
+    # Choose each pin's net
+    set gate_groups [dict create]
+    set targets [dict create]
+    foreach move $moves {
+      lassign $move iterm inst behind buffer_delay kind
+      set name [$inst getName]
+      set target [expr {$register_mean - $behind}]
+      dict set targets $name $target
+      set aim [expr {$target - ([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0)}]
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net driver arrival
+        lassign [$driver getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set error [expr {abs($arrival + $buffer_delay + $early_clock_wire_ps_per_um * $distance - $aim)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      if {$kind eq "gate"} {
+        dict lappend gate_groups [$best getName] $iterm
+      } else {
+        $iterm connect $best
+      }
+      if {$pass == 1} {
+        puts [format "cts: %s clock aimed at %.1f ps (%.1f ps behind it), from %s" $name $target $behind [$best getName]]
       }
     }
-    if {$kind eq "gate"} {
-      dict lappend gate_groups [$best getName] $iterm
-    } else {
-      $iterm disconnect
-      $iterm connect $best
-    }
-    puts [format "cts: %s clock aimed at %.1f ps (%.1f ps behind it), from %s" [$inst getName] $target $behind \
-      [$best getName]]
-  }
-  set count 0
-  dict for {name iterms} $gate_groups {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] gate_clock_buffer_$count]
-    set output [odb::dbNet_create $block gate_clock_$count]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr count
-  }
-  puts "cts: $count buffers drive the clock gates"
-  detailed_placement
 
-  # Report the arrivals that result
-  estimate_parasitics -placement
-  foreach move $moves {
-    lassign $move iterm inst
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts [format "cts: %s clock pin arrives at %.1f ps" [$inst getName] [get_property [get_pins $name] arrival_max_rise]]
+    # Drive each group of gates through one buffer beside its net's driver
+    set count 0
+    dict for {name iterms} $gate_groups {
+      set net [$block findNet $name]
+      set driver [[$net getFirstOutput] getInst]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] gate_clock_buffer_${pass}_$count]
+      set output [odb::dbNet_create $block gate_clock_${pass}_$count]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm connect $output
+      }
+      lassign [$driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend gate_buffers $buffer
+      incr count
+    }
+    detailed_placement
+
+    # Measure the arrivals and keep each pin's error for the next pass
+    estimate_parasitics -placement
+    set errors {}
+    foreach move $moves {
+      lassign $move iterm inst
+      set name [$inst getName]
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set error [expr {$arrival - [dict get $targets $name]}]
+      dict set corrections $name [expr {([dict exists $corrections $name] ? [dict get $corrections $name] : 0.0) + $error}]
+      lappend errors [expr {abs($error)}]
+      if {$pass == $balance_passes} {
+        puts [format "cts: %s clock pin arrives at %.1f ps" $name $arrival]
+      }
+    }
+    puts [format "cts: pass %d, %d buffers drive the clock gates, pins within %.1f ps of their aims" \
+      $pass $count [tcl::mathfunc::max {*}$errors]]
   }
 }
 

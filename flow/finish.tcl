@@ -3,7 +3,7 @@
 set corners {ss ff}
 source [file dirname [info script]]/corners.tcl
 puts "finish: $level"
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 # Fill every empty site
 filler_placement $fill_cells
@@ -11,8 +11,8 @@ check_placement -verbose
 global_connect
 puts "finish: fill placed"
 
-# Count the router's last markers
-set report [open $out_dir/route_drc.rpt]
+# Count the router's last markers after the ECO
+set report [open $out_dir/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "finish: $markers detailed-route markers"

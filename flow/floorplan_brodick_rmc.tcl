@@ -19,8 +19,17 @@ foreach bank $banks {
   set x [expr {$x + $bank_width + $channel_width}]
 }
 
-# Put the PLL in the south-west corner of the core
+# Keep the top's logic in the band and the channel under the bank row.
+# Left open, the placer drew 2,700 cells towards the north pins into the 5 um margin over the banks and the 10 um
+# channels between them, and their wires overflowed those strips in global routing (157,000 overflows, most of
+# them on M2 and M3 over the banks). The blockage is soft, so that repair buffers on the wires across the bank
+# row can still be legalized into the channels and margins.
 set block [ord::get_db_block]
+set row_south [ord::microns_to_dbu $bank_y]
+set bank_row [odb::dbBlockage_create $block 0 $row_south [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]]
+$bank_row setSoft
+
+# Put the PLL in the south-west corner of the core
 set pll [lindex [instances_of $pll_master] 0]
 place_macro -macro_name $pll -location [list $core_margin $core_margin] -orientation R0
 set pll_box [[$block findInst $pll] getBBox]

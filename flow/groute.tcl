@@ -8,7 +8,8 @@ read_db $out_dir/cts.odb
 # Set wire models, layers and cell choice
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set groute_top [expr {[info exists groute_max_layer] ? $groute_max_layer : $max_routing_layer}]
+set_routing_layers -signal $min_routing_layer-$groute_top -clock $clock_min_layer-$groute_top
 set_dont_use $dont_use_cells
 
 # Read the constraints against the built tree

@@ -34,7 +34,7 @@ repair_timing -setup -repair_tns 100
 puts "place: repair_timing done"
 
 # Legalize
-detailed_placement
+detailed_placement -max_displacement $place_legalize_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -63,6 +63,7 @@ set supply_pin_layer M6
 
 # Placement
 set place_density 0.64
+set place_legalize_displacement {500 100}
 set repair_max_wire_um 200
 set repair_max_fanout 24
 
@@ -74,4 +75,6 @@ set scan_enable_port scan_en
 set scan_first_port 0
 set scan_exclude_patterns {}
 set scan_band_um 5.0
+# Lockup latch between clock branches along a chain: open while the clock is low
+set lockup_cell DLLx1_ASAP7_75t_R
 set scan_order strips

@@ -16,6 +16,12 @@ set clock_cluster_diameter 30
 # few more, so the repair leaves 10 ps above the 10 ps hold uncertainty.
 set hold_margin 10
 
+# ECO on the routed layout.
+# Sign-off's extraction read up to 4.4% more slew than the flow's on the bank's long nets, so slew is repaired 10%
+# below the limit; setup keeps 5 ps for the wires that the ECO routes again.
+set eco_slew_margin 10
+set eco_setup_margin 5
+
 # Global routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 

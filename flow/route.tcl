@@ -14,6 +14,14 @@ report_design_area
 write_db $out_dir/route.odb
 puts "route: wrote $out_dir/route.odb"
 
+# Extract the routed wires for the ECO. Extraction drops the router's patches from the wires, so it runs only
+# after the database is saved.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/route.spef
+puts "route: wrote $out_dir/route.spef"
+
 # No antenna check here: the kit's technology LEF holds no antenna rules and its library no diode, so
 # check_antennas has nothing to judge (it took over 35 minutes on the routed bank to report that).
 # The sign-off command runs its own antenna check on the routed database.

@@ -89,14 +89,53 @@ if {$scan_order eq "strips"} {
   }
 }
 
-# Stitch each chain from its scan input to a buffer on its scan output
+# Keep the flops of each clock branch together within a chain. A branch is the clock net at the flop before the
+# tree is built: the root net or one clock gate's output. Branches follow each other in the order of their first
+# flop along the chain, and each keeps its flops in chain order, so a chain changes branch once per branch.
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getName]
+}
+set grouped {}
+foreach chain $chains {
+  set branches [dict create]
+  foreach inst $chain {
+    dict lappend branches [clock_net_name $inst] $inst
+  }
+  lappend grouped [concat {*}[dict values $branches]]
+}
+set chains $grouped
+
+# Stitch each chain from its scan input to a buffer on its scan output.
+# Where the chain passes from one clock branch to another, a lockup latch clocked by the launching flop's branch
+# (DLLx1, open while the clock is low) holds the data for the first half of the next cycle, so that shift survives
+# up to half a period of skew between branches.
+set lockup_master [$db findMaster $lockup_cell]
 set report [open $out_dir/scan_chains.txt w]
+set lockups 0
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
   set previous [[$block findBTerm [format $scan_in_pattern [expr {$scan_first_port + $k}]]] getNet]
+  set previous_inst ""
   foreach inst $chain {
+    if {$previous_inst ne "" && [clock_net_name $previous_inst] ne [clock_net_name $inst]} {
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+      set latched [odb::dbNet_create $block scan_lockup_net_$lockups]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latched
+      lassign [flop_centre $previous_inst] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      set previous $latched
+      incr lockups
+    }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set previous_inst $inst
     puts $report "$k [$inst getName]"
   }
 
@@ -114,6 +153,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   puts "scan: chain $k has [llength $chain] flops"
 }
 close $report
+puts "scan: $lockups lockup latches between clock branches"
 global_connect
 
 # Drop the ties and buffers left without loads

@@ -1,5 +1,5 @@
 # Top level: implementation settings
-include = "signoff/brodick_rmc.limits.toml"
+include = ["signoff/brodick_rmc.limits.toml", "signoff/brodick_rmc.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -7,6 +7,20 @@ patience = 4
 synth = "build/brodick_rmc/synth.v"
 odb = "build/brodick_rmc/final.odb"
 gds = "build/brodick_rmc/final.gds"
+
+# The scan script swaps every flop but the reset synchronizers for a scan flop and stitches four chains after
+# placement, with a lockup latch wherever a chain passes from one clock branch to another. The RTL declares the
+# scan ports, so they are compared with scan enable held low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock branches on the scan chains, open while their launching clock is low"
 
 [[mode]]
 name = "func"

@@ -250,8 +250,10 @@ module brodick_rmc_tb;
     end
   end
 
-  // Host ready only when firmware allows it
+  // Host ready only when firmware allows it. Judge 50 ps after the edge, because a reset that
+  // the bench drives on the edge itself clears ready only in a later delta of that time step.
   always @(negedge core_clk_out) begin
+    #0.05;
     if (core_reset_acted && (host_rd_ready || host_wr_ready) && (!ready_allowed || !rst_n))
       error($sformatf("host ready high (rd %b wr %b) before CTRL.enable or in reset", host_rd_ready, host_wr_ready));
     quiet_cycles = rst_n ? quiet_cycles + 1 : 0;
@@ -275,6 +277,10 @@ module brodick_rmc_tb;
       port_rst_seen = port_rst_n[0];
     end
   end
+
+  // Rebuild the channel loads from the ports
+  always @(negedge core_clk_out)
+    load_cycle(req_valid, req_credit, !core_reset_acted || !port_rst_n[0]);
 
   // Write data ready. It is drawn on a falling edge and driven just after the next rising edge, so
   // that the channel models read on each falling edge the value that the next rising edge takes.
@@ -708,6 +714,7 @@ module brodick_rmc_tb;
     logic [31:0] data;
     real rate;
     int window;
+    int started;
     service_all(4, 8, 0);
     power_up();
     csr_write(CSR_HOT_THRESHOLD, 16);
@@ -735,17 +742,22 @@ module brodick_rmc_tb;
     if (rate < 1.99)
       error($sformatf("hit rate %0.3f below 1.99 requests a cycle", rate));
 
-    // Every channel above a low threshold of half a credit, so no target exists
+    // Enable migration with a low threshold of half a credit. Random blocks can leave one channel
+    // idle for about 20 cycles, and its average then falls below the threshold, so every
+    // migration is judged against the loads rebuilt from the ports rather than forbidden.
+    load_low = 8;
+    load_judged = 1;
     csr_write(CSR_LOAD_THRESHOLD, 32'h0000_3008);
     csr_write(CSR_CTRL, 32'h3);
+    started = started_blocks.size();
     cycles(3000);
     csr_read(CSR_LOAD, data);
     $display("cycle %0d: LOAD at full hit load %0d %0d %0d %0d", cycle, field(data, 0), field(data, 1), field(data, 2), field(data, 3));
-    drain();
-    csr_read(CSR_MIG_COUNT, data);
-    $display("migrations with no channel below the low threshold: %0d", data);
-    if (data != 0 || migrations_done != 0 || migrations_cancelled != 0)
+    $display("cycle %0d: %0d cycles with a channel below the low threshold, %0d migrations started", cycle, load_dip_cycles,
+             started_blocks.size() - started);
+    if (load_dip_cycles == 0 && started_blocks.size() != started)
       error("a migration started with no channel below the low threshold");
+    drain();
   endtask
 
   // One header at a time to cached blocks of every bank

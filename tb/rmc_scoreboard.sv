@@ -106,6 +106,23 @@ package rmc_scoreboard;
   logic [27:0] cancelled_blocks[$];
   logic [27:0] started_blocks[$];
 
+  // Channel loads rebuilt from the DDR ports. A migration is judged against the cycles in which
+  // its target was below the low threshold, up to START_WINDOW cycles before its first copy read,
+  // because the decision comes before the arm and may wait for the other buffer's read phase.
+  localparam int START_WINDOW = 400;
+  typedef struct {
+    longint unsigned cycle;
+    bit [CHANNELS-1:0] below_low;
+  } load_state_t;
+  bit load_judged = 0;
+  int load_low = 0;
+  int port_in_use[CHANNELS] = '{default: 0};
+  bit port_credit[CHANNELS] = '{default: 0};
+  int port_load[CHANNELS] = '{default: 0};
+  load_state_t load_history[$];
+  int load_dip_cycles = 0;
+  bit [CHANNELS-1:0] start_targets[2] = '{'0, '0};
+
   // Return port lines
   typedef struct {
     logic [1:0] chan;
@@ -117,6 +134,43 @@ package rmc_scoreboard;
   return_t returns[$];
   bit held_lines[logic [33:0]];
   longint unsigned fill_return_cycle[logic [27:0]];
+
+  // Step the rebuilt loads once a cycle with the credits in use at the ports
+  function automatic void load_cycle(logic [CHANNELS-1:0] sent, logic [CHANNELS-1:0] credited, bit in_reset);
+    load_state_t state;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (in_reset) begin
+        port_in_use[c] = 0;
+        port_credit[c] = 0;
+        port_load[c] = 0;
+      end else begin
+        port_load[c] = load_step(port_load[c], port_in_use[c]);
+        port_in_use[c] += int'(sent[c]) - int'(port_credit[c]);
+        port_credit[c] = credited[c];
+      end
+    end
+    if (!load_judged)
+      return;
+    state.cycle = cycle;
+    for (int c = 0; c < CHANNELS; c++)
+      state.below_low[c] = port_load[c] < load_low;
+    if (state.below_low != '0)
+      load_dip_cycles++;
+    load_history.push_back(state);
+  endfunction
+
+  // Channels below the low threshold in the window before a cycle
+  function automatic bit [CHANNELS-1:0] load_window(longint unsigned last);
+    bit [CHANNELS-1:0] below_low;
+    below_low = '0;
+    for (int i = load_history.size() - 1; i >= 0; i--) begin
+      if (load_history[i].cycle + START_WINDOW < last)
+        break;
+      if (load_history[i].cycle <= last)
+        below_low |= load_history[i].below_low;
+    end
+    return below_low;
+  endfunction
 
   function automatic void error(string text);
     errors++;
@@ -453,6 +507,13 @@ package rmc_scoreboard;
         mig[b].first_read = cycle;
         started_blocks.push_back(block);
         $display("cycle %0d: migration on buffer %0d of block %h from channel %0d frame %h", cycle, b, block, chan, hdr[33:6]);
+        if (load_judged) begin
+          start_targets[b] = load_window(cycle);
+          start_targets[b][chan] = 1'b0;
+          $display("cycle %0d: channels below the low threshold in the %0d cycles before: %b", cycle, START_WINDOW, start_targets[b]);
+          if (start_targets[b] == '0)
+            error($sformatf("migration of block %h started with no other channel below the low threshold of %0d", block, load_low));
+        end
         // A cancel shows nothing at the ports, so a copy taken up again on the other buffer closes
         // the earlier one. Any later activity of the closed copy means that both buffers copy it.
         if (was_restarted && mig[1 - b].active && !mig[1 - b].done && mig[1 - b].block == block)
@@ -484,6 +545,9 @@ package rmc_scoreboard;
       mig[b].first_write = cycle;
       if (chan == mig[b].src_chan)
         error($sformatf("block %h copied onto its own channel %0d", mig[b].block, chan));
+      if (load_judged && !start_targets[b][chan])
+        error($sformatf("block %h copied to channel %0d, which was not below the low threshold of %0d before the copy started",
+                        mig[b].block, chan, load_low));
       if (!free_pool[chan].exists(hdr[33:6]))
         error($sformatf("copy target frame %h on channel %0d is not a free frame", hdr[33:6], chan));
       else

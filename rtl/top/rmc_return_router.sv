@@ -48,12 +48,12 @@ module rmc_return_router
     end
   end
 
+  // Capture every beat without an enable. Each use is qualified by a valid registered in the same cycle, and an
+  // enable from mig_ret_valid would fan out to 138 registers at the far end of the wires across the bank row.
   always_ff @(posedge clk) begin
-    if (mig_ret_valid) begin
-      tag_q <= mig_ret_tag[7:0];
-      beat_q <= mig_ret_beat;
-      data_q <= mig_ret_data;
-    end
+    tag_q <= mig_ret_tag[7:0];
+    beat_q <= mig_ret_beat;
+    data_q <= mig_ret_data;
   end
 
   assign ret_copy_buffer = tag_q[6];
