@@ -82,18 +82,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=passthrough",
-      "+test=migration",
-      "+test=miss",
-      "+test=ecc",
-      "+test=credits",
-      "+test=reset_core",
-      "+test=reset_other",
-      "+test=reset_all",
-      "+test=axi",
-      "+test=counterexamples"
+      "+test=workload +period_ns=10",
+      "+test=latency +period_ns=10",
+      "+test=passthrough +period_ns=10",
+      "+test=migration +period_ns=10",
+      "+test=miss +period_ns=10",
+      "+test=ecc +period_ns=10",
+      "+test=credits +period_ns=10",
+      "+test=reset_core +period_ns=10",
+      "+test=reset_other +period_ns=10",
+      "+test=reset_all +period_ns=10",
+      "+test=axi +period_ns=10",
+      "+test=counterexamples +period_ns=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,5 +37,15 @@ buffers on 10 nets for slew and 221 hold buffers on watch-unit scan inputs, and 
      - The nets of every cell within 1 um of a changed cell, in its row and the next, lose their
        wires and keep their guides.
 
-Attempt 2 took 50 minutes for its first pass on four threads, since the router visits every tile.
-The result of attempt 3 follows below.
+   * - 3
+     - 14,395 markers after the first pass and 1,433 after the second, then DRT-1231 again in the
+       third pass, on ``u_queue.g_slot[3].header[72]_reg/SI``.
+     - The 6,362 neighbour nets that lost their wires made the first pass far dirtier, and one pin
+       still had no access point at all, so a moved wire is not the whole cause. A new cell beside
+       it probably covers its only access.
+     - Not yet found. The next attempt legalizes the new cells with a site of padding on each
+       side and leaves the neighbours' wires in place.
+
+Each attempt's first pass took about 50 minutes on four to six threads, since the router visits
+every tile, and each later pass about 25. The ECO stage therefore has not yet produced a routed
+database, and the bank's sign-off figures still come from bank route 3.

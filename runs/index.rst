@@ -159,3 +159,33 @@ routing overflow and DRC counts are not yet measured (n/a).
      - pass
      - die 18,802 um2
      - bank-signoff-1.rst
+   * - top-groute-1
+     - brodick_rmc
+     - global route (logic in the band, M7 open over the banks)
+     - -9.0 (scan), +1.8 (clock stage)
+     - -78 (scan), 0 (clock stage)
+     - +1.8 (clock stage)
+     - 157,374, then 48,047 (three passes), then 0
+     - n/a
+     - 84,858 um2, 63%
+     - top-groute-1.rst
+   * - bank-signoff-2
+     - remap_bank
+     - whole sign-off run, both modes, bench at the bank level
+     - -11.9
+     - -255
+     - -2.2
+     - 0
+     - pass
+     - die 18,802 um2
+     - bank-signoff-2.rst
+   * - bank-eco-1
+     - remap_bank
+     - ECO on the routed layout (attempts 1 and 2 failed)
+     - +5.2 (repair estimate)
+     - 0 (repair estimate)
+     - +10.0 (repair estimate)
+     - 0
+     - 691,740 and 1,102,543 markers (attempt 1, stopped), DRT-1231 (attempt 2)
+     - +0.2% (221 hold buffers)
+     - bank-eco-1.rst

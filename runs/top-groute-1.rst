@@ -76,4 +76,53 @@ reference-clock bound was added), bank views from the bank's global route, six t
      - 84,858 um2, 63%
 
 Core clock latency spans 221 to 735 ps (``report_clock_skew``), the latest at the DDR port
-registers. Global routing results follow below.
+registers.
+
+Global routing on eight threads converged after 39 of its 50 extra passes with no overflow. M7
+carried 7.6% of its capacity, M3 23.5% and M5 21.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resources
+     - Demand
+     - Usage
+   * - M2
+     - 1,616,072
+     - 256,137
+     - 15.9%
+   * - M3
+     - 2,031,650
+     - 478,073
+     - 23.5%
+   * - M4
+     - 1,747,301
+     - 307,880
+     - 17.6%
+   * - M5
+     - 1,521,687
+     - 320,604
+     - 21.1%
+   * - M6
+     - 1,157,579
+     - 203,773
+     - 17.6%
+   * - M7
+     - 1,576,420
+     - 119,881
+     - 7.6%
+
+Timing did not hold on the global routes. The estimate from them gave a worst setup slack of
+-1,169.7 ps (TNS -1,189,550 ps) and a worst hold slack of -546.3 ps at the point where repair
+starts, against +1.8 ps after the clock stage. Slew repair put 1,121 buffers on 601 nets, and
+setup repair ended at -1,032.9 ps with 2,413 endpoints failing (RSZ-0062). Hold repair then found
+3,151 endpoints. A slack of a whole period on thousands of endpoints, in both directions, points at
+the clock network rather than the logic, which a second session on the same global route was
+set to report (worst paths with their clock paths expanded) when this record was written.
+
+.. image:: brodick_rmc_cts.png
+
+The top after the clock stage (``cts.def``): the four banks in a row above the band, the PLL in
+the south-west corner, and the grid over all of it. The cells are too small to show at this
+scale.

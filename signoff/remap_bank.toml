@@ -86,3 +86,8 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# The top's testbench takes +period_ns as the reference clock's period and runs the core clock, the bank's clk, at a
+# tenth of it through the PLL model.
+[power]
+workload = "test=workload,period_ns=10"

@@ -20,73 +20,79 @@ the review findings in [doc/design_review.rst](doc/design_review.rst), the proto
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size, the testbench, the protocol models,
-the scan shift simulation and the four-state reset simulation run, and both levels are placed and
-scan-stitched on their designed floorplans within 5% of the 1.0 GHz period at SS with ideal
-clocks. The bank is routed and streamed to GDS with no routing violation and has had a whole
-sign-off run. The top reaches its clock tree and timing repair, and its global routing and
-detailed routing are open.
+The design is not signed off. The RTL is complete at full size, and the testbench, the protocol
+models, the scan shift simulation and the four-state reset simulation run; line and branch
+coverage reach 98.5% and 97.7% in CI. The bank is routed and streamed to GDS with no routing
+violation and has had two whole sign-off runs. Its timing and slew ECO is written as a stage of
+the flow, and its detailed routing does not yet finish. The top is placed with its logic in
+the band, scan-stitched with lockup latches, clock-tree built and globally routed with no
+overflow. Its timing after global routing, its detailed routing, GDS and sign-off are open.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench` in CI | 1bb1883 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench` in CI | 1bb1883 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench` in CI | 1bb1883 |
-| Mutants over all modules | at least 26 of 30 | 28 | `signoff run --only mutants` in CI | 1bb1883 |
-| Mutants in control logic | at least 14 of 20 | 17 | `signoff run --only mutants` in CI | 1bb1883 |
-| Line and branch coverage | at least 90% each | no figure: the workload run fails in the coverage build | `make ci-coverage` | 1bb1883 |
+| Hit requests per cycle (workload run) | at least 1.99 | 2.00 | `signoff run --only bench` in CI | 150fd61 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench` in CI | 150fd61 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench` in CI | 150fd61 |
+| Mutants over all modules | at least 26 of 30 | 28 | `signoff run --only mutants` in CI | 150fd61 |
+| Mutants in control logic | at least 14 of 20 | 17 | `signoff run --only mutants` in CI | 150fd61 |
+| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage` in CI | 150fd61 |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,983 at `HOT_ENTRIES` 8, 62 clock gates | bank-signoff-1 | 27c1ace |
-| Bank setup at SS, extracted | slack not negative | WNS -11.9 ps, TNS -255 ps (61 endpoints) | bank-signoff-1 | 27c1ace |
-| Bank hold at FF, extracted | slack not negative | -2.2 ps (3 endpoints) | bank-signoff-1 | 27c1ace |
-| Bank routing and DRC | no violation | 0 router markers, sign-off DRC and LVS pass | bank-route-3, bank-signoff-1 | 27c1ace |
+| Bank setup at SS, extracted | slack not negative | WNS -11.9 ps, TNS -255 ps (61 endpoints) | bank-signoff-2 | 27c1ace |
+| Bank hold at FF, extracted | slack not negative | -2.2 ps (3 endpoints) | bank-signoff-2 | 27c1ace |
+| Bank slew at SS, extracted | at most 320 ps | 47 pins over, worst 334 ps | bank-signoff-2 | 27c1ace |
+| Bank routing and DRC | no violation | 0 router markers, sign-off DRC and LVS pass | bank-route-3, bank-signoff-2 | 27c1ace |
+| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 45.9 mW, 0.81% (5.7 mV) | bank-signoff-2 | 27c1ace |
 | Bank SLVT share | at most 35% of cells | 0.6% (RVT 92.3%, LVT 7.1%) | bank-route-3 | 27c1ace |
-| Top setup at SS after scan stitching, ideal clocks (estimate) | within 5% of 1.0 ns | WNS -49.8 ps, TNS -215 ps | top-place-3b | 6664357 |
-| Top setup and hold at SS after the clock tree and repair (estimate) | slack not negative | WNS -65.1 ps, TNS -1,779 ps, hold -50.2 ps | top-cts-2 | 4487812 |
+| Top setup at SS after scan stitching, ideal clocks (estimate) | within 5% of 1.0 ns | WNS -9.0 ps, TNS -78 ps | top-groute-1 | 150fd61 |
+| Top setup and hold at SS after the clock tree and repair (estimate) | slack not negative | WNS +1.8 ps, hold +1.8 ps | top-groute-1 | 150fd61 |
+| Top global routing | no overflow | 0 overflows | top-groute-1 | 150fd61 |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
-| Scan shift through every chain | every chain | 4 of 4 (bank), 20 of 20 (top) | `make scan-sim-*` | 9cf9f39 |
-| No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim` | 9cf9f39 |
-| Top routing, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
+| Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
+| No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim` in CI | 150fd61 |
+| Top detailed routing, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
 entries is about 6,000 cells. The die grows with it (499 x 274 um against the planned 410 x 240).
 Bank figures come from its routed layout, built from the scripts of commit 27c1ace with the
-clock stage before it was split into tree and repair (bank-route-3). Figures that rest on the
-SRAMs' typical-only views are estimates.
+clock stage before it was split into tree and repair (bank-route-3). The scripts of this commit
+also put lockup latches into the bank's chains (108 in the CI build), which that layout lacks.
+The top's figures come from the scripts of commit 150fd61 run stage by stage, with the bank
+represented by the views of its global route. Figures that rest on the SRAMs' typical-only views
+are estimates.
 
 ## Open items
 
-- The bank's whole sign-off run (bank-signoff-1) passed DRC, LVS, routing, equivalence, RTL
-  match, crossings, constraints and 12 more checks. It failed slack (setup -11.9 ps at SS, hold
-  -2.2 ps at FF), electrical (47 pins over the 320 ps slew limit, worst 334 ps) and structure (36
-  unread inputs not listed), and its bench-based checks did not build, because the configuration
-  lacked the top's SRAM and PLL models (fixed in 1bb1883, not yet rerun whole). The unread
-  inputs are now listed with their reasons, and the structure check passes alone. Each other miss
-  stands in signoff/pending. No timing ECO has been run on the routed bank yet.
-- The top's clock stage balances its 48 clock gates and the bank clock pins by hand, since the
-  tree builder's balancing crashes with the clock mux output as root (top-cts-2). The pass-through
-  registers still arrive about 130 ps after the mean, so hold repair cannot fix the fabric inputs
-  (-66 ps). With the routed bank's views, hold repair on the scan inputs of the gated table-unit
-  registers ran out of buffers (RSZ-0060 at 8,391). The scan stitching adds no lockup latches
-  where a chain crosses from one clock branch to another, which the specification calls for.
-- The top's global routing on the views from the bank's global route (after top-cts-2) was still
-  removing overflow after 30 of its 50 extra passes when this commit was made, so the top's
-  congestion is not measured. The top has no routed layout, GDS or sign-off run, so flat timing (`make flat-timing`, written
-  and seen to fail on two bad cases) has not run on real parasitics. On estimated inputs, `sta`
-  did not finish reading the constraints within ten minutes with the generated clock on
-  `core_clk_out`.
-- Coverage runs in CI but gives no figure: under the coverage build the workload run fails (a
-  migration starts while one channel's load average dips below the low threshold at full load),
-  and the plain build fails that run for 3 of 24 seeds.
-- RTL freeze is not declared.
-- Random-start runs fail that the CI seeds do not reach: `reset_all` with
-  `+verilator+seed+4 +verilator+rand+reset+1` sees host ready high for a moment after a core reset
-  that falls in an AXI write, before `CTRL.enable`, and `migration` with
+- The bank's second whole sign-off run (bank-signoff-2) passed 19 checks, among them DRC, LVS,
+  routing, equivalence, RTL match, crossings and structure. Slack and electrical fail with the
+  figures above. Every bench-based check (bench, coverage, mutants, gatesim, power, IR) failed
+  because the top's testbench read the bank's 1 ns as its reference period and ran the core
+  clock at 0.1 ns. The bank's runs now pass the reference period. Power and IR drop then passed
+  on their own; bench, coverage, mutants and gatesim have not been rerun.
+- The bank's ECO stage (bank-eco-1) repairs setup, hold and slew on the extracted routed layout
+  and routes the touched nets again. Its three attempts failed: extraction in the same session
+  dropped the router's patches, and then the detailed router stopped twice on a pin with no access
+  point (DRT-1231) after 586 and 1,433 markers. `make remap_bank-final`, which reads the ECO's
+  database, has therefore not run through it.
+- The top's timing after global routing has not been read yet. The first estimate from the
+  global routes gave a worst setup slack of -1,170 ps and hold of -546 ps at the point where
+  repair starts, far from the +1.8 ps after the clock stage, and its cause (most likely the
+  routed clock nets) is not diagnosed. The top has no detailed route, GDS or sign-off run, so flat
+  timing (`make flat-timing`, written and seen to fail on two bad cases) has not run on real
+  parasitics. On estimated inputs, `sta` did not finish reading the constraints within ten
+  minutes with the generated clock on `core_clk_out`.
+- The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
+  `make brodick_rmc-sources`) have not been used by a sign-off run yet.
+- RTL freeze is not declared, because the top's timing after routing may still call for RTL
+  changes and review case C5 is not fixed.
+- A random-start run fails that the CI seeds do not reach: `migration` with
   `+verilator+seed+5 +verilator+rand+reset+2 +seed=5` holds a header for 2,261 cycles against the
-  testbench's bound of 2,000. In the cancel case, waiting for three cancels held one header 2,078
-  cycles with seed 6, so the test waits for one. None is diagnosed. A header to a quiet channel
-  can wait behind its bank's headers to a channel busy with copies, since each bank has one
-  crossbar FIFO.
+  testbench's bound of 2,000. The crossbar port gives every freed credit to copy headers through
+  a read phase of 1,061 cycles, as the specification's copy priority says, and the specification
+  gives host headers no turn at the port. Either the specification and the port give them one, or
+  the bound for headers behind a copy is derived again. The same seed in the default-optimisation
+  build fails with 35 host headers on the source port during a read phase, against the
+  testbench's limit of 32, which is not diagnosed.
 - Review case C5 (a block hot with writes cancels its migration again and again) is not fixed.
 - The early check of the top fails on the input delay that the constraints put on the PLL's lock
   pin, which has no timing arc.
@@ -109,16 +115,17 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
     make remap_bank-final remap_bank-views   # tree, repair, routing, fill, SPEF, GDS and the bank's views
     make brodick_rmc-final brodick_rmc-gds   # the same for the top
     make flat-timing         # both levels flat in sta, each mode at SS and FF
+    make brodick_rmc-sources # the bump feed points for the top's IR-drop check, from its grid
     make signoff             # every level to GDS, the sign-off command at each, and the own checks
     make scan-sim-remap_bank scan-sim-brodick_rmc xstate-sim
 
-`make ci` runs `signoff run` with lock, design, bench and mutants at the top, coverage at the top
-(open under its pending row), lock and design at the bank, the bank flow through scan stitching
+`make ci` runs `signoff run` with lock, design, bench and mutants at the top, coverage at the top,
+lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit 1bb1883, `.ci/run` passed in 43.5 minutes, against an aim of
+`build/`. In a clean clone of commit 150fd61, `.ci/run` passed in 42.8 minutes, against an aim of
 20. The coverage build and the top's bench build take about 35 minutes each, mostly the
 single-threaded compile of the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
-with bench and mutants passed (28 of 30 and 17 of 20 caught), and coverage and the early lock-pin
+with bench, mutants (28 of 30 and 17 of 20 caught) and coverage passed, and the early lock-pin
 item open as listed in signoff/pending.
