@@ -69,6 +69,26 @@ $(bank_views) &: build/remap_bank/views.sum | $(bank_final)
 remap_bank-views: $(bank_views)
 .PHONY: remap_bank-views
 
+# Early views from the bank's clock stage, with placement parasitics, so that the top can start before the bank
+# is routed. Point BANK_VIEWS at build/remap_bank/views_cts to use them.
+early_views_inputs = $(views_inputs)
+early_views_after := cts
+$(eval $(call checksum_rule,remap_bank,early_views))
+bank_early_views := $(addprefix build/remap_bank/views_cts/,remap_bank_ss.lib remap_bank_tt.lib remap_bank_ff.lib remap_bank.lef remap_bank.lib)
+$(bank_early_views) &: build/remap_bank/early_views.sum | build/remap_bank/cts.odb
+	@mkdir -p build/remap_bank/views_cts
+	@rm -f $(bank_early_views)
+	@for corner in ss tt ff; do \
+	  echo "remap_bank early views: openroad flow/views.tcl at $$corner, log in build/remap_bank/views_cts_$$corner.log"; \
+	  VIEWS_FROM=cts VIEWS_DIR=build/remap_bank/views_cts CORNER=$$corner LEVEL=remap_bank $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee build/remap_bank/views_cts_$$corner.log | awk '/^(views|constraints):|ERROR|Error/' \
+	    || { tail -n 20 build/remap_bank/views_cts_$$corner.log; exit 1; }; \
+	done
+	@cp build/remap_bank/views_cts/remap_bank_ss.lib build/remap_bank/views_cts/remap_bank.lib
+
+remap_bank-early-views: $(bank_early_views)
+.PHONY: remap_bank-early-views
+
 # Picture of the routed bank
 build/remap_bank/routed.png: build/remap_bank/picture.sum | build/remap_bank/final.def
 	@echo "remap_bank picture: klayout scripts/layout_picture.py"

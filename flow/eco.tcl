@@ -56,7 +56,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Keep a free site beside each new cell. A new cell that abuts an old one can take its pin's only access point,
+# and the detailed router then stops on an untouched net (DRT-1231).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -127,17 +141,61 @@ puts "eco: [dict size $touched] nets to route again, and [dict size $neighbours]
 global_route -end_incremental
 global_connect
 
+# Keep every net's guides, so that a net that the detailed router stops on can be routed again
+write_guides $out_dir/eco_all.guide
+
 # Drop the guides of every other net, since the detailed router routes each net that has guides again from the
 # start, and keeps a routed net without guides as it stands.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [dict exists $neighbours [$net getName]]} continue
-  $net clearGuides
-  incr kept
+proc keep_routed_nets {block reroute} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+    $net clearGuides
+    incr kept
+  }
+  puts "eco: $kept routed nets kept as they stand"
 }
-puts "eco: $kept routed nets kept as they stand"
+set reroute [dict merge $touched $neighbours]
+keep_routed_nets $block $reroute
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route again, adding the nets of any pin that the router finds without an access point (DRT-1231). Such a pin
+# sits on an untouched net whose old wire blocks the new cell's access, so that net's wire is taken off too.
+set eco_attempts 4
+for {set attempt 1} {$attempt <= $eco_attempts} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set message [join [lsearch -all -inline [split $output "\n"] {*ERROR*}] " "]
+  puts "eco: detailed_route attempt $attempt stopped: $message"
+  set added 0
+  foreach word [split [regsub -all {[(),:\s]+} $message " "] " "] {
+    set iterm [$block findITerm $word]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $word]]
+    }
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute [$net getName] $net
+    incr added
+  }
+  if {$added == 0 || $attempt == $eco_attempts} {
+    error "eco: detailed routing failed after $attempt attempts: $message"
+  }
+  puts "eco: routing $added more nets again"
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  read_guides $out_dir/eco_all.guide
+  keep_routed_nets $block $reroute
+}
 puts "eco: detailed_route done"
 
 # Save checkpoint

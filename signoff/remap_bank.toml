@@ -14,7 +14,7 @@ gds = "build/remap_bank/final.gds"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after placement"
+reason = "scan flops, chains and lockup latches are added after placement"
 
 [[mode]]
 name = "func"
@@ -49,6 +49,11 @@ reason = "bits 63 to 31 of a remap table entry are zero by the table format, so 
 what = "unread_input"
 names = ["ecc_inject_bits[7]", "ecc_inject_bits[15]"]
 reason = "each byte of the ECC_INJECT field holds a six-bit index and an enable, and its top bit is unused"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock branches on the scan chains, open while their launching clock is low"
 
 [[allow]]
 what = "unread_input"
