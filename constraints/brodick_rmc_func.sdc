@@ -37,18 +37,25 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
+# Find each clock's mean arrival once. Each search times the whole design again, which took minutes a clock in
+# flat timing of both levels.
+set outside [dict create]
+foreach clock {core_clk axi_clk ref_clk} {
+  dict set outside $clock [at_mean_arrival $clock]
+}
+
 # Budget inputs against a clock
 proc budget_inputs {clock budget ports} {
-  set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $budget $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set reference [dict get $::outside $clock]
+  set_input_delay {*}$reference -max $budget $ports
+  set_input_delay {*}$reference -min 0 $ports
 }
 
 # Budget outputs against a clock
 proc budget_outputs {clock budget ports} {
-  set outside [at_mean_arrival $clock]
-  set_output_delay {*}$outside -max $budget $ports
-  set_output_delay {*}$outside -min 0 $ports
+  set reference [dict get $::outside $clock]
+  set_output_delay {*}$reference -max $budget $ports
+  set_output_delay {*}$reference -min 0 $ports
 }
 
 # Host link
@@ -89,11 +96,10 @@ budget_inputs ref_clk 0 [get_ports ref_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 
-# Lock leaves the PLL with no timing arc, so give it an arrival at the PLL pin. Its wires to the synchronizers and
-# the core reset then carry a bound of one core period and no hold check.
-set_input_delay 0 -clock core_clk [get_pins u_pll/lock]
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/lock]
-set_false_path -hold -through [get_pins u_pll/lock]
+# Lock is asynchronous and leaves the PLL with no timing arc. Start its wires at the PLL pin, and bound them to the
+# synchronizers and the core reset to one core period with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock]
 
 # The CSR block crosses between the AXI and core domains by request and acknowledge with held data.
 # Bound each crossing to one core period and drop its hold check.

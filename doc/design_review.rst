@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. The table keeps each
 fault that was shown, its severity, the fix and the test or run that covers it. Rows R1 to R12 come
-from the first review of the plan; rows C1 to C5 from a second reading of the plan. The last column
+from the first review of the plan; rows C1 to C5 from a second reading of the plan; row C6 from a
+failing random-start run of the testbench. The last column
 names testbench runs (``+test=NAME``) and model runs; the test plan gives what each run checks, and
 the README gives which runs pass on the current commit.
 
@@ -124,3 +125,14 @@ the README gives which runs pass on the current commit.
      - None yet. Writes to the old frame with a dirty-line map and a recopy are not built. The
        bank still cancels such a block, and the controller may pick it again.
      - ``counterexamples`` prints the outcome (open, listed in the README)
+   * - C6
+     - A copy read waits for credits on its loaded source channel for a whole read phase. With copy
+       priority at the port and one request register for every internal header, host headers at
+       that port wait until the phase ends (595 to 823 cycles at a FIFO head, and every host
+       request stalls once that bank FIFO is full), and a read waiting on the loaded channel holds
+       up the other buffer's writes to a quiet one, so the source port passed 35 host headers in
+       one read phase (random start 5).
+     - high
+     - Copy reads have a request register of their own, and every fourth header that a port sends
+       while a host header waits is a host header (DDR port arbitration in the specification).
+     - ``migration`` (host header wait bound and host headers per read phase), random start 5

@@ -412,7 +412,9 @@ Order and outcome where requests meet
    * - A table write and a later table read of the same line
      - The write reaches the DDR port first
    * - Copy headers and host headers at one DDR port
-     - Copy and table-write headers win. Banks share the rest round-robin
+     - Internal headers go first: table and copy writes, then copy reads, then table-line reads.
+       While a host header waits, every fourth header that the port sends is a host header. Banks
+       share the host turns round-robin
    * - Two ``FREE_PUSH`` writes
      - Applied in AXI order
    * - A ``FREE_PUSH`` and a migration returning a frame to the same queue

@@ -68,6 +68,7 @@ Units
      - top
      - ``rmc_crossbar``
      - A 4-deep FIFO for each bank, four DDR port registers with 8 credits each, copy priority
+       with a turn for host headers
    * - Table unit and return router
      - top
      - ``rmc_table_unit``, ``rmc_return_router``
@@ -242,7 +243,26 @@ A copy read phase takes the return port at one beat a cycle, so new table-line r
 runs. Before the next read phase starts, the table unit sends every table-line read that was
 waiting when the controller asked to start, and the phase starts once their data has returned.
 Copy read phases can therefore not follow each other without a gap while misses wait, and a miss
-waits at most one read phase (about 340 cycles) plus its own table read.
+waits at most one read phase plus its own table read. A read phase takes at least 256 cycles, and
+longer when its source channel frees a credit less often than every fourth cycle. Since the source
+is a loaded channel, this is the usual case.
+
+DDR port arbitration
+~~~~~~~~~~~~~~~~~~~~
+
+The controller sends its headers to the crossbar through two registers. Table writes and copy
+writes share one, table writes first, and copy reads have the other. A read that waits for a
+credit on the loaded channel therefore holds up no write to a quiet channel, and the writes of one
+staging buffer never keep the other buffer's reads off their port.
+
+Each DDR port sends one header for each credit. It serves the write register first, then the read
+register, then the table unit's table-line reads, and then the bank FIFOs round-robin. While a
+host header waits at the head of a bank FIFO, every fourth header that the port sends is a host
+header. A copy thus keeps at least three credits in four on its source channel, and a host header
+at the head of its bank FIFO leaves within 16 headers sent on its port, because round-robin puts at
+most three other banks ahead of it. Between the first and the last read of a copy read phase, the
+source port sends at most 21 host headers, and one more for every three other internal headers
+that it sends in that time.
 
 Decisions from the review cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,3 +473,11 @@ odd length returns its pattern inverted. The reset simulation (``make xstate-sim
 the RTL with Yosys, starts every register and memory unknown, applies the three resets at their
 minimum lengths and requires that none of the top's control outputs is unknown once the core has
 left reset, and after the first register write and host requests.
+
+RTL freeze
+----------
+
+The RTL is frozen from the DDR port arbitration change (review case C6) on. A later RTL change
+needs a reason from a report, a review case or a failing test, which its commit names, and it is
+checked by the whole testbench, the mutants and coverage before it lands. Review case C5 stays
+open in the frozen RTL, as the review table says.

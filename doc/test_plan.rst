@@ -9,11 +9,15 @@ watchdog ends a run that hangs.
 
 You build the bench with Verilator from the project's root::
 
-   verilator --binary --timing --top-module brodick_rmc_tb -Irtl/common <RTL files> models/*.sv \
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+       --top-module brodick_rmc_tb -Irtl/common <cell models> <RTL files> models/*.sv \
        tb/*.sv model/rmc_ref_model.sv -Mdir build/tb/obj -j 2
 
 The RTL files are every file under ``rtl/`` except the port-only ``rtl/top/rmc_pll.sv``, which the
-behavioural PLL in ``models/rmc_pll_model.sv`` replaces. The bench files include the two packages
+behavioural PLL in ``models/rmc_pll_model.sv`` replaces. The clock gate and clock mux wrappers
+instantiate ASAP7 cells (``ICGx1``, ``INVx1`` and ``AO22x2``), so the cell models must be given
+too, from ``$FLOW_HOME/platforms/asap7/verilog/stdcell``. Without ``-Wno-fatal`` the build stops on
+lint warnings. The bench files include the two packages
 themselves, so the file order does not matter, but the build must run from the project's root.
 You start a run with ``build/tb/obj/Vbrodick_rmc_tb +test=NAME``. ``tb/runs.txt`` lists the
 plusargs of every run. ``+period_ns`` sets the ``ref_clk`` period (10 ns by default), and

@@ -61,9 +61,11 @@ foreach inst [$block getInsts] {
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
-    lappend new_cells $inst
+    lappend new_cells [sta::find_instance [$inst getName]]
   }
 }
+puts "eco: [llength $new_cells] new cells"
+
 if {[llength $new_cells] > 0} {
   set_placement_padding -instances $new_cells -left 1 -right 1
 }

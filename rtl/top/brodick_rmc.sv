@@ -218,6 +218,10 @@ module brodick_rmc
   logic [1:0] mig_req_chan;
   logic [HDR_W-1:0] mig_req_hdr;
   logic mig_req_grant;
+  logic mig_read_valid;
+  logic [1:0] mig_read_chan;
+  logic [HDR_W-1:0] mig_read_hdr;
+  logic mig_read_grant;
   logic copy_phase_request;
   logic copy_phase_active;
   logic table_turn_done;
@@ -595,6 +599,10 @@ module brodick_rmc
     .mig_req_chan    (mig_req_chan),
     .mig_req_hdr     (mig_req_hdr),
     .mig_req_grant   (mig_req_grant),
+    .mig_read_valid  (mig_read_valid),
+    .mig_read_chan   (mig_read_chan),
+    .mig_read_hdr    (mig_read_hdr),
+    .mig_read_grant  (mig_read_grant),
     .table_req_valid (table_req_valid),
     .table_req_chan  (table_req_chan),
     .table_req_hdr   (table_req_hdr),
@@ -770,6 +778,10 @@ module brodick_rmc
     .mig_req_chan        (mig_req_chan),
     .mig_req_hdr         (mig_req_hdr),
     .mig_req_grant       (mig_req_grant),
+    .mig_read_valid      (mig_read_valid),
+    .mig_read_chan       (mig_read_chan),
+    .mig_read_hdr        (mig_read_hdr),
+    .mig_read_grant      (mig_read_grant),
     .copy_phase_request  (copy_phase_request),
     .copy_phase_active   (copy_phase_active),
     .table_turn_done     (table_turn_done),

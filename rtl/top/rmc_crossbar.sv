@@ -18,6 +18,10 @@ module rmc_crossbar
   input  logic [1:0]            mig_req_chan,
   input  logic [HDR_W-1:0]      mig_req_hdr,
   output logic                  mig_req_grant,
+  input  logic                  mig_read_valid,
+  input  logic [1:0]            mig_read_chan,
+  input  logic [HDR_W-1:0]      mig_read_hdr,
+  output logic                  mig_read_grant,
 
   // table unit
   input  logic                  table_req_valid,
@@ -38,6 +42,7 @@ module rmc_crossbar
   logic [3:0]            head_pop;
   logic [3:0][3:0]       port_bank_grant;
   logic [3:0]            port_mig_grant;
+  logic [3:0]            port_read_grant;
   logic [3:0]            port_table_grant;
 
   // Queue each bank's headers
@@ -81,6 +86,9 @@ module rmc_crossbar
       .mig_valid      (mig_req_valid && mig_req_chan == n),
       .mig_hdr        (mig_req_hdr),
       .mig_grant      (port_mig_grant[n]),
+      .read_valid     (mig_read_valid && mig_read_chan == n),
+      .read_hdr       (mig_read_hdr),
+      .read_grant     (port_read_grant[n]),
       .table_valid    (table_req_valid && table_req_chan == n),
       .table_hdr      (table_req_hdr),
       .table_grant    (port_table_grant[n]),
@@ -95,6 +103,7 @@ module rmc_crossbar
   end
 
   assign mig_req_grant = |port_mig_grant;
+  assign mig_read_grant = |port_read_grant;
   assign table_req_grant = |port_table_grant;
 
 endmodule

@@ -71,6 +71,10 @@ module rmc_migration
   output logic [1:0]           mig_req_chan,
   output logic [HDR_W-1:0]     mig_req_hdr,
   input  logic                 mig_req_grant,
+  output logic                 mig_read_valid,
+  output logic [1:0]           mig_read_chan,
+  output logic [HDR_W-1:0]     mig_read_hdr,
+  input  logic                 mig_read_grant,
 
   // table unit
   output logic                 copy_phase_request,
@@ -97,7 +101,6 @@ module rmc_migration
   localparam int SETTLE_CYCLES = 8;
   localparam int BEAT_QUEUE_DEPTH = 4;
 
-  localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;
   localparam logic [1:0] KIND_TABLE = 2'd2;
 
@@ -197,17 +200,20 @@ module rmc_migration
   logic                 load_enable;
   logic [2:0]           beat_queue_count;
   logic                 beat_queue_room;
-  logic [5:0]           choice;
-  logic [1:0]           candidate_chan [6];
-  logic [LINE_W-1:0]    candidate_line [6];
-  logic [TAG_W-1:0]     candidate_tag [6];
+  logic [3:0]           choice;
+  logic [1:0]           candidate_chan [4];
+  logic [LINE_W-1:0]    candidate_line [4];
+  logic [TAG_W-1:0]     candidate_tag [4];
   logic                 load_valid;
   logic                 load_slot;
   logic [1:0]           load_kind;
   logic [1:0]           load_chan;
   logic [LINE_W-1:0]    load_line;
   logic [TAG_W-1:0]     load_tag;
-  logic                 grant_read;
+  logic                 mig_read_slot_q;
+  logic                 read_load_enable;
+  logic                 read_load_valid;
+  logic                 read_load_slot;
   logic                 grant_write;
   logic                 grant_table;
 
@@ -454,20 +460,17 @@ module rmc_migration
     end
   end
 
-  // Choose the next header: table writes, then copy writes, then copy reads
-  assign beat_queue_room = beat_queue_count + {2'b00, mig_req_valid && mig_req_kind_q != KIND_READ} < 3'(BEAT_QUEUE_DEPTH);
+  // Choose the next write header: table writes, then copy writes
+  assign beat_queue_room = beat_queue_count + {2'b00, mig_req_valid} < 3'(BEAT_QUEUE_DEPTH);
   assign load_enable = !mig_req_valid || mig_req_grant;
 
   assign choice[0] = beat_queue_room && slot_table_request[0];
   assign choice[1] = beat_queue_room && slot_table_request[1] && !slot_table_request[0];
   assign choice[2] = beat_queue_room && slot_write_request[0] && slot_table_request == 2'b00;
   assign choice[3] = beat_queue_room && slot_write_request[1] && slot_table_request == 2'b00 && !slot_write_request[0];
-  assign choice[4] = slot_read_request[0] && !(beat_queue_room && (slot_table_request != 2'b00 || slot_write_request != 2'b00));
-  assign choice[5] = slot_read_request[1] && !(beat_queue_room && (slot_table_request != 2'b00 || slot_write_request != 2'b00)) &&
-                     !slot_read_request[0];
 
-  assign load_valid = choice != 6'd0;
-  assign load_slot = choice[1] || choice[3] || choice[5];
+  assign load_valid = choice != 4'd0;
+  assign load_slot = choice[1] || choice[3];
   assign load_kind = {choice[1] || choice[0], choice[3] || choice[2]};
 
   // Build every candidate header and keep the chosen one
@@ -479,17 +482,13 @@ module rmc_migration
     assign candidate_chan[2+j] = slot_target[j];
     assign candidate_line[2+j] = {slot_frame[j], slot_write_line[j]};
     assign candidate_tag[2+j] = {1'b1, 8'd0, 1'(j), slot_write_line[j]};
-
-    assign candidate_chan[4+j] = slot_old_chan[j];
-    assign candidate_line[4+j] = {slot_old_frame[j], slot_read_line[j]};
-    assign candidate_tag[4+j] = {1'b1, 8'd0, 1'(j), slot_read_line[j]};
   end
 
   always_comb begin
     load_chan = '0;
     load_line = '0;
     load_tag = '0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       load_chan = load_chan | ({2{choice[i]}} & candidate_chan[i]);
       load_line = load_line | ({LINE_W{choice[i]}} & candidate_line[i]);
       load_tag = load_tag | ({TAG_W{choice[i]}} & candidate_tag[i]);
@@ -507,32 +506,56 @@ module rmc_migration
   always_ff @(posedge clk) begin
     if (load_enable && load_valid) begin
       mig_req_chan <= load_chan;
-      mig_req_hdr <= {24'd0, load_tag, load_kind == KIND_READ ? OP_INT_READ : OP_INT_WRITE, load_line};
+      mig_req_hdr <= {24'd0, load_tag, OP_INT_WRITE, load_line};
       mig_req_slot_q <= load_slot;
       mig_req_kind_q <= load_kind;
+    end
+  end
+
+  // Keep copy reads in a register of their own. A read waiting for its loaded channel then holds
+  // up no write to a quiet one, and the other buffer's writes do not take the read off its port.
+  assign read_load_enable = !mig_read_valid || mig_read_grant;
+  assign read_load_valid = slot_read_request != 2'b00;
+  assign read_load_slot = !slot_read_request[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mig_read_valid <= 1'b0;
+    end else if (read_load_enable) begin
+      mig_read_valid <= read_load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load_enable && read_load_valid) begin
+      mig_read_chan <= slot_old_chan[read_load_slot];
+      mig_read_hdr <= {24'd0, 1'b1, 8'd0, read_load_slot, slot_read_line[read_load_slot], OP_INT_READ,
+                       slot_old_frame[read_load_slot], slot_read_line[read_load_slot]};
+      mig_read_slot_q <= read_load_slot;
     end
   end
 
   for (genvar j = 0; j < 2; j++) begin : g_loaded
     logic chosen;
     logic owner;
+    logic read_owner;
 
     assign chosen = load_enable && load_valid && load_slot == 1'(j);
-    assign slot_read_loaded[j] = chosen && load_kind == KIND_READ;
+    assign slot_read_loaded[j] = read_load_enable && read_load_valid && read_load_slot == 1'(j);
     assign slot_write_loaded[j] = chosen && load_kind == KIND_WRITE;
     assign slot_table_loaded[j] = chosen && load_kind == KIND_TABLE;
 
     assign owner = mig_req_valid && mig_req_slot_q == 1'(j);
-    assign slot_read_granted[j] = owner && grant_read;
+    assign read_owner = mig_read_valid && mig_read_slot_q == 1'(j);
+    assign slot_read_granted[j] = read_owner && mig_read_grant;
     assign slot_write_granted[j] = owner && grant_write;
     assign slot_table_granted[j] = owner && grant_table;
-    assign slot_header_waiting[j] = owner && mig_req_kind_q != KIND_TABLE;
+    assign slot_header_waiting[j] = read_owner || (owner && mig_req_kind_q != KIND_TABLE);
 
     assign slot_copy_beat[j] = ret_copy_valid && ret_copy_buffer == 1'(j);
     assign slot_write_beat_sent[j] = beat_sent_valid && !beat_sent_table && beat_sent_slot == 1'(j);
   end
 
-  assign grant_read = mig_req_valid && mig_req_grant && mig_req_kind_q == KIND_READ;
   assign grant_write = mig_req_valid && mig_req_grant && mig_req_kind_q == KIND_WRITE;
   assign grant_table = mig_req_valid && mig_req_grant && mig_req_kind_q == KIND_TABLE;
 

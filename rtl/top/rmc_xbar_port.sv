@@ -6,10 +6,13 @@ module rmc_xbar_port
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // migration headers
+  // migration headers: table and copy writes, then copy reads
   input  logic                  mig_valid,
   input  logic [HDR_W-1:0]      mig_hdr,
   output logic                  mig_grant,
+  input  logic                  read_valid,
+  input  logic [HDR_W-1:0]      read_hdr,
+  output logic                  read_grant,
 
   // table-line reads
   input  logic                  table_valid,
@@ -31,6 +34,8 @@ module rmc_xbar_port
   logic       credit_in_q;
   logic [3:0] credit_q;
   logic       can_send;
+  logic       host_due;
+  logic [1:0] internal_run_q;
   logic       bank_turn;
   logic [1:0] last_bank_q;
   logic [1:0] pick;
@@ -48,10 +53,23 @@ module rmc_xbar_port
 
   assign can_send = credit_q != 4'd0;
 
-  // Rank migration, then table reads, then banks
-  assign mig_grant = can_send && mig_valid;
-  assign table_grant = can_send && !mig_valid && table_valid;
-  assign bank_turn = can_send && !mig_valid && !table_valid;
+  // Rank migration writes, copy reads, table reads, then banks. A bank header that has waited
+  // behind three internal headers takes the next credit, so that a copy cannot hold host traffic
+  // for a whole read phase.
+  assign host_due = internal_run_q == 2'd3 && (|bank_valid);
+  assign mig_grant = can_send && mig_valid && !host_due;
+  assign read_grant = can_send && !mig_valid && read_valid && !host_due;
+  assign table_grant = can_send && !mig_valid && !read_valid && table_valid && !host_due;
+  assign bank_turn = can_send && (host_due || (!mig_valid && !read_valid && !table_valid));
+
+  // Count internal headers sent while a bank header waits
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(|bank_valid) || (|bank_grant)) begin
+      internal_run_q <= 2'd0;
+    end else if (mig_grant || read_grant || table_grant) begin
+      internal_run_q <= internal_run_q + 2'd1;
+    end
+  end
 
   // Pick the next bank after the last one served
   always_comb begin
@@ -77,7 +95,7 @@ module rmc_xbar_port
   end
 
   // Count controller slots
-  assign send = mig_grant || table_grant || (|bank_grant);
+  assign send = mig_grant || read_grant || table_grant || (|bank_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,9 +109,11 @@ module rmc_xbar_port
 
   // Load the port register
   always_comb begin
-    if (mig_valid) begin
+    if (mig_valid && !host_due) begin
       send_hdr = mig_hdr;
-    end else if (table_valid) begin
+    end else if (read_valid && !host_due) begin
+      send_hdr = read_hdr;
+    end else if (table_valid && !host_due) begin
       send_hdr = table_hdr;
     end else begin
       send_hdr = bank_hdr[pick];
