@@ -96,10 +96,8 @@ budget_inputs ref_clk 0 [get_ports ref_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 
-# Lock is asynchronous and leaves the PLL with no timing arc. Start its wires at the PLL pin, and bound them to the
-# synchronizers and the core reset to one core period with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
-set_false_path -hold -from [get_pins u_pll/lock]
+# Lock is asynchronous and leaves the PLL with no timing arc, so no path starts at it and it needs no bound.
+# It reaches the core only through two-flop synchronizers and the asynchronous assertion of the core reset.
 
 # The CSR block crosses between the AXI and core domains by request and acknowledge with held data.
 # Bound each crossing to one core period and drop its hold check.

@@ -52,10 +52,8 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Lock is asynchronous and leaves the PLL with no timing arc. Start its wires at the PLL pin, and bound them to the
-# synchronizers to one core period with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
-set_false_path -hold -from [get_pins u_pll/lock]
+# Lock is asynchronous and leaves the PLL with no timing arc, so no path starts at it and it needs no bound.
+# It reaches the core only through two-flop synchronizers and the asynchronous assertion of the core reset.
 
 # The divider and enable registers run on scan_clk in shift while the PLL samples them with ref_clk, and the PLL
 # is bypassed. Bound the crossing to one core period and drop its hold check.

@@ -22,9 +22,10 @@ set hold_margin 10
 
 
 # The tree builder's balancing of macro and register latencies stops with a segmentation fault when the root is an
-# instance pin, as the clock mux output is here, so it is left out. The clock stage balances the clock-gate branches
+# instance pin, as the clock mux output is here, so it is left out. Its trunk nets reached 700 um between buffers,
+# which the global routes timed at up to 570 ps of wire and 1.7 ns of slew, so buffers stand at most 60 um apart. The clock stage balances the clock-gate branches
 # and the bank pins instead.
-set clock_tree_options {-no_insertion_delay}
+set clock_tree_options {-no_insertion_delay -distance_between_buffers 60}
 
 # The PLL's output stays one wire to the clock mux. With the long-wire buffers that the tree builder's repair
 # puts on it, OpenSTA finds no path from core_clk to the forwarded clock core_clk_out (STA-1062).

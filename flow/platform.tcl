@@ -45,10 +45,28 @@ proc read_checked_sdc {sdc} {
   }
 }
 
-# Stop on unconstrained endpoints, missing delays or clocks and loops
+# Stop on unconstrained endpoints, missing delays or clocks and loops.
+# An endpoint listed in asynchronous_endpoints may stay unconstrained, since no path starts at its source.
 proc check_constraints {} {
-  if {![check_setup -verbose]} {
+  if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
     error "check_setup found constraint problems"
+  }
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints]
+  set output [utl::teeStringEnd]
+  if {!$clean} {
+    set allowed [expr {[info exists ::asynchronous_endpoints] ? $::asynchronous_endpoints : {}}]
+    set others {}
+    foreach line [split $output "\n"] {
+      if {![regexp {^\s+(\S+)\s*$} $line -> pin]} continue
+      if {[lsearch -exact $allowed $pin] < 0} {
+        lappend others $pin
+      }
+    }
+    if {[llength $others] > 0 || ![regexp {unconstrained endpoint} $output]} {
+      error "check_setup found [llength $others] unconstrained endpoints that are not asynchronous"
+    }
+    puts "constraints: [llength $allowed] asynchronous endpoints left unconstrained"
   }
   puts "constraints: check_setup clean"
 }

@@ -14,8 +14,9 @@ set_dont_use $dont_use_cells
 # The kit's clock wire model is 51 ohm/um. The tree is routed mostly on M5, which has 19, so it is estimated there.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Put the clock root cells beside the PLL's clock output, just north of its keep-out.
-# The placer leaves the mux at the centre of its loads, 250 um from the PLL, with a 470 ps slew on its output.
+# Put the clock root cells beside the PLL's clock output, just north of its keep-out, and lock them once legal.
+# The placer leaves the mux at the centre of its loads, 250 um from the PLL, with a 470 ps slew on its output, and
+# the tree stage moved a merely placed mux back to the centre of the tree.
 set block [ord::get_db_block]
 if {[info exists clock_root_cells]} {
   set source_pin [[$block findInst [lindex $clock_source_pin 0]] findITerm [lindex $clock_source_pin 1]]
@@ -30,6 +31,9 @@ if {[info exists clock_root_cells]} {
     puts "tree: $name moved beside [lindex $clock_source_pin 0]"
   }
   detailed_placement
+  foreach name $clock_root_cells {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
 }
 
 # Take the SRAM clock pins off the clock net.
