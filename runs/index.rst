@@ -189,3 +189,43 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 691,740 and 1,102,543 markers (attempt 1, stopped), DRT-1231 (attempt 2)
      - +0.2% (221 hold buffers)
      - bank-eco-1.rst
+   * - top-groute-2
+     - brodick_rmc
+     - global route on the bank's early views
+     - -12.9 (clock stage), -1,527 (global routes, before repair)
+     - -34 (clock stage), -488,684 (global routes)
+     - +8.2 (clock stage), -612 (global routes)
+     - 0 after 97 passes
+     - n/a
+     - 84,841 um2, 63%
+     - top-groute-2.rst
+   * - bank-route-4
+     - remap_bank
+     - route from an empty build, lockup latches; ECO stopped at 1,021 markers
+     - -20.7 (global route), -29.4 (routed, flow extraction)
+     - -2,097 (global route), -696 (routed)
+     - +0.9 (global route), +2.5 (routed)
+     - 0
+     - 0 router markers (route), 1,021 (ECO, stopped)
+     - 9,682 um2, 53%
+     - bank-route-4.rst
+   * - bank-signoff-3
+     - remap_bank
+     - sign-off by groups on bank-route-4 without its ECO
+     - -29.4
+     - -696
+     - +2.5
+     - 0
+     - pass
+     - die 18,802 um2
+     - bank-signoff-3.rst
+   * - top-groute-2 (clock changes)
+     - brodick_rmc
+     - clock stage and a five-pass global route with the mux locked and trunk buffers every 60 um
+     - -301.3 (clock stage), -837.7 (global routes)
+     - -150,672 (clock stage), -731,775 (global routes)
+     - -50.5 (clock stage), -504.8 (global routes)
+     - not cleared (five passes, congestion allowed)
+     - n/a
+     - 85,370 um2, 63%
+     - top-groute-2.rst

@@ -8,9 +8,9 @@ through two staging buffers. It is built in ASAP7 at a 1.0 GHz core clock as fou
 
 ![Routed remap_bank](runs/remap_bank_routed.png)
 
-The routed `remap_bank` (110 x 165 um core, run bank-route-3): the four way SRAMs stand against the
-west and east edges, the two sketch register files under the north edge, and all signal pins on
-the south edge.
+The routed `remap_bank` (110 x 165 um core, run bank-route-4, before its ECO): the four way SRAMs
+stand against the west and east edges, the two sketch register files under the north edge, and all
+signal pins on the south edge.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
 in [doc/interface.rst](doc/interface.rst), its use in [doc/integration.rst](doc/integration.rst),
@@ -20,82 +20,91 @@ the review findings in [doc/design_review.rst](doc/design_review.rst), the proto
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size, and the testbench, the protocol
-models, the scan shift simulation and the four-state reset simulation run; line and branch
-coverage reach 98.5% and 97.7% in CI. The bank is routed and streamed to GDS with no routing
-violation and has had two whole sign-off runs. Its timing and slew ECO is written as a stage of
-the flow, and its detailed routing does not yet finish. The top is placed with its logic in
-the band, scan-stitched with lockup latches, clock-tree built and globally routed with no
-overflow. Its timing after global routing, its detailed routing, GDS and sign-off are open.
+The design is not signed off. The RTL is frozen: the last change gave copy reads a request
+register of their own and host headers every fourth DDR port credit (review case C6), and later
+changes need a reason from a report, a review case or a failing test. The testbench, the protocol
+models, the scan shift simulation and the four-state reset simulation run, and line and branch
+coverage reach 98.5% and 97.7% in CI.
+
+The bank was rebuilt from an empty build folder with lockup latches in its chains and routed with
+no router marker (bank-route-4). Its ECO stage now survives the router's stop on a pin without
+access, but its detailed routing held at 1,021 markers and was stopped. The bank's GDS and views
+were therefore finished by hand from the routed layout without the ECO, following the make
+recipes. On it, sign-off by groups (bank-signoff-3) passed DRC, LVS, routing, equivalence,
+crossings, clocks and the constraint checks, and missed setup by 29.4 ps and slew in 94 pins. The
+top was rebuilt to global
+routing on the bank's early views and routed globally with no overflow, and its timing there was
+diagnosed (top-groute-2): the core clock's latency grew from 249-747 ps to 648-2,088 ps, because
+the clock mux had left the PLL's side and the tree's trunk wires ran up to 700 um between buffers.
+The clock mux is now locked beside the PLL and the tree buffers its trunk every 60 um. With both,
+a quick global route gave 261 to 1,402 ps, but the clock stage itself got worse (214 to 899 ps,
+setup -301 ps), so the top's tree is still open. The top has no detailed route, GDS or sign-off
+run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 2.00 | `signoff run --only bench` in CI | 150fd61 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench` in CI | 150fd61 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench` in CI | 150fd61 |
-| Mutants over all modules | at least 26 of 30 | 28 | `signoff run --only mutants` in CI | 150fd61 |
-| Mutants in control logic | at least 14 of 20 | 17 | `signoff run --only mutants` in CI | 150fd61 |
-| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage` in CI | 150fd61 |
-| Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,983 at `HOT_ENTRIES` 8, 62 clock gates | bank-signoff-1 | 27c1ace |
-| Bank setup at SS, extracted | slack not negative | WNS -11.9 ps, TNS -255 ps (61 endpoints) | bank-signoff-2 | 27c1ace |
-| Bank hold at FF, extracted | slack not negative | -2.2 ps (3 endpoints) | bank-signoff-2 | 27c1ace |
-| Bank slew at SS, extracted | at most 320 ps | 47 pins over, worst 334 ps | bank-signoff-2 | 27c1ace |
-| Bank routing and DRC | no violation | 0 router markers, sign-off DRC and LVS pass | bank-route-3, bank-signoff-2 | 27c1ace |
-| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 45.9 mW, 0.81% (5.7 mV) | bank-signoff-2 | 27c1ace |
-| Bank SLVT share | at most 35% of cells | 0.6% (RVT 92.3%, LVT 7.1%) | bank-route-3 | 27c1ace |
-| Top setup at SS after scan stitching, ideal clocks (estimate) | within 5% of 1.0 ns | WNS -9.0 ps, TNS -78 ps | top-groute-1 | 150fd61 |
-| Top setup and hold at SS after the clock tree and repair (estimate) | slack not negative | WNS +1.8 ps, hold +1.8 ps | top-groute-1 | 150fd61 |
-| Top global routing | no overflow | 0 overflows | top-groute-1 | 150fd61 |
+| Hit requests per cycle (workload run) | at least 1.99 | 2.00 | `signoff run --only bench`, CI in a clean clone | d2ed382 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | d2ed382 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | d2ed382 |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 28 | `signoff run --only mutants`, CI in a clean clone | d2ed382 |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | d2ed382 |
+| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | d2ed382 |
+| Mutants, bank's own draw | at least 85% and 70% | 21 of 30, 10 of 19 (one more equivalent) | bank-signoff-3 | 29b3ae8 |
+| Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,989, 8,660 um2 | bank-route-4 | 20b37d3 |
+| Bank setup at SS, sign-off extraction | slack not negative | WNS -29.4 ps, TNS -696 ps (95 of 15,188 endpoints) | bank-signoff-3 | 20b37d3 |
+| Bank hold at FF, sign-off extraction | slack not negative | +2.5 ps | bank-signoff-3 | 20b37d3 |
+| Bank slew at SS, sign-off extraction | at most 320 ps | 94 pins over, worst 343.5 ps | bank-signoff-3 | 20b37d3 |
+| Bank DRC, LVS, routing, equivalence, structure, crossings, placement, grid, clocks, constraints | pass | pass | bank-signoff-3 | 20b37d3 |
+| Bank routing | no violation | 0 router markers after five passes | bank-route-4 | 20b37d3 |
+| Bank SLVT share | at most 35% of cells | 0.6% (RVT 92.0%, LVT 7.3%) | bank-route-4 | 20b37d3 |
+| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 45.9 mW, 0.81% (5.7 mV), on the earlier layout | bank-signoff-2 | 27c1ace |
+| Top setup and hold at SS after the clock stage (estimate) | slack not negative | WNS -12.9 ps, hold +8.2 ps as the stage reported (-33.0 and -47.0 ps read afresh); -301.3 and -50.5 ps with the clock changes | top-groute-2 | 20b37d3, d2ed382 |
+| Top global routing | no overflow | 0 overflows after 97 passes (2 h 34 min) | top-groute-2 | 20b37d3 |
+| Top core clock latency on the global routes | no limit of its own | 648 to 2,088 ps; 261 to 1,402 ps with the clock changes (five passes, rough) | top-groute-2 | 20b37d3, d2ed382 |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
-| No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim` in CI | 150fd61 |
+| No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | d2ed382 |
 | Top detailed routing, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
 entries is about 6,000 cells. The die grows with it (499 x 274 um against the planned 410 x 240).
-Bank figures come from its routed layout, built from the scripts of commit 27c1ace with the
-clock stage before it was split into tree and repair (bank-route-3). The scripts of this commit
-also put lockup latches into the bank's chains (108 in the CI build), which that layout lacks.
-The top's figures come from the scripts of commit 150fd61 run stage by stage, with the bank
-represented by the views of its global route. Figures that rest on the SRAMs' typical-only views
-are estimates.
+Bank figures come from the layout that `make remap_bank-views` built with the scripts of commit
+20b37d3 (bank-route-4). The scripts of this commit change the tree stage and the constraint check
+that the bank shares with the top, so make rebuilds the bank from its tree stage. The top's
+figures come from the scripts of commit 20b37d3 with the bank's early views, and the RTL changed
+after them. Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The bank's second whole sign-off run (bank-signoff-2) passed 19 checks, among them DRC, LVS,
-  routing, equivalence, RTL match, crossings and structure. Slack and electrical fail with the
-  figures above. Every bench-based check (bench, coverage, mutants, gatesim, power, IR) failed
-  because the top's testbench read the bank's 1 ns as its reference period and ran the core
-  clock at 0.1 ns. The bank's runs now pass the reference period. Power and IR drop then passed
-  on their own; bench, coverage, mutants and gatesim have not been rerun.
-- The bank's ECO stage (bank-eco-1) repairs setup, hold and slew on the extracted routed layout
-  and routes the touched nets again. Its three attempts failed: extraction in the same session
-  dropped the router's patches, and then the detailed router stopped twice on a pin with no access
-  point (DRT-1231) after 586 and 1,433 markers. `make remap_bank-final`, which reads the ECO's
-  database, has therefore not run through it.
-- The top's timing after global routing has not been read yet. The first estimate from the
-  global routes gave a worst setup slack of -1,170 ps and hold of -546 ps at the point where
-  repair starts, far from the +1.8 ps after the clock stage, and its cause (most likely the
-  routed clock nets) is not diagnosed. The top has no detailed route, GDS or sign-off run, so flat
-  timing (`make flat-timing`, written and seen to fail on two bad cases) has not run on real
-  parasitics. On estimated inputs, `sta` did not finish reading the constraints within ten
-  minutes with the generated clock on `core_clk_out`.
+- The bank's ECO (bank-route-4) repairs setup, hold and slew on the extracted layout, but its
+  detailed routing of the touched nets and their neighbours held at 1,021 markers, nearly all M1
+  and M2 spacing. The next attempt takes the wires off every signal net and keeps the guides.
+  Until then the bank misses setup and slew as listed in signoff/pending.
+- The bank's own mutant draw caught 21 of 30 and 10 of 19. Eleven misses ran until sign-off's
+  time-out instead of failing, so the testbench's watchdog does not end every stalled run, and
+  fourteen survivors (SECDED correction, PLRU order, dispatch slot release and more) need checks
+  of their own. The top's draw, which CI runs, passes.
+- The top's core tree is open: the next run takes the two clock changes one at a time. Its first
+  global routing took 97 passes, of which the first 50 ended with overflow while the root net kept
+  its double-spacing rule. The gate-balancing buffers of the clock stage stand beside the tree net
+  that they tap and drive nets of up to 950 um. The clock stage reports slack on constraints that it
+  read before it balanced the gates. After that come the top's detailed routing, ECO, GDS, sign-off
+  in both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases). The
+  top's constraints now find each clock's mean arrival once, since reading them in flat timing had
+  not finished within ten minutes; this has not been tried in flat timing yet.
 - The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
   `make brodick_rmc-sources`) have not been used by a sign-off run yet.
-- RTL freeze is not declared, because the top's timing after routing may still call for RTL
-  changes and review case C5 is not fixed.
-- A random-start run fails that the CI seeds do not reach: `migration` with
-  `+verilator+seed+5 +verilator+rand+reset+2 +seed=5` holds a header for 2,261 cycles against the
-  testbench's bound of 2,000. The crossbar port gives every freed credit to copy headers through
-  a read phase of 1,061 cycles, as the specification's copy priority says, and the specification
-  gives host headers no turn at the port. Either the specification and the port give them one, or
-  the bound for headers behind a copy is derived again. The same seed in the default-optimisation
-  build fails with 35 host headers on the source port during a read phase, against the
-  testbench's limit of 32, which is not diagnosed.
-- Review case C5 (a block hot with writes cancels its migration again and again) is not fixed.
-- The early check of the top fails on the input delay that the constraints put on the PLL's lock
-  pin, which has no timing arc.
+- The PLL's lock has no timing arc, and the constraints no longer put an arrival on its pin, so
+  no path starts at it. The flow's constraint check leaves the first stage of its synchronizer
+  unconstrained by name (`asynchronous_endpoints`) and fails on any other unconstrained endpoint,
+  as it failed on this one before the name was listed. The early sign-off check of the top passes
+  with it.
+- The testbench's bounds for host headers behind a copy (2,000 cycles, 32 headers a read phase)
+  are looser than the ones that the specification now derives (16 headers at a FIFO head, 21 a
+  read phase).
+- Review case C5 (a block hot with writes cancels its migration again and again) is not fixed and
+  stays open in the frozen RTL.
 - signoff/pending lists each check that does not pass yet, with its figure.
 
 ## Tools
@@ -112,6 +121,7 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
     make remap_bank-scan     # the bank through synthesis, floorplan, grid, placement and scan
     make check-remap_bank CHECK_STAGE=scan
     make brodick_rmc-scan    # the top, on the bank's views in BANK_VIEWS (default build/remap_bank/views)
+    make remap_bank-early-views  # bank views from its clock stage, for BANK_VIEWS=build/remap_bank/views_cts
     make remap_bank-final remap_bank-views   # tree, repair, routing, fill, SPEF, GDS and the bank's views
     make brodick_rmc-final brodick_rmc-gds   # the same for the top
     make flat-timing         # both levels flat in sta, each mode at SS and FF
@@ -124,8 +134,7 @@ lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit 150fd61, `.ci/run` passed in 42.8 minutes, against an aim of
-20. The coverage build and the top's bench build take about 35 minutes each, mostly the
+`build/`. In a clean clone of commit d2ed382, `.ci/run` passed in 31.4 minutes, against an aim of
+20. The coverage build and the top's bench build take about 30 minutes each, mostly the
 single-threaded compile of the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
-with bench, mutants (28 of 30 and 17 of 20 caught) and coverage passed, and the early lock-pin
-item open as listed in signoff/pending.
+with bench, mutants (28 of 30 and 17 of 20 caught) and coverage passed.
