@@ -5,7 +5,7 @@ The top-level testbench ``brodick_rmc_tb`` (``tb/brodick_rmc_tb.sv``) drives ``b
 ports only, and checks what it sees there against the interface document and the reference model
 in ``model/rmc_ref_model.sv``. It was written from the interface and specification documents, not
 from the RTL. Every run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
-watchdog ends a run that hangs.
+progress watchdog ends a run that stalls (see Checks in every run).
 
 You build the bench with Verilator from the project's root::
 
@@ -122,6 +122,16 @@ Checks in every run
        where the channel model drops the header and the run prints a note. All four
        ``ddrN_rst_n`` move together. The AXI
        port accepts and answers nothing while ``axi_aresetn`` is 0.
+   * - Progress
+     - While work is pending, some request must complete at least once every 6,000 core cycles: a
+       header or a credit on a DDR port, a line or write beat on the migration ports, or a header
+       taken at a host port. Work is pending while a header is outstanding, a channel model holds
+       a request, a line waits for the return port, a copy is in progress, or a host port offers
+       a header after ``CTRL.enable``. Every accepted header must also leave within 6,000 cycles,
+       the latency limit of a header whose block was migrated, which is the longest legal wait.
+       Either miss ends the run at once with ``BENCH FAIL``, and every run prints its longest wait.
+       An AXI transfer with no response in 4,000 ``axi_aclk`` cycles and a run longer than its
+       time limit (200 us, 300 us for the runs that migrate) end the run the same way
    * - Error counters
      - ``ECC_CORRECTED`` and ``ECC_DETECTED`` read 0 at the end of every run that injects no error.
        The ``passthrough`` run reads them before it enters test mode.
@@ -205,10 +215,28 @@ Runs
        set, so that their copy data read as remapped entries and a copy beat taken as that block's
        fill would send it astray. The moved blocks are read back, and ``FREE_COUNT`` and
        ``MIG_COUNT`` are checked.
+
+       A fourth phase, after a core reset, checks that every counted hit reports to the hot list
+       wherever its header waits in the bank queue. With ``HOT_THRESHOLD`` at 16, one block of
+       bank 0 is read in 20 bursts to the empty bank, each taken in four cycles in a row: a read
+       and a write of two other cached blocks in each of three cycles, then the block's read
+       alone, so that it is counted. Every burst must be taken in four cycles. Light traffic over
+       256 cached blocks then loads channel 0, and the block must be the first to migrate. Every
+       other block is read three times at most.
+
+       A fifth phase, after a core reset, loads a channel on which no block is hot. With
+       ``HOT_THRESHOLD`` at 32, block 0 takes 40 reads on its home channel 0. Light traffic over
+       256 cached blocks of bank 1 then loads channel 1 alone, and no copy may start in the 3,000
+       cycles with migration enabled.
      - R1, R2, R3, R4, R5, R6, C4, C5, sketch, hot list
    * - ``miss``
      - Sends traffic to new blocks and to blocks that firmware remapped before enabling, and bursts
-       of five headers to cold blocks, each of which must cost one table read. In every bank, six
+       of five headers to cold blocks, each of which must cost one table read. Streams of 24 reads
+       and 8 writes to cold blocks of unused sets, one header every zero to three cycles across the
+       fill, must also cost one table read each, since a lookup that read the ways before the
+       install is replayed. So must 24 more cold blocks, each read once more 0 to 23 cycles after
+       its held table line is let go, so that the second reads issue in every cycle around the
+       install. In every bank, six
        reads of cold blocks are then held back at the return port, so that they take miss entries 0
        to 5. A read and a write of one more cold block take the lowest free entry, from 6 down to 0
        as the held reads are let go one at a time, and the write must join the read's entry, so that
@@ -220,16 +248,27 @@ Runs
        table line back on the return port. Migration is then enabled, so the watch is armed with the
        miss open, and a write and a read of the block merge behind it. In round 0 the fill is
        released at once and must return during the copy. In round 1 it is released after the table
-       write and must return after it. Each migration must complete.
+       write and must return after it. Each migration must complete. In round 1, once the copy
+       runs, migration is stopped, the table lines of the four blocks that evicted the block are
+       held back, host traffic is kept off bank 0, and a
+       double error is armed for bank 0 once no table read of the bank is outstanding. After the
+       update each of the four blocks is read once, and exactly one must miss, since the update
+       takes one way and the stale miss installs nothing. The updated block must then hit, and a
+       new block of bank 0, read twice, must cost two table reads and one ``ECC_DETECTED``,
+       because the armed error belongs to the next install from a table fill and not to the
+       update.
      - R1, miss entries
    * - ``ecc``
      - Injects a single error into a fill in bank 1 on a remapped block, a double error in bank 2
        and an error on the overall parity bit in bank 3. ``ECC_INJECT`` bit 31 must read 0 after
        the write, which arms the injection, the counters must count, the remapped block must still route to its frame, and
-       the double error must cost a second table read. It then injects single errors at code bits
-       12 (tag), 29 (channel) and 45 (frame) in banks 0 to 2 and at each of the 57 data bits in
-       bank 3, each into the first fill of an unused set on a block that firmware remapped. Each must count in ``ECC_CORRECTED`` and not in
-       ``ECC_DETECTED``, and the block must route to its frame with one table read.
+       the double error must cost a second table read. It then injects a single error at each of the
+       64 code bits, one unused set a bit with the sets spread over the four banks, into each of
+       the four fills of the set. Four fills of new blocks into an empty set take all four ways, so
+       every way holds an error at that bit. Firmware remaps the four blocks to frames drawn from
+       the whole 28-bit range, so that the high frame bits are set too. Each block must then route
+       to its frame with one table read, ``ECC_CORRECTED`` must have grown and ``ECC_DETECTED``
+       must not.
      - Cache entry code
    * - ``credits``
      - Stops all four channels under full traffic. Ready must fall and at least one port must
@@ -280,6 +319,15 @@ Runs
        hold buffer fills after the commit. The migration must complete, and the data check must
        find every write. In both cases the block takes its headers before migration is enabled,
        so that it is the hottest when the first offer is taken.
+
+       A last phase releases held headers under traffic, in eight rounds, each after a core reset.
+       Two read-only blocks of bank 0 take 20% of traffic each and migrate at once, one on each
+       staging buffer. After its last copy beat each block's headers turn half writes, so that
+       they wait in the hold buffer from the commit, and they keep coming for 300 cycles after the
+       update, below the rate at which the release sends them to the fast new channel. A header
+       that arrives in the cycle in which the hold buffer runs empty must join the release. Both
+       watch slots must release, both migrations of every round must complete, and every header
+       must leave once, in order, for a place its block held.
      - C1, C2
 
 Figures

@@ -344,14 +344,62 @@ module brodick_rmc_tb;
     fab_data_sent[0] = fab_in_data;
   end
 
-  // Watchdog
+  // Run time limit, read again every microsecond so that a run can raise it
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
-    error($sformatf("watchdog expired after %0.1f us in run %s", watchdog_us, test_name));
+    while ($realtime < watchdog_us * 1000.0)
+      #1000;
+    stop_run($sformatf("watchdog expired after %0.1f us in run %s", watchdog_us, test_name));
+  end
+
+  // End a run that has stopped making progress
+  function automatic void stop_run(string text);
+    error(text);
+    $display("summary: %0d reads and %0d writes accepted, %0d headers sent, %0d headers outstanding",
+             accepted_reads, accepted_writes, departed_host, outstanding_count());
     $display("BENCH FAIL");
     $finish;
+  endfunction
+
+  // Progress watchdog. A request completes when a DDR port sends a header or returns a credit, a
+  // line or write beat moves on the migration ports, or a host port takes a header. While work is
+  // pending, the longest legal wait is that of a held header, which waits for a whole copy and a
+  // copy read phase on its new port, and the latency check allows it PROGRESS_LIMIT cycles.
+  localparam int PROGRESS_LIMIT = 6000;
+  longint unsigned progress_cycle = 0;
+  longint unsigned progress_gap_max = 0;
+  longint unsigned host_accepted_seen = 0;
+  always @(negedge core_clk_out) begin
+    bit moved;
+    bit pending;
+    moved = req_valid != '0 || req_credit != '0 || mig_ret_valid || (mig_wr_valid && mig_wr_ready) ||
+            u_host.accepted != host_accepted_seen;
+    host_accepted_seen = u_host.accepted;
+    pending = outstanding_count() > 0 || slots_busy() > 0 || returns.size() > 0 || migration_busy() ||
+              ((host_rd_valid || host_wr_valid) && ready_allowed);
+    if (!core_reset_acted || !rst_n || !port_rst_n[0] || moved || !pending) begin
+      progress_cycle = cycle;
+    end else begin
+      if (cycle - progress_cycle > progress_gap_max)
+        progress_gap_max = cycle - progress_cycle;
+      if (cycle - progress_cycle > PROGRESS_LIMIT)
+        stop_run($sformatf("no request completed in %0d cycles: %0d headers outstanding, %0d channel slots busy, %0d lines to return, host offering %b%b",
+                           PROGRESS_LIMIT, outstanding_count(), slots_busy(), returns.size(), host_rd_valid, host_wr_valid));
+    end
+    if (cycle % 256 == 0)
+      check_oldest_header();
   end
+
+  // A header older than the latency limit of a migrated block has stalled
+  function automatic void check_oldest_header();
+    foreach (outstanding[t]) begin
+      if (cycle - outstanding[t].accept_cycle > longint'(3 * latency_bound)) begin
+        stop_run($sformatf("header %h to block %h accepted at cycle %0d has not left after %0d cycles", outstanding[t].hdr,
+                           hdr_block(outstanding[t].hdr), outstanding[t].accept_cycle, cycle - outstanding[t].accept_cycle));
+        return;
+      end
+    end
+  endfunction
 
   // Register access helpers
   task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, logic [1:0] expect_resp = RESP_OKAY);
@@ -515,6 +563,21 @@ module brodick_rmc_tb;
       if ((home < 0 || home_channel(block) == 2'(home)) && !used_blocks.exists(block)) begin
         used_blocks[block] = block;
         return block;
+      end
+    end
+  endfunction
+
+  // Frame of a channel anywhere in the 28-bit range, outside the table and the free-queue pool
+  function automatic logic [27:0] far_frame(int chan);
+    logic [27:0] frame;
+    logic [27:0] block;
+    forever begin
+      frame = 28'($urandom);
+      if (home_channel(frame) == 2'(chan) && !used_blocks.exists(frame) && !remap_owner(2'(chan), frame, block) &&
+          !(frame >= table_base && frame < table_base + 28'h008_0000) &&
+          !(frame >= FRAME_POOL_BASE && frame < FRAME_POOL_BASE + 28'h001_0000)) begin
+        used_blocks[frame] = frame;
+        return frame;
       end
     end
   endfunction
@@ -699,6 +762,7 @@ module brodick_rmc_tb;
       error($sformatf("%0d accepted headers never left", outstanding_count()));
     $display("summary: %0d reads and %0d writes accepted, %0d headers sent, %0d reads checked, max latency %0d cycles",
              accepted_reads, accepted_writes, departed_host, checked_reads, max_latency);
+    $display("longest wait with work pending and no request completed: %0d cycles (limit %0d)", progress_gap_max, PROGRESS_LIMIT);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -1150,6 +1214,160 @@ module brodick_rmc_tb;
     hot_order_phase(1, 2);
     hot_order_phase(3, 2);
     write_ready_percent = 100;
+
+    // Phase 4: a block read only as the last of seven headers that reach its bank in four cycles
+    queue_position_phase(0);
+
+    // Phase 5: a loaded channel without hot blocks, while block 0 is hot on another channel
+    no_candidate_phase();
+  endtask
+
+  // A loaded channel on which no block is hot starts no migration. Block 0, the lowest block
+  // number, is made hot on its home channel 0 first. Light traffic over cached blocks of bank 1
+  // then loads channel 1 alone, and no copy may start while migration is enabled.
+  task automatic no_candidate_phase();
+    localparam int THRESHOLD = 32;
+    logic [27:0] pool[$];
+    logic [27:0] zero_block;
+    int started_before;
+    $display("cycle %0d: loaded channel 1 without hot blocks", cycle);
+    clear_hot();
+    restart_core();
+    csr_write(CSR_HOT_THRESHOLD, THRESHOLD);
+    csr_write(CSR_EPOCH, 0);
+    csr_write(CSR_LOAD_THRESHOLD, 32'h0000_6030);
+    service_all(6, 14, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      push_frames(c, 2);
+
+    // Block 0 hot in bank 0. A run that happened to use block 0 and moved it skips the phase.
+    zero_block = '0;
+    if (remapped_block.exists(zero_block) && remapped_block[zero_block]) begin
+      note("block 0 was moved earlier in the run, so the phase without hot blocks is skipped");
+      return;
+    end
+    used_blocks[zero_block] = zero_block;
+    for (int r = 0; r < THRESHOLD + 8; r++) begin
+      u_host.send_one(zero_block, 6'(r), 1'b0);
+      drain();
+    end
+
+    // Cold blocks of bank 1, fetched while the channel is fast, then read lightly on a slow channel
+    for (int i = 0; i < 256; i++)
+      pool.push_back(new_block(1));
+    warm(pool);
+    service(1, 40, 80, 0);
+    traffic(pool, 1, 1, 10);
+    wait_loaded(1);
+    started_before = started_blocks.size();
+    csr_write(CSR_CTRL, 32'h3);
+    cycles(3000);
+    csr_write(CSR_CTRL, 32'h1);
+    $display("cycle %0d: %0d migrations started with channel 1 loaded and no block hot on it", cycle,
+             started_blocks.size() - started_before);
+    for (int i = started_before; i < started_blocks.size(); i++)
+      error($sformatf("migration of block %h started although no block on loaded channel 1 was hot", started_blocks[i]));
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
+  // Every counted hit reports to the hot list, wherever its header waits in the bank queue. The
+  // block is read in bursts to an empty bank: three cycles of a read and a write of other cached
+  // blocks, then the block's read alone in the fourth cycle, so that it is counted. It reaches the
+  // threshold in the fifteenth burst, and once the channel is loaded it must be the bank's first
+  // migration. Every other block is read a few times at most and stays cold.
+  task automatic queue_position_phase(int bank);
+    localparam int THRESHOLD = 16;
+    localparam int BURSTS = 20;
+    logic [27:0] pool[$];
+    logic [27:0] others[$];
+    logic [27:0] block;
+    int started_before;
+    int waited;
+    int late;
+    $display("cycle %0d: queue positions in bank %0d", cycle, bank);
+    clear_hot();
+    restart_core();
+    csr_write(CSR_HOT_THRESHOLD, THRESHOLD);
+    csr_write(CSR_EPOCH, 0);
+    csr_write(CSR_LOAD_THRESHOLD, 32'h0000_6030);
+    for (int c = 0; c < CHANNELS; c++)
+      service(c, c == bank ? 40 : 6, c == bank ? 80 : 14, c == bank ? 10 : 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != bank)
+        push_frames(c, 2);
+
+    // Fetch every entry first. No other block shares the set of the block, which stays cached.
+    block = new_block(bank);
+    while (others.size() < 6 * BURSTS) begin
+      logic [27:0] other;
+      other = new_block(bank);
+      if (other[7:0] != block[7:0])
+        others.push_back(other);
+    end
+    warm(others);
+    u_host.send_one(block, 6'd0, 1'b0);
+    drain();
+
+    // Bursts to the empty bank, each taken in four cycles in a row
+    late = 0;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      burst_cycle_t step;
+      u_host.burst_taken.delete();
+      for (int i = 0; i < 3; i++) begin
+        step.rd_on = 1'b1;
+        step.rd_line = {others[6 * burst + 2 * i], 6'(i)};
+        step.wr_on = 1'b1;
+        step.wr_line = {others[6 * burst + 2 * i + 1], 6'(i)};
+        u_host.burst.push_back(step);
+      end
+      step.rd_on = 1'b1;
+      step.rd_line = {block, 6'(burst + 1)};
+      step.wr_on = 1'b0;
+      u_host.burst.push_back(step);
+      while (u_host.burst.size() > 0 || u_host.burst_taken.size() < 7)
+        cycles(1);
+      if (u_host.burst_taken[6] - u_host.burst_taken[0] != 3)
+        late++;
+      drain();
+    end
+    $display("cycle %0d: bank %0d: block %h read in %0d bursts, %0d bursts not taken in four cycles", cycle, bank, block,
+             BURSTS, late);
+    if (late != 0)
+      error($sformatf("bank %0d: %0d bursts to an empty bank were not taken in four cycles", bank, late));
+
+    // Load the channel with light traffic over many cached blocks, each read a few times
+    for (int i = 0; i < 256; i++)
+      pool.push_back(new_block(bank));
+    warm(pool);
+    for (int i = 0; i < 24; i++)
+      pool.push_back(new_block((bank + 1 + i % 3) % CHANNELS));
+    traffic(pool, 1, 1, 10);
+    wait_loaded(bank);
+    started_before = started_blocks.size();
+    csr_write(CSR_CTRL, 32'h3);
+    waited = 0;
+    while (started_blocks.size() == started_before && waited < 10000) begin
+      cycles(10);
+      waited += 10;
+    end
+    csr_write(CSR_CTRL, 32'h1);
+    if (started_blocks.size() == started_before)
+      error($sformatf("bank %0d: block %h, counted %0d times at threshold %0d, was never offered", bank, block, BURSTS + 1,
+                      THRESHOLD));
+    else begin
+      $display("cycle %0d: bank %0d migrated %h first", cycle, bank, started_blocks[started_before]);
+      if (started_blocks[started_before] != block)
+        error($sformatf("bank %0d: first migration took %h, the only block at the threshold is %h", bank,
+                        started_blocks[started_before], block));
+    end
+    settle_migrations(32'h1);
+    drain();
+    read_block(block);
+    drain();
+    check_free_counts();
+    check_migration_counts();
   endtask
 
   // Core reset between phases, then firmware start
@@ -1395,8 +1613,9 @@ module brodick_rmc_tb;
   endtask
 
   // Evict a block with four new blocks of its bank and set, then read it until a table read shows
-  // the miss. Its table line is held back from the return port until the bench lets it go.
-  task automatic open_held_miss(logic [27:0] block);
+  // the miss. Its table line is held back from the return port until the bench lets it go. The
+  // four blocks of the last round are returned.
+  task automatic open_held_miss(logic [27:0] block, output logic [27:0] evictors[$]);
     int reads_before;
     int waited;
     held_lines[table_line(table_base, block)] = 1;
@@ -1422,10 +1641,88 @@ module brodick_rmc_tb;
       end
       if (table_reads[block] != reads_before) begin
         $display("cycle %0d: block %h evicted, its miss is open (attempt %0d)", cycle, block, attempt);
+        evictors = conflicts;
         return;
       end
     end
     error($sformatf("block %h stayed cached after four rounds of evictions", block));
+  endtask
+
+  // Table reads of a bank in service or waiting for the return port, held lines aside
+  function automatic bit bank_fills_pending(int bank);
+    foreach (returns[i])
+      if (!returns[i].tag[15] && returns[i].tag[4:3] == 2'(bank) && !held_lines.exists(returns[i].line))
+        return 1;
+    foreach (u_ddr0.slots[i])
+      if (table_read_of(u_ddr0.slots[i].hdr, bank))
+        return 1;
+    foreach (u_ddr1.slots[i])
+      if (table_read_of(u_ddr1.slots[i].hdr, bank))
+        return 1;
+    foreach (u_ddr2.slots[i])
+      if (table_read_of(u_ddr2.slots[i].hdr, bank))
+        return 1;
+    foreach (u_ddr3.slots[i])
+      if (table_read_of(u_ddr3.slots[i].hdr, bank))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit table_read_of(logic [79:0] hdr, int bank);
+    logic [15:0] tag;
+    tag = hdr_tag(hdr);
+    return hdr_opcode(hdr) == OP_INT_READ && !tag[15] && tag[4:3] == 2'(bank);
+  endfunction
+
+  // The double error armed during the copy goes to the next install from a table fill, not to the
+  // update or anything else that writes the set. The updated block must still hit, and a new block
+  // of bank 0, read twice, must cost a second table read for its damaged entry.
+  task automatic check_injection_after_update(logic [27:0] block);
+    logic [27:0] fresh;
+    int block_reads;
+    logic [31:0] detected;
+    block_reads = table_reads[block];
+    fresh = new_block(0, unused_set(0));
+    csr_read(CSR_ECC_DETECTED, detected);
+    u_host.send_one(block, 6'd7, 1'b0);
+    u_host.send_one(fresh, 6'd0, 1'b0);
+    for (int waited = 0; waited < 2000 && !fill_return_cycle.exists(fresh); waited++)
+      cycles(1);
+    cycles(50);
+    u_host.send_one(fresh, 6'd1, 1'b0);
+    for (int waited = 0; waited < 2000 && table_reads[fresh] < 2; waited++)
+      cycles(1);
+    cycles(100);
+    csr_expect(CSR_ECC_INJECT, 32'h0000_0000, 32'h8000_0000);
+    $display("cycle %0d: after the update of block %h it took %0d more table reads and new block %h took %0d", cycle, block,
+             table_reads[block] - block_reads, fresh, table_reads.exists(fresh) ? table_reads[fresh] : 0);
+    if (table_reads[block] != block_reads)
+      error($sformatf("updated block %h missed after a double error was armed for the next table fill", block));
+    if (!table_reads.exists(fresh) || table_reads[fresh] != 2)
+      error($sformatf("block %h, the first table fill after the arm, took %0d table reads, expected 2 for its double error",
+                      fresh, table_reads.exists(fresh) ? table_reads[fresh] : 0));
+    csr_expect(CSR_ECC_DETECTED, detected + 1);
+    error_counts_at_end = 1'b0;
+  endtask
+
+  // The update of a block that was not cached takes one way of its set, and its stale miss installs
+  // nothing, so exactly one of the four blocks that evicted it has left the set. Each is read once
+  // with its table line still held back, so that a miss shows as a table read and fills nothing.
+  // The caller lets the lines go.
+  task automatic check_set_after_update(logic [27:0] block, logic [27:0] evictors[$], int reads_before[$]);
+    int missing;
+    cycles(100);
+    foreach (evictors[i])
+      u_host.send_one(evictors[i], 6'd5, 1'b0);
+    cycles(400);
+    missing = 0;
+    foreach (evictors[i])
+      if (table_reads[evictors[i]] != reads_before[i])
+        missing++;
+    $display("cycle %0d: %0d of the four blocks in the set of block %h missed after its update", cycle, missing, block);
+    if (missing != 1)
+      error($sformatf("%0d of the four blocks in the set of updated block %h missed after its update, expected one", missing,
+                      block));
   endtask
 
   // Misses, merges and fills around a migration
@@ -1484,6 +1781,67 @@ module brodick_rmc_tb;
     $display("bursts to cold blocks: %0d of %0d used one table read", merged, burst.size());
     if (merged != burst.size())
       error("a burst to one cold block sent more than one table read");
+
+    // Streams of headers to a cold block of an unused set, one every zero to three cycles across its
+    // fill, so that lookups read the ways in every cycle around the install. A lookup that read
+    // them before the install is replayed, so each block still costs one table read.
+    burst.delete();
+    for (int i = 0; i < 32; i++) begin
+      logic [27:0] block;
+      block = new_block(i % CHANNELS, unused_set(i % CHANNELS));
+      burst.push_back(block);
+      fork
+        for (int r = 0; r < 24; r++) begin
+          u_host.send_one(block, 6'(r), 1'b0);
+          cycles($urandom_range(3));
+        end
+        for (int w = 0; w < 8; w++) begin
+          cycles($urandom_range(9));
+          u_host.send_one(block, 6'(w), 1'b1);
+        end
+      join
+    end
+    drain();
+    merged = 0;
+    foreach (burst[i])
+      if (table_reads.exists(burst[i]) && table_reads[burst[i]] == 1)
+        merged++;
+    $display("streams to cold blocks: %0d of %0d used one table read", merged, burst.size());
+    if (merged != burst.size())
+      error("a stream of headers to one cold block sent more than one table read");
+
+    // A second read of a cold block at each offset from the moment its held table line is let
+    // go, so that reads issue in every cycle around the install of its fill
+    burst.delete();
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [27:0] block;
+      logic [33:0] line;
+      bit queued;
+      block = new_block(offset % CHANNELS, unused_set(offset % CHANNELS));
+      burst.push_back(block);
+      line = table_line(table_base, block);
+      held_lines[line] = 1;
+      u_host.send_one(block, 6'd0, 1'b0);
+      queued = 0;
+      for (int waited = 0; waited < 2000 && !queued; waited++) begin
+        cycles(1);
+        foreach (returns[i])
+          if (returns[i].line == line)
+            queued = 1;
+      end
+      cycles(4);
+      held_lines.delete(line);
+      cycles(offset);
+      u_host.send_one(block, 6'd1, 1'b0);
+      drain();
+    end
+    merged = 0;
+    foreach (burst[i])
+      if (table_reads.exists(burst[i]) && table_reads[burst[i]] == 1)
+        merged++;
+    $display("second reads around the fill: %0d of %0d blocks used one table read", merged, burst.size());
+    if (merged != burst.size())
+      error("a read issued around the fill of its block sent a second table read");
 
     // Walk a held miss down the miss entries of every bank. Six held reads take entries 0 to 5,
     // and each new held miss takes the lowest free entry, with a write that must join it. The
@@ -1551,14 +1909,17 @@ module brodick_rmc_tb;
     pool.delete();
     mixed_pool(pool, 32, 32);
     hot_a = new_block(0);
-    hot_b = new_block(0);
+    hot_b = new_block(0, unused_set(0));
     traffic(pool, 1, 1);
     for (int round = 0; round < 2; round++) begin
       int b;
       int waited;
       longint unsigned released;
       logic [27:0] target;
+      logic [27:0] evictors[$];
+      int evictor_reads[$];
       target = round == 0 ? hot_a : hot_b;
+      traffic(pool, 1, 1);
 
       // Make the block the hottest of channel 0, then stop its traffic
       heat(target, 30, 0, 40);
@@ -1567,7 +1928,7 @@ module brodick_rmc_tb;
       wait_loaded(0);
 
       // Leave a miss for the block open, its table line held back
-      open_held_miss(target);
+      open_held_miss(target, evictors);
 
       // The arm finds the miss open; a write then merges behind the read
       csr_write(CSR_CTRL, 32'h3);
@@ -1581,9 +1942,29 @@ module brodick_rmc_tb;
       u_host.send_one(target, 6'd1, 1'b1);
       u_host.send_one(target, 6'd2, 1'b0);
 
+      // In round 1, stop new migrations and hold back the table lines of the four blocks
+      // that share the set, so that a read that misses shows its table read and installs nothing.
+      // Then keep the host off bank 0 and arm a double error for the next install from a table fill
+      // in bank 0, which the update must leave alone.
+      if (round > 0) begin
+        csr_write(CSR_CTRL, 32'h1);
+        foreach (evictors[i]) begin
+          evictor_reads.push_back(table_reads[evictors[i]]);
+          held_lines[table_line(table_base, evictors[i])] = 1;
+        end
+        u_host.pool = pool[32:$];
+        waited = 0;
+        while (bank_fills_pending(0) && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        csr_write(CSR_ECC_INJECT, 32'h8000_4543);
+        $display("cycle %0d: double error armed in bank 0 during the copy of block %h", cycle, target);
+      end
+
       // Return the fill at once in round 0, and after the table write in round 1
       waited = 0;
-      while (round == 1 && mig[b].active && !mig[b].table_sent && waited < 20000) begin
+      while (round > 0 && mig[b].active && !mig[b].table_sent && waited < 20000) begin
         cycles(1);
         waited++;
       end
@@ -1601,8 +1982,14 @@ module brodick_rmc_tb;
         error($sformatf("round %0d: migration of block %h did not complete", round, target));
       else if (round == 0 && !(fill_return_cycle[target] > mig[b].first_read && fill_return_cycle[target] < mig[b].table_cycle))
         error($sformatf("round 0: the fill of block %h did not return during its copy", target));
-      else if (round == 1 && fill_return_cycle[target] <= mig[b].table_cycle)
+      else if (round > 0 && fill_return_cycle[target] <= mig[b].table_cycle)
         error($sformatf("round 1: the fill of block %h did not return after its table write", target));
+      if (round > 0 && mig[b].done && evictors.size() == 4) begin
+        check_set_after_update(target, evictors, evictor_reads);
+        check_injection_after_update(target);
+      end
+      foreach (evictors[i])
+        held_lines.delete(table_line(table_base, evictors[i]));
       csr_write(CSR_CTRL, 32'h1);
       waited = 0;
       while (migration_busy() && waited < 20000) begin
@@ -1624,6 +2011,7 @@ module brodick_rmc_tb;
     logic [27:0] double_block;
     logic [27:0] parity_block;
     logic [31:0] data;
+    watchdog_us = 300.0;
     service_all(10, 20);
     power_up();
     single_block = new_block(1);
@@ -1672,42 +2060,44 @@ module brodick_rmc_tb;
     drain();
     csr_expect(CSR_ECC_CORRECTED, data + 1, 32'hFFFF_FFFF);
 
-    // Single errors on a tag, channel and frame bit in banks 0 to 2 and on every data bit in bank 3,
-    // each in the first way filled of an unused set on a block that firmware remapped
-    for (int k = 0; k < CHANNELS; k++) begin
-      int positions[$];
-      positions = '{12, 29, 45};
-      if (k == 3) begin
-        positions.delete();
-        for (int p = 3; p < 64; p++)
-          if ((p & (p - 1)) != 0)
-            positions.push_back(p);
-      end
-      foreach (positions[p]) begin
+    // Single errors at every code bit, one set a bit, in each of the four fills of an unused set.
+    // Four fills of new blocks into an empty set take all four ways in whatever order pseudo-LRU
+    // gives, so every way's correction is used. The blocks are remapped to frames anywhere in the
+    // 28-bit range, so that the high frame bits are also set.
+    for (int position = 0; position < 64; position++) begin
+      logic [27:0] blocks[$];
+      logic [31:0] corrected;
+      logic [31:0] detected;
+      int bank;
+      int set;
+      bank = position % CHANNELS;
+      set = unused_set(bank);
+      csr_read(CSR_ECC_CORRECTED, corrected);
+      csr_read(CSR_ECC_DETECTED, detected);
+      for (int fill = 0; fill < 4; fill++) begin
         logic [27:0] block;
-        logic [31:0] corrected;
-        logic [31:0] detected;
         int chan;
-        block = new_block(k, unused_set(k));
-        chan = (k + 1 + p) % CHANNELS;
-        firmware_remap(block, 2'(chan), next_free_frame(chan));
-        csr_read(CSR_ECC_CORRECTED, corrected);
-        csr_read(CSR_ECC_DETECTED, detected);
-        csr_write(CSR_ECC_INJECT, 32'h8000_0040 | (32'(k) << 16) | 32'(positions[p]));
+        block = new_block(bank, set);
+        chan = (bank + 1 + fill) % CHANNELS;
+        firmware_remap(block, 2'(chan), far_frame(chan));
+        blocks.push_back(block);
+        csr_write(CSR_ECC_INJECT, 32'h8000_0040 | (32'(bank) << 16) | 32'(position));
         u_host.send_one(block, 6'd0, 1'b0);
         drain();
-        for (int i = 1; i < 4; i++)
-          u_host.send_one(block, 6'(i), 1'(i % 2));
-        drain();
-        csr_read(CSR_ECC_CORRECTED, data);
-        $display("bank %0d code bit %0d: ECC_CORRECTED %0d to %0d, table reads %0d", k, positions[p], corrected, data,
-                 table_reads[block]);
-        if (data == corrected)
-          error($sformatf("single error at code bit %0d in bank %0d not counted", positions[p], k));
-        if (table_reads[block] != 1)
-          error($sformatf("entry corrected at code bit %0d in bank %0d fetched %0d times", positions[p], k, table_reads[block]));
-        csr_expect(CSR_ECC_DETECTED, detected);
       end
+      foreach (blocks[i])
+        for (int line = 1; line < 4; line++)
+          u_host.send_one(blocks[i], 6'(line), 1'(line % 2));
+      drain();
+      csr_read(CSR_ECC_CORRECTED, data);
+      $display("bank %0d code bit %0d in four ways: ECC_CORRECTED %0d to %0d", bank, position, corrected, data);
+      if (data == corrected)
+        error($sformatf("single errors at code bit %0d in bank %0d not counted", position, bank));
+      csr_expect(CSR_ECC_DETECTED, detected);
+      foreach (blocks[i])
+        if (table_reads[blocks[i]] != 1)
+          error($sformatf("entry of block %h (fill %0d of its set) corrected at code bit %0d in bank %0d fetched %0d times",
+                          blocks[i], i, position, bank, table_reads[blocks[i]]));
     end
     error_counts_at_end = 1'b0;
   endtask
@@ -2329,6 +2719,114 @@ module brodick_rmc_tb;
     check_free_counts();
 
     check_migration_counts();
+
+    // Headers that arrive while held headers are released
+    release_phase();
+  endtask
+
+  // A header that reaches a block while its held headers are released joins the end of the
+  // release, also in the cycle in which the hold buffer runs empty. In each round one block of
+  // bank 0 migrates on one watch slot, the rounds taking the slots in turn. For slot 1 a hotter
+  // decoy takes slot 0 first and its traffic stops once its copy starts. No other traffic reaches
+  // bank 0. From the block's last copy beat, its headers come exactly every other cycle, half of
+  // them writes, so that they wait in the hold buffer from the commit. After the update the release
+  // sends one header a cycle and takes one every other cycle, so the buffer runs empty in a cycle
+  // just before a header arrives. Every header must leave once, in order, for a place its block
+  // held. Each round starts from a core reset, so that no block of an earlier round is hotter.
+  task automatic release_phase();
+    localparam int ROUNDS = 4;
+    int slot_releases[2];
+    $display("cycle %0d: release of held headers under traffic", cycle);
+    slot_releases = '{0, 0};
+    for (int round = 0; round < ROUNDS; round++) begin
+      logic [27:0] pool[$];
+      logic [27:0] block;
+      logic [27:0] decoy;
+      int slot;
+      int buffer;
+      int waited;
+      int steps;
+      longint unsigned done_cycle;
+      bit done;
+      slot = round % 2;
+      clear_hot();
+      restart_core();
+      migration_setup(8, 32'h1);
+      for (int c = 1; c < CHANNELS; c++)
+        service(c, 2, 8, 0);
+      mixed_pool(pool, 0, 48);
+      traffic(pool, 1, 1, 60);
+      decoy = new_block(0);
+      block = new_block(0);
+      if (slot == 1)
+        heat(decoy, 20, 0, 48);
+      heat(block, 20, 0, 32);
+      wait_loaded(0);
+      csr_write(CSR_CTRL, 32'h3);
+
+      // Stop the decoy once its copy runs, and stop new migrations once the block's copy runs
+      buffer = -1;
+      waited = 0;
+      while (buffer < 0 && waited < 20000) begin
+        for (int b = 0; b < 2; b++) begin
+          if (mig[b].active && !mig[b].done && mig[b].block == decoy)
+            cool(decoy);
+          if (mig[b].active && !mig[b].done && mig[b].block == block)
+            buffer = b;
+        end
+        cycles(1);
+        waited++;
+      end
+      csr_write(CSR_CTRL, 32'h1);
+      if (buffer < 0) begin
+        error($sformatf("release round %0d: block %h was not migrated", round, block));
+        continue;
+      end
+      slot_releases[buffer]++;
+      waited = 0;
+      while (mig[buffer].active && !mig[buffer].done && mig[buffer].write_beats < 4 * LINES && waited < 20000) begin
+        cycles(1);
+        waited++;
+      end
+
+      // One header every other cycle until 400 cycles after the update
+      clear_hot();
+      steps = 0;
+      done = 0;
+      done_cycle = 0;
+      while (steps < 8000 && !(done && cycle > done_cycle + 400)) begin
+        burst_cycle_t step;
+        while (u_host.burst.size() < 16) begin
+          step.rd_on = steps % 4 == 0;
+          step.rd_line = {block, 6'(steps % 64)};
+          step.wr_on = steps % 4 == 2;
+          step.wr_line = {block, 6'(steps % 64)};
+          u_host.burst.push_back(step);
+          steps++;
+        end
+        cycles(1);
+        if (!done && (mig[buffer].done || !mig[buffer].active)) begin
+          done = 1;
+          done_cycle = cycle;
+        end
+      end
+      while (u_host.burst.size() > 0)
+        cycles(1);
+      $display("cycle %0d: release round %0d: block %h on watch slot %0d, update seen %b, %0d paced steps", cycle, round,
+               block, buffer, mig[buffer].done, steps);
+      if (!mig[buffer].done)
+        error($sformatf("release round %0d: the migration of block %h did not complete", round, block));
+      settle_migrations();
+      drain();
+      read_block(block);
+      drain();
+      check_free_counts();
+      check_migration_counts();
+    end
+    $display("cycle %0d: releases under paced traffic on watch slot 0: %0d, slot 1: %0d", cycle, slot_releases[0],
+             slot_releases[1]);
+    if (slot_releases[0] == 0 || slot_releases[1] == 0)
+      error("the releases under paced traffic did not use both watch slots");
   endtask
 
   initial begin

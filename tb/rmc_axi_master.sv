@@ -88,7 +88,8 @@ module rmc_axi_master
       waited++;
       if (waited > timeout_cycles) begin
         error($sformatf("AXI write to %h got no response in %0d cycles", addr, timeout_cycles));
-        break;
+        $display("BENCH FAIL");
+        $finish;
       end
     end
     awvalid = 1'b0;
@@ -130,7 +131,8 @@ module rmc_axi_master
       waited++;
       if (waited > timeout_cycles) begin
         error($sformatf("AXI read of %h got no response in %0d cycles", addr, timeout_cycles));
-        break;
+        $display("BENCH FAIL");
+        $finish;
       end
     end
     arvalid = 1'b0;

@@ -28,6 +28,13 @@ module rmc_host_driver
   bit single_shown[2] = '{1'b0, 1'b0};
   logic [33:0] single_line[2];
 
+  // Headers for consecutive cycles, offered ahead of everything else, each cycle once both ports
+  // have taken the last one
+  burst_cycle_t burst[$];
+  bit rd_from_burst = 1'b0;
+  bit wr_from_burst = 1'b0;
+  longint unsigned burst_taken[$];
+
   // Accept counters
   longint unsigned accepted = 0;
   longint unsigned accepted_hot[$];
@@ -108,25 +115,46 @@ module rmc_host_driver
 
   always @(negedge clk) begin
 
-    // Present the next headers after a handshake, a single header first
-    if (rd_fired || !rd_valid) begin
-      rd_valid = 1'b0;
-      if (single_pending[0] && !single_shown[0]) begin
-        rd_hdr = single_header(1'b0, wr_hdr[55:40]);
-        rd_valid = 1'b1;
-      end else if (read_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
-        rd_hdr = next_header(1'b0, wr_hdr[55:40]);
-        rd_valid = 1'b1;
+    // Present the next cycle of a burst once both ports are free. Pool traffic waits meanwhile.
+    if (burst.size() > 0 || rd_from_burst || wr_from_burst) begin
+      if (rd_fired)
+        rd_valid = 1'b0;
+      if (wr_fired)
+        wr_valid = 1'b0;
+      if (burst.size() > 0 && !rd_valid && !wr_valid) begin
+        burst_cycle_t step;
+        step = burst.pop_front();
+        rd_valid = step.rd_on;
+        wr_valid = step.wr_on;
+        if (step.rd_on)
+          rd_hdr = make_hdr(24'($urandom), free_tag(wr_hdr[55:40]), OP_HOST_READ, step.rd_line);
+        if (step.wr_on)
+          wr_hdr = make_hdr(24'($urandom), free_tag(rd_hdr[55:40]), OP_HOST_WRITE, step.wr_line);
+        rd_from_burst = step.rd_on;
+        wr_from_burst = step.wr_on;
       end
-    end
-    if (wr_fired || !wr_valid) begin
-      wr_valid = 1'b0;
-      if (single_pending[1] && !single_shown[1]) begin
-        wr_hdr = single_header(1'b1, rd_hdr[55:40]);
-        wr_valid = 1'b1;
-      end else if (write_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
-        wr_hdr = next_header(1'b1, rd_hdr[55:40]);
-        wr_valid = 1'b1;
+    end else begin
+
+      // Present the next headers after a handshake, a single header first
+      if (rd_fired || !rd_valid) begin
+        rd_valid = 1'b0;
+        if (single_pending[0] && !single_shown[0]) begin
+          rd_hdr = single_header(1'b0, wr_hdr[55:40]);
+          rd_valid = 1'b1;
+        end else if (read_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
+          rd_hdr = next_header(1'b0, wr_hdr[55:40]);
+          rd_valid = 1'b1;
+        end
+      end
+      if (wr_fired || !wr_valid) begin
+        wr_valid = 1'b0;
+        if (single_pending[1] && !single_shown[1]) begin
+          wr_hdr = single_header(1'b1, rd_hdr[55:40]);
+          wr_valid = 1'b1;
+        end else if (write_on && pool.size() > 0 && $urandom_range(99) < offer_percent) begin
+          wr_hdr = next_header(1'b1, rd_hdr[55:40]);
+          wr_valid = 1'b1;
+        end
       end
     end
 
@@ -140,6 +168,14 @@ module rmc_host_driver
     if (wr_fired) begin
       host_accept(wr_hdr, 1'b1);
       count_accept(wr_hdr);
+    end
+    if (rd_fired && rd_from_burst) begin
+      burst_taken.push_back(cycle);
+      rd_from_burst = 1'b0;
+    end
+    if (wr_fired && wr_from_burst) begin
+      burst_taken.push_back(cycle);
+      wr_from_burst = 1'b0;
     end
     if (single_shown[0] && rd_fired) begin
       single_shown[0] = 1'b0;

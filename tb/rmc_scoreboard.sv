@@ -51,6 +51,14 @@ package rmc_scoreboard;
     int host_on_source;
   } migration_t;
 
+  // One cycle of a host burst
+  typedef struct {
+    bit rd_on;
+    logic [33:0] rd_line;
+    bit wr_on;
+    logic [33:0] wr_line;
+  } burst_cycle_t;
+
   // Run state
   longint unsigned cycle = 0;
   int errors = 0;
