@@ -248,8 +248,10 @@ Runs
        table line back on the return port. Migration is then enabled, so the watch is armed with the
        miss open, and a write and a read of the block merge behind it. In round 0 the fill is
        released at once and must return during the copy. In round 1 it is released after the table
-       write and must return after it. Each migration must complete. In round 1, once the copy
-       runs, migration is stopped, the table lines of the four blocks that evicted the block are
+       write and must return after it. Each migration must complete. In round 1, five held misses
+       of other blocks of bank 0 are open while the block's miss opens, so that it takes a later
+       miss entry than in round 0, and they are let go at once. Once the copy runs, migration is
+       stopped, the table lines of the four blocks that evicted the block are
        held back, host traffic is kept off bank 0, and a
        double error is armed for bank 0 once no table read of the bank is outstanding. After the
        update each of the four blocks is read once, and exactly one must miss, since the update
@@ -363,6 +365,9 @@ the ports:
   timing. Both are exercised by traffic to a block during its migration, and only the data,
   order and location checks judge them.
 - The epoch halving of the sketch, since every migration run sets ``EPOCH`` to 0.
+- The sketch's index functions, which the specification does not give. Blocks that share a
+  counter are built with the reference model's functions, and a design with other functions
+  only loses those collisions.
 - ``scan_en``, the scan chains and ``scan_out``. The scan shift simulation covers them.
 - The exact value of ``LOAD`` under varying load. It is checked only at full and at zero load.
 - The count of ``ECC_CORRECTED`` after a single error, since every lookup of the set may count
@@ -374,8 +379,8 @@ the ports:
 Mutant survivors
 ----------------
 
-The last full mutant check caught 27 of 30 mutants over all modules (the bar is 26) and 17 of 20
-in control logic (the bar is 14). Three control survivors of the check before it are now caught.
+The last full mutant check of the top caught 27 of 30 mutants over all modules (the bar is 26)
+and 17 of 20 in control logic (the bar is 14). Three control survivors of the check before it are now caught.
 The cold reads that the hot-order phases park behind a stalled channel catch a lost store of the
 first-pass estimate, and the held misses that the ``miss`` run walks down the miss entries catch
 a lost merge and a wrong open flag of one entry. The hold buffer entry 15 clock gate is caught by
@@ -412,3 +417,63 @@ the same writes let it pass, so that catch depends on the traffic around the wri
        second hottest block keeps the higher count
      - A sharing block whose reads end after those of its partner, so that its last estimate
        under a dead row 0 is the larger
+
+Bank-level check
+~~~~~~~~~~~~~~~~
+
+The check of ``signoff/remap_bank.toml`` draws its mutants from the bank's RTL alone and runs
+them in this bench through the bank instances of the top. Before the progress watchdog and the
+checks below, it caught 21 of 30 mutants over all modules (the bar is 26) and 15 of 20 in control
+logic (the bar is 14). Eleven of these catches were runs stopped by the command's processor-time
+limit (10 s plus five times the run's own time), which it counts as caught. Every such run now
+ends with a message from the progress watchdog within 6,000 cycles of the stall. The draw is the
+same after the change, since it comes from the RTL. The table gives the fate of each survivor,
+numbered as in the check's ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Fate
+   * - 0: a data bit of way 1 left uncorrected (frame bit 20)
+     - Caught by ``ecc``, which now puts single errors at every code bit into all four ways
+   * - 5: a syndrome bit of way 3 that loses the code bits below position 48
+     - Caught by ``ecc``. Frames across the whole 28-bit range also make clean entries in way 3
+       look damaged
+   * - 4: a miss entry that still installs after a bank update of its block
+     - Caught by ``miss``, round 1, whose held misses put the block's miss in entry 5, the entry
+       that the mutant changes. The install takes the double error armed for the next table fill,
+       so the updated block misses and the new block does not
+   * - 24: a watch slot that leaves its release in the cycle in which a header joins it
+     - Caught by ``counterexamples``, in the release rounds of both slots. The header is released
+       later with another block's frame, or never
+   * - 28: the counted flag of one bank queue place held at 0
+     - Caught by ``migration``, phase 4. The block read only from that place never enters the
+       hot list
+   * - 92 and 106: a lookup that read the ways before a write is not replayed (in every stage, or
+       in stage 4 only)
+     - Caught by ``miss``. One of the second reads around a fill costs a second table read
+   * - 105: the offer of every bank held valid
+     - Caught by ``migration``, phase 5. The empty offer names block 0, which then migrates off
+       a channel that is not loaded
+   * - 3: the reset value of the pseudo-LRU bits
+     - Equivalent at the ports. Every core reset clears the four ways, and any start value of the
+       three bits is the zero value with the ways renamed
+   * - 12: bit 2 of the forwarded pseudo-LRU touch inverted
+     - Equivalent. The bit changes only when the touched way is 2 or 3, and bit 0 then points the
+       victim at ways 0 and 1, so no victim changes (all 8 states and 4 ways compared)
+   * - 6: the release state of slot 0 ignored when a header to its block reaches stage 5
+     - Not observable. After an update the commit has set the slot's holding flag, which sends
+       the header to the hold buffer anyway. Only a cancel caused by the other slot's headers
+       leaves the flag clear, and the header then goes to the old frame a few cycles sooner
+   * - 15: block bit 9 dropped from the row 1 sketch index
+     - Not observable against the specification, which does not give the sketch's hash. The
+       changed index is still one function of the block, so the estimates remain a count-min
+       sketch
+   * - 102: the table-read block and entry registers loaded in every cycle
+     - Not observable at the top's ports. The table unit reads them only with the request's
+       valid, which is unchanged
+   * - 107: a slot's block taken from an arm in any state
+     - Not observable at the top's ports. The migration controller arms only a slot that its
+       bank reports idle
+

@@ -1917,6 +1917,7 @@ module brodick_rmc_tb;
       longint unsigned released;
       logic [27:0] target;
       logic [27:0] evictors[$];
+      logic [27:0] blockers[$];
       int evictor_reads[$];
       target = round == 0 ? hot_a : hot_b;
       traffic(pool, 1, 1);
@@ -1927,8 +1928,22 @@ module brodick_rmc_tb;
       cycles(300);
       wait_loaded(0);
 
+      // In round 1, hold five misses of other blocks of the bank until the block's miss is open,
+      // so that it takes a later miss entry
+      if (round == 1) begin
+        for (int i = 0; i < 5; i++) begin
+          blockers.push_back(new_block(0, unused_set(0)));
+          held_lines[table_line(table_base, blockers[i])] = 1;
+          u_host.send_one(blockers[i], 6'd0, 1'b0);
+        end
+        for (int waited = 0; waited < 2000 && !table_reads.exists(blockers[4]); waited++)
+          cycles(1);
+      end
+
       // Leave a miss for the block open, its table line held back
       open_held_miss(target, evictors);
+      foreach (blockers[i])
+        held_lines.delete(table_line(table_base, blockers[i]));
 
       // The arm finds the miss open; a write then merges behind the read
       csr_write(CSR_CTRL, 32'h3);
