@@ -427,8 +427,9 @@ checks below, it caught 21 of 30 mutants over all modules (the bar is 26) and 15
 logic (the bar is 14). Eleven of these catches were runs stopped by the command's processor-time
 limit (10 s plus five times the run's own time), which it counts as caught. Every such run now
 ends with a message from the progress watchdog within 6,000 cycles of the stall. The draw is the
-same after the change, since it comes from the RTL. The table gives the fate of each survivor,
-numbered as in the check's ``mutants.csv``.
+same after the change, since it comes from the RTL, and the check now catches 26 of 30 and 18 of
+20, all by a failing run. The table gives the fate of each survivor, numbered as in the check's
+``mutants.csv``.
 
 .. list-table::
    :header-rows: 1

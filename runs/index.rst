@@ -229,3 +229,13 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 85,370 um2, 63%
      - top-groute-2.rst
+   * - bank-mutants-1
+     - remap_bank
+     - bench and mutants only, two runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 26 of 30 and 18 of 20 (from 21 and 15)
+     - bank-mutants-1.rst
