@@ -21,9 +21,10 @@ bank's RTL of this commit. The others ran on the routed bank of bank route 4 wit
    * -
      - mutants
      - fail
-     - 21 of 30 over all modules (at least 26), 10 of 19 in control logic with one more proved
-       equivalent (at least 70%). Eleven misses ran until the time-out (``hung``), so the
-       testbench's watchdog does not end every stalled run at the bank level.
+     - 21 of 30 over all modules (at least 26) and 15 of 20 in control logic (at least 14).
+       Eleven of the catches were runs that the command stopped at its time limit (``hung``),
+       since the bench's own watchdog waited longer. Bank mutants 1 gives the new bench's
+       figures.
    * - ``--only slack,electrical,clocks,parasitics,corners,sdc,constrained,exceptions -j 4``
      - slack
      - open
@@ -51,5 +52,7 @@ bank's RTL of this commit. The others ran on the routed bank of bank route 4 wit
      - 12 minutes
 
 The flow's extraction and sign-off's agreed on setup to the picosecond (-29.4 ps, TNS -696 ps)
-on this layout. A power and IR-drop run was started on it and had not ended when this record was
-written. Gate-level simulation, antennas and the project checks (record, levels) were not run.
+on this layout. ``--only power,ir -j 3`` then passed in 30 minutes: 46.0 mW on the workload
+(33.9 mW in the macros, 3.3 mW in the clock, 0.79 mW leakage) and a static drop of 0.81% on VSS
+and 0.70% on VDD against the bank's 1%, both estimates on the macros' typical views.
+Gate-level simulation, antennas and the project checks (record, levels) were not run.

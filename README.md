@@ -49,7 +49,7 @@ run.
 | Mutants over all modules (top's draw) | at least 26 of 30 | 28 | `signoff run --only mutants`, CI in a clean clone | d2ed382 |
 | Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | d2ed382 |
 | Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | d2ed382 |
-| Mutants, bank's own draw | at least 85% and 70% | 21 of 30, 10 of 19 (one more equivalent) | bank-signoff-3 | 29b3ae8 |
+| Mutants, bank's own draw | at least 85% and 70% | 26 of 30, 18 of 20 (from 21 and 15) | bank-mutants-1 | 8db3448 |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,989, 8,660 um2 | bank-route-4 | 20b37d3 |
 | Bank setup at SS, sign-off extraction | slack not negative | WNS -29.4 ps, TNS -696 ps (95 of 15,188 endpoints) | bank-signoff-3 | 20b37d3 |
 | Bank hold at FF, sign-off extraction | slack not negative | +2.5 ps | bank-signoff-3 | 20b37d3 |
@@ -57,7 +57,7 @@ run.
 | Bank DRC, LVS, routing, equivalence, structure, crossings, placement, grid, clocks, constraints | pass | pass | bank-signoff-3 | 20b37d3 |
 | Bank routing | no violation | 0 router markers after five passes | bank-route-4 | 20b37d3 |
 | Bank SLVT share | at most 35% of cells | 0.6% (RVT 92.0%, LVT 7.3%) | bank-route-4 | 20b37d3 |
-| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 45.9 mW, 0.81% (5.7 mV), on the earlier layout | bank-signoff-2 | 27c1ace |
+| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-3 | 20b37d3 |
 | Top setup and hold at SS after the clock stage (estimate) | slack not negative | WNS -12.9 ps, hold +8.2 ps as the stage reported (-33.0 and -47.0 ps read afresh); -301.3 and -50.5 ps with the clock changes | top-groute-2 | 20b37d3, d2ed382 |
 | Top global routing | no overflow | 0 overflows after 97 passes (2 h 34 min) | top-groute-2 | 20b37d3 |
 | Top core clock latency on the global routes | no limit of its own | 648 to 2,088 ps; 261 to 1,402 ps with the clock changes (five passes, rough) | top-groute-2 | 20b37d3, d2ed382 |
@@ -81,10 +81,11 @@ after them. Figures that rest on the SRAMs' typical-only views are estimates.
   detailed routing of the touched nets and their neighbours held at 1,021 markers, nearly all M1
   and M2 spacing. The next attempt takes the wires off every signal net and keeps the guides.
   Until then the bank misses setup and slew as listed in signoff/pending.
-- The bank's own mutant draw caught 21 of 30 and 10 of 19. Eleven misses ran until sign-off's
-  time-out instead of failing, so the testbench's watchdog does not end every stalled run, and
-  fourteen survivors (SECDED correction, PLRU order, dispatch slot release and more) need checks
-  of their own. The top's draw, which CI runs, passes.
+- The bench now has a progress watchdog (6,000 cycles) and new phases that reach the bank's
+  SECDED correction in every way, paced releases, counted hits from every queue place and offers
+  with no hot block, so the bank's own mutant draw passes (bank-mutants-1). Coverage and gate-level
+  simulation at the bank have not been rerun with it. Six survivors are judged equivalent or not
+  observable at the ports, with reasons in that record.
 - The top's core tree is open: the next run takes the two clock changes one at a time. Its first
   global routing took 97 passes, of which the first 50 ended with overflow while the root net kept
   its double-spacing rule. The gate-balancing buffers of the clock stage stand beside the tree net
