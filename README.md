@@ -43,12 +43,12 @@ run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 2.00 | `signoff run --only bench`, CI in a clean clone | d2ed382 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | d2ed382 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | d2ed382 |
-| Mutants over all modules (top's draw) | at least 26 of 30 | 28 | `signoff run --only mutants`, CI in a clean clone | d2ed382 |
-| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | d2ed382 |
-| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | d2ed382 |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 8db3448 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 8db3448 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 8db3448 |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 28 | `signoff run --only mutants`, CI in a clean clone | 8db3448 |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | 8db3448 |
+| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 8db3448 |
 | Mutants, bank's own draw | at least 85% and 70% | 26 of 30, 18 of 20 (from 21 and 15) | bank-mutants-1 | 8db3448 |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,989, 8,660 um2 | bank-route-4 | 20b37d3 |
 | Bank setup at SS, sign-off extraction | slack not negative | WNS -29.4 ps, TNS -696 ps (95 of 15,188 endpoints) | bank-signoff-3 | 20b37d3 |
@@ -63,7 +63,7 @@ run.
 | Top core clock latency on the global routes | no limit of its own | 648 to 2,088 ps; 261 to 1,402 ps with the clock changes (five passes, rough) | top-groute-2 | 20b37d3, d2ed382 |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
-| No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | d2ed382 |
+| No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
 | Top detailed routing, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
@@ -135,7 +135,7 @@ lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit d2ed382, `.ci/run` passed in 31.4 minutes, against an aim of
+`build/`. In a clean clone of commit 8db3448, `.ci/run` passed in 46.1 minutes on a loaded machine (31.4 minutes for d2ed382), against an aim of
 20. The coverage build and the top's bench build take about 30 minutes each, mostly the
 single-threaded compile of the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
 with bench, mutants (28 of 30 and 17 of 20 caught) and coverage passed.
