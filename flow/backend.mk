@@ -1,6 +1,6 @@
 # Back end of the bank: clock tree, routing, finishing and the routed views
 
-backend_common = flow/corners.tcl flow/$(1).tcl flow/$(1)_backend.tcl
+backend_common = flow/corners.tcl flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard flow/$(1)_hooks.tcl)
 tree_inputs = $(backend_common) flow/tree.tcl constraints/$(1)_func.sdc $(sdc_library)
 cts_inputs = $(backend_common) flow/cts.tcl constraints/$(1)_func.sdc $(sdc_library)
 groute_inputs = $(backend_common) flow/groute.tcl constraints/$(1)_func.sdc $(sdc_library)

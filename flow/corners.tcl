@@ -6,6 +6,17 @@ set level $::env(LEVEL)
 source [file dirname [info script]]/$level.tcl
 source [file dirname [info script]]/${level}_backend.tcl
 set out_dir build/$level
+
+# A level may add steps to the back-end stages in a file of its own, as procedures that the stages call by name
+proc run_hook {name} {
+  if {[llength [info procs ::$name]] > 0} {
+    puts "hook: $name"
+    uplevel #0 $name
+  }
+}
+if {[file exists [file dirname [info script]]/${level}_hooks.tcl]} {
+  source [file dirname [info script]]/${level}_hooks.tcl
+}
 set platform /opt/orfs/flow/platforms/asap7
 set lib_dir $platform/lib/NLDM
 

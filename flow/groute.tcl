@@ -24,6 +24,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+run_hook groute_before_route
+
 # Route every net
 pin_access
 global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
@@ -35,18 +37,30 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance, then setup and hold, on the routed estimate
-repair_design
-repair_timing -setup -repair_tns 100
-puts "groute: setup repair done"
-repair_timing -hold -hold_margin $hold_margin
-puts "groute: hold repair done"
+# Repair slew and capacitance, then setup and hold, on the routed estimate, and legalize the new cells.
+# Each level may ask for margins here: sign-off's extraction can read more slew than this estimate on long nets,
+# and detailed routing can cost setup.
+set slew_margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 0}]
+set setup_margin [expr {[info exists groute_setup_margin] ? $groute_setup_margin : 0}]
+set repair_rounds [expr {[info exists groute_repair_rounds] ? $groute_repair_rounds : 1}]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  if {$round > 1} {
+    # Legalizing the previous round's cells moves their neighbours, which costs setup again
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+  }
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  puts "groute: setup repair done (round $round)"
+  repair_timing -hold -hold_margin $hold_margin
+  puts "groute: hold repair done (round $round)"
 
-# Legalize the new cells and route the nets that they touched
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_repair.rpt
+  # Legalize the new cells and route the nets that they touched
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_repair.rpt
+}
 global_connect
 
 # Report timing at both corners

@@ -23,6 +23,13 @@ set eco_slew_margin 10
 set eco_setup_margin 5
 
 # Global routing
+#
+# In bank-route-4 one round of repair at global routing reached +0.2 ps, legalizing its 376 new cells took setup to
+# -20.7 ps, and detailed routing to -29.4 ps; sign-off then read 94 pins over the slew limit. So the repair runs
+# twice, with 10 ps of setup margin and slew repaired 10% under the limit.
+set groute_slew_margin 10
+set groute_setup_margin 10
+set groute_repair_rounds 2
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 
 # Finishing

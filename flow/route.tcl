@@ -7,6 +7,7 @@ read_db $out_dir/groute.odb
 
 # Route on the global guides, below the level's top layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+run_hook route_before_route
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "route: detailed_route done"
 

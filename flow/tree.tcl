@@ -68,6 +68,8 @@ foreach bterm [$clock_net getBTerms] {
 }
 puts "tree: [llength $forwarded_nets] forwarded clock outputs held back"
 
+run_hook tree_before_build
+
 # Build the register tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
@@ -168,6 +170,8 @@ foreach entry $forwarded_nets {
   $buffer setPlacementStatus PLACED
   puts "tree: [$bterm getName] driven from the root net"
 }
+
+run_hook tree_after_build
 
 detailed_placement
 global_connect
