@@ -23,9 +23,11 @@ set hold_margin 10
 
 # The tree builder's balancing of macro and register latencies stops with a segmentation fault when the root is an
 # instance pin, as the clock mux output is here, so it is left out. Its trunk nets reached 700 um between buffers,
-# which the global routes timed at up to 570 ps of wire and 1.7 ns of slew, so buffers stand at most 60 um apart. The clock stage balances the clock-gate branches
-# and the bank pins instead.
-set clock_tree_options {-no_insertion_delay -distance_between_buffers 60}
+# which the global routes timed at up to 570 ps of wire and 1.7 ns of slew. With buffers at most 60 um apart the
+# registers' mean arrival rose to 562 ps, most of it in buffers, since 60 um of M5 add only about 6 ps. At 100 um a
+# span adds about 20 ps of wire and keeps its slew near the buffer's own. The clock stage balances the clock-gate
+# branches and the bank pins instead.
+set clock_tree_options {-no_insertion_delay -distance_between_buffers 100}
 
 # The PLL's output stays one wire to the clock mux. With the long-wire buffers that the tree builder's repair
 # puts on it, OpenSTA finds no path from core_clk to the forwarded clock core_clk_out (STA-1062).

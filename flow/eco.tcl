@@ -1,7 +1,7 @@
 # Timing and slew ECO on the routed layout
 #
 # The routed wires are extracted and read for both corners. Slew, setup and hold are repaired on them, the new and
-# resized cells are legalized with every other cell locked, and only the nets of those cells are routed again.
+# resized cells are legalized with every other cell locked, and every net is routed again on its global guides.
 
 set corners {ss ff}
 source [file dirname [info script]]/corners.tcl
@@ -78,9 +78,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net of a new, resized or moved instance, and route those nets again
-set touched [dict create]
-set changed {}
+# Count the new, resized and moved instances
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -89,114 +88,29 @@ foreach inst [$block getInsts] {
       continue
     }
   }
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  incr changed
 }
-
-# Take the wires off the nets of each cell beside a changed one too, keeping their guides. A new neighbour can move
-# a pin's access point, and the detailed router then stops on the old wire (DRT-1231).
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-set reach_x [expr {[$block getDbUnitsPerMicron]}]
-set reach_y [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
-set bins [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $box
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bin}]
-  set row [expr {[$box yMin] / $bin}]
-  set near 0
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-      if {![dict exists $bins $key]} continue
-      foreach other [dict get $bins $key] {
-        if {[$box xMin] <= [$other xMax] + $reach_x && [$other xMin] <= [$box xMax] + $reach_x
-            && [$box yMin] <= [$other yMax] + $reach_y && [$other yMin] <= [$box yMax] + $reach_y} {
-          set near 1
-        }
-      }
-    }
-  }
-  if {!$near} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-      dict set neighbours [$net getName] $net
-    }
-  }
-}
-dict for {name net} [dict merge $touched $neighbours] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again, and [dict size $neighbours] beside them"
+puts "eco: $changed instances new, resized or moved"
 global_route -end_incremental
 global_connect
 
-# Keep every net's guides, so that a net that the detailed router stops on can be routed again
-write_guides $out_dir/eco_all.guide
-
-# Drop the guides of every other net, since the detailed router routes each net that has guides again from the
-# start, and keeps a routed net without guides as it stands.
-proc keep_routed_nets {block reroute} {
-  set kept 0
+# Route every net again on its global guides. Routing only the touched nets and their neighbours, with the other
+# wires kept as they stood, held at 1,021 markers of M1 and M2 spacing in bank-route-4, and it can stop on a pin
+# whose access an old wire blocks (DRT-1231). With every wire taken off, the router may move any of them.
+if {$changed > 0} {
+  set rerouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
-    $net clearGuides
-    incr kept
-  }
-  puts "eco: $kept routed nets kept as they stand"
-}
-set reroute [dict merge $touched $neighbours]
-keep_routed_nets $block $reroute
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-
-# Route again, adding the nets of any pin that the router finds without an access point (DRT-1231). Such a pin
-# sits on an untouched net whose old wire blocks the new cell's access, so that net's wire is taken off too.
-set eco_attempts 4
-for {set attempt 1} {$attempt <= $eco_attempts} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set message [join [lsearch -all -inline [split $output "\n"] {*ERROR*}] " "]
-  puts "eco: detailed_route attempt $attempt stopped: $message"
-  set added 0
-  foreach word [split [regsub -all {[(),:\s]+} $message " "] " "] {
-    set iterm [$block findITerm $word]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ ""} $word]]
-    }
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+    if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
-    dict set reroute [$net getName] $net
-    incr added
   }
-  if {$added == 0 || $attempt == $eco_attempts} {
-    error "eco: detailed routing failed after $attempt attempts: $message"
-  }
-  puts "eco: routing $added more nets again"
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  read_guides $out_dir/eco_all.guide
-  keep_routed_nets $block $reroute
+  puts "eco: wires taken off $rerouted nets"
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+  detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "eco: nothing to repair, the routed layout stands"
 }
 puts "eco: detailed_route done"
 
