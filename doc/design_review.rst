@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. The table keeps each
 fault that was shown, its severity, the fix and the test or run that covers it. Rows R1 to R12 come
 from the first review of the plan; rows C1 to C5 from a second reading of the plan; row C6 from a
-failing random-start run of the testbench. The last column
+failing random-start run of the testbench; row P1 from a failing global route of the top. The last column
 names testbench runs (``+test=NAME``) and model runs; the test plan gives what each run checks, and
 the README gives which runs pass on the current commit.
 
@@ -136,3 +136,12 @@ the README gives which runs pass on the current commit.
      - Copy reads have a request register of their own, and every fourth header that a port sends
        while a host header waits is a host header (DDR port arbitration in the specification).
      - ``migration`` (host header wait bound and host headers per read phase), random start 5
+   * - P1
+     - With the band 92 um tall, the 84 um staging SRAMs (M1 to M4 blocked) leave the traffic along
+       the band only M6 over them and the 40 um of migration logic between them. The top's global
+       route overflowed 4,995 times after five passes, 4,349 of them horizontal on M4 and M6 over
+       and between the SRAMs, and did not converge in 30 of its 50 extra passes.
+     - high
+     - The band is 110 um tall, which leaves 18 um of M2, M4 and M6 above the SRAMs; the die grows
+       from 274.4 to 292.4 um. Floorplan in the specification.
+     - run top-groute-3 (top-cts-3 for the failing route)

@@ -395,10 +395,11 @@ placement keep-out, a routing blockage on every layer over it and a hole in the 
      - 10 um
      - Top routing and repeaters
    * - Band
-     - die width x 92 um
-     - Set by the 84 um staging SRAMs
+     - die width x 110 um
+     - The 84 um staging SRAMs, which block M2 to M4, and 18 um above them for the traffic along
+       the band. At 92 um global routing overflowed horizontally over the SRAMs and between them.
    * - Die
-     - 525.20 x 283.58 um
+     - 499.28 x 292.40 um
      - 10 um side margins, 5 um at the north edge
 
 The bank outline follows from 54% utilization, counted as standard cells and taps plus macros over

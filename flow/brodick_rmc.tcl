@@ -32,13 +32,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # Floorplan
 #
-# The banks stand in a row above a band of 92 um, which the 84 um staging SRAMs set. A 10 um channel separates
-# the band from the row, as it separates neighbouring banks, and the die keeps 10 um at the sides and 5 um north.
-# The die size follows from the bank abstract in the floorplan script.
+# The banks stand in a row above a band of 110 um. The 84 um staging SRAMs, which block M2 to M4, set a band of
+# 92 um at first; global routing then overflowed horizontally on M4 and M6 in the band's middle, where the traffic
+# along the band had only M6 over the SRAMs and the 40 um between them (5,000 overflows after five passes of
+# top-groute-3). The 18 um above the SRAMs give it M2, M4 and M6 again. A 10 um channel separates the band from the
+# row, as it separates neighbouring banks, and the die keeps 10 um at the sides and 5 um north. The die size
+# follows from the bank abstract in the floorplan script.
 set core_margin 1.08
 set side_margin 10.0
 set north_margin 5.0
-set band_height 92.0
+set band_height 110.0
 set channel_width 10.0
 set bank_master remap_bank
 set macro_halo 1.08
