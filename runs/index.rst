@@ -239,3 +239,53 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - mutants 26 of 30 and 18 of 20 (from 21 and 15)
      - bank-mutants-1.rst
+   * - top-cts-3
+     - brodick_rmc
+     - clock stage with grouped clock gates and padded ways; global route stopped after 30 passes
+     - -171.4 (before repair), -40.7 (clock stage)
+     - -181 (clock stage)
+     - +8.6 (clock stage, 2,606 hold buffers)
+     - 4,995 after five passes (diagnosis)
+     - n/a
+     - 85,043 um2, 63%
+     - top-cts-3.rst
+   * - bank-route-5
+     - remap_bank
+     - route and ECO (every net routed again), final, GDS and views
+     - +10.3 (global route), +1.45 (routed), +4.74 (after ECO)
+     - 0
+     - +10.4 (global route), +7.46 (routed), +9.17 (after ECO)
+     - 0
+     - 0 router markers (route and ECO)
+     - 9,690 um2, 53%
+     - bank-route-5.rst
+   * - top-groute-3a
+     - brodick_rmc
+     - global route with the band at 110 um, stopped in hold repair
+     - -46.2 (clock stage), -448.0 (global routes, before repair)
+     - n/a
+     - +8.4 (clock stage), -273.3 (global routes)
+     - 0 after 16 passes
+     - n/a
+     - 85,094 um2, 59%
+     - top-groute-3.rst
+   * - top-groute-3b
+     - brodick_rmc
+     - global route with clock nets buffered every 60 um
+     - -51.4 (clock stage), -390.1 (global routes), -148.1 (after repair round 1)
+     - -1,071 (clock stage)
+     - +8.7 (clock stage), -164.2 (global routes), -88.3 (after round 1)
+     - 0 after 17 passes
+     - n/a
+     - 85,099 um2, 59%
+     - top-groute-3.rst
+   * - bank-signoff-4
+     - remap_bank
+     - sign-off by groups on bank route 5
+     - +4.7 (sign-off extraction)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - pass
+     - 39,983 cells after synthesis, 9,690 um2 placed
+     - bank-signoff-4.rst

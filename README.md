@@ -8,7 +8,7 @@ through two staging buffers. It is built in ASAP7 at a 1.0 GHz core clock as fou
 
 ![Routed remap_bank](runs/remap_bank_routed.png)
 
-The routed `remap_bank` (110 x 165 um core, run bank-route-4, before its ECO): the four way SRAMs
+The routed `remap_bank` (110 x 165 um core, run bank-route-5, after its ECO): the four way SRAMs
 stand against the west and east edges, the two sketch register files under the north edge, and all
 signal pins on the south edge.
 
@@ -26,20 +26,20 @@ changes need a reason from a report, a review case or a failing test. The testbe
 models, the scan shift simulation and the four-state reset simulation run, and line and branch
 coverage reach 98.5% and 97.7% in CI.
 
-The bank was rebuilt from an empty build folder with lockup latches in its chains and routed with
-no router marker (bank-route-4). Its ECO stage now survives the router's stop on a pin without
-access, but its detailed routing held at 1,021 markers and was stopped. The bank's GDS and views
-were therefore finished by hand from the routed layout without the ECO, following the make
-recipes. On it, sign-off by groups (bank-signoff-3) passed DRC, LVS, routing, equivalence,
-crossings, clocks and the constraint checks, and missed setup by 29.4 ps and slew in 94 pins. The
-top was rebuilt to global
-routing on the bank's early views and routed globally with no overflow, and its timing there was
-diagnosed (top-groute-2): the core clock's latency grew from 249-747 ps to 648-2,088 ps, because
-the clock mux had left the PLL's side and the tree's trunk wires ran up to 700 um between buffers.
-The clock mux is now locked beside the PLL and the tree buffers its trunk every 60 um. With both,
-a quick global route gave 261 to 1,402 ps, but the clock stage itself got worse (214 to 899 ps,
-setup -301 ps), so the top's tree is still open. The top has no detailed route, GDS or sign-off
-run.
+The bank is routed and passes setup, hold and slew at sign-off (bank-route-5, bank-signoff-4).
+Global routing now repairs it in two rounds with setup and slew margins, and its ECO routes every
+net again on its global guides, with no router marker. Sign-off by groups on that layout passed
+every check that it ran (timing, electrical, DRC, LVS, routing, equivalence, crossings, power and
+IR drop); the bench, coverage, mutants and gate-level checks did not run on it in this round, and
+no whole run with `--record` has been made.
+
+The top is not routed. Its clock stage now balances the clock gates in groups and the bank clock
+pins by padded ways, within 26 ps of their aims (top-cts-3, top-groute-3). Global routing first
+overflowed over the staging SRAMs, so the band was raised from 92 to 110 um (review case P1), and
+it then converged in 17 passes. On the global routes the tree's upper nets are still far slower
+than placement estimated: setup fell from -51 ps at the clock stage to -390 ps, and hold to
+-164 ps, and repair left -177 ps of setup. The top's clock needs work before its detailed
+routing; the top has no detailed route, GDS or sign-off run, and flat timing has not run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -50,17 +50,17 @@ run.
 | Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | 8db3448 |
 | Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 8db3448 |
 | Mutants, bank's own draw | at least 85% and 70% | 26 of 30, 18 of 20 (from 21 and 15) | bank-mutants-1 | 8db3448 |
-| Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,989, 8,660 um2 | bank-route-4 | 20b37d3 |
-| Bank setup at SS, sign-off extraction | slack not negative | WNS -29.4 ps, TNS -696 ps (95 of 15,188 endpoints) | bank-signoff-3 | 20b37d3 |
-| Bank hold at FF, sign-off extraction | slack not negative | +2.5 ps | bank-signoff-3 | 20b37d3 |
-| Bank slew at SS, sign-off extraction | at most 320 ps | 94 pins over, worst 343.5 ps | bank-signoff-3 | 20b37d3 |
-| Bank DRC, LVS, routing, equivalence, structure, crossings, placement, grid, clocks, constraints | pass | pass | bank-signoff-3 | 20b37d3 |
-| Bank routing | no violation | 0 router markers after five passes | bank-route-4 | 20b37d3 |
-| Bank SLVT share | at most 35% of cells | 0.6% (RVT 92.0%, LVT 7.3%) | bank-route-4 | 20b37d3 |
-| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-3 | 20b37d3 |
-| Top setup and hold at SS after the clock stage (estimate) | slack not negative | WNS -12.9 ps, hold +8.2 ps as the stage reported (-33.0 and -47.0 ps read afresh); -301.3 and -50.5 ps with the clock changes | top-groute-2 | 20b37d3, d2ed382 |
-| Top global routing | no overflow | 0 overflows after 97 passes (2 h 34 min) | top-groute-2 | 20b37d3 |
-| Top core clock latency on the global routes | no limit of its own | 648 to 2,088 ps; 261 to 1,402 ps with the clock changes (five passes, rough) | top-groute-2 | 20b37d3, d2ed382 |
+| Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,983 | bank-signoff-4 | 32d16d4 |
+| Bank setup at SS, sign-off extraction (estimate) | slack not negative | +4.7 ps | bank-signoff-4 | 32d16d4 |
+| Bank hold, sign-off extraction (estimate) | slack not negative | +9.2 ps (FF) | bank-signoff-4 | 32d16d4 |
+| Bank slew and capacitance, sign-off extraction | at most 320 ps | no pin over | bank-signoff-4 | 32d16d4 |
+| Bank DRC, LVS, routing, equivalence, structure, crossings, placement, grid, macros, clocks, constraints | pass | pass | bank-signoff-4 | 32d16d4 |
+| Bank routing and ECO | no violation | 0 router markers after the route and after the ECO | bank-route-5 | 32d16d4 |
+| Bank SLVT share | at most 35% of cells | 1.0% (RVT 91.6%, LVT 7.3%) | bank-route-5 | 32d16d4 |
+| Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-4 | 32d16d4 |
+| Top setup and hold after the clock stage (estimate) | slack not negative | WNS -51.4 ps, hold +8.7 ps | top-groute-3 | 32d16d4 |
+| Top global routing | no overflow | 0 after 17 passes (band of 110 um) | top-groute-3 | 32d16d4 |
+| Top setup and hold on the global routes (estimate) | slack not negative | -390.1 and -164.2 ps before repair; -177.3 ps setup after two repair rounds | top-groute-3 | 32d16d4 |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
@@ -68,32 +68,29 @@ run.
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
-entries is about 6,000 cells. The die grows with it (499 x 274 um against the planned 410 x 240).
-Bank figures come from the layout that `make remap_bank-views` built with the scripts of commit
-20b37d3 (bank-route-4). The scripts of this commit change the tree stage and the constraint check
-that the bank shares with the top, so make rebuilds the bank from its tree stage. The top's
-figures come from the scripts of commit 20b37d3 with the bank's early views, and the RTL changed
-after them. Figures that rest on the SRAMs' typical-only views are estimates.
+entries is about 6,000 cells. The die grows with it, and with the taller band, to 499.28 x 292.40 um against the planned
+410 x 240. Bank figures come from the layout that `make remap_bank-views` built with the scripts of
+commit 32d16d4 (bank-route-5); no bank input has changed since. The top's figures come from the
+scripts of commit 32d16d4 with the bank's early views (written from the bank's clock stage).
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The bank's ECO (bank-route-4) repairs setup, hold and slew on the extracted layout, but its
-  detailed routing of the touched nets and their neighbours held at 1,021 markers, nearly all M1
-  and M2 spacing. The next attempt takes the wires off every signal net and keeps the guides.
-  Until then the bank misses setup and slew as listed in signoff/pending.
-- The bench now has a progress watchdog (6,000 cycles) and new phases that reach the bank's
-  SECDED correction in every way, paced releases, counted hits from every queue place and offers
-  with no hot block, so the bank's own mutant draw passes (bank-mutants-1). Coverage and gate-level
-  simulation at the bank have not been rerun with it. Six survivors are judged equivalent or not
-  observable at the ports, with reasons in that record.
-- The top's core tree is open: the next run takes the two clock changes one at a time. Its first
-  global routing took 97 passes, of which the first 50 ended with overflow while the root net kept
-  its double-spacing rule. The gate-balancing buffers of the clock stage stand beside the tree net
-  that they tap and drive nets of up to 950 um. The clock stage reports slack on constraints that it
-  read before it balanced the gates. After that come the top's detailed routing, ECO, GDS, sign-off
-  in both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases). The
-  top's constraints now find each clock's mean arrival once, since reading them in flat timing had
-  not finished within ten minutes; this has not been tried in flat timing yet.
+- The top's clock tree on the global routes (top-groute-3): the tree builder stands its root and
+  upper nets in the channel between banks 1 and 2, pulled north by the registers under the
+  `mig_*` pins, and those nets run long in the global routes. After repair, setup misses by
+  177 ps (worst into `u_bank3/scan_in[3]` and the table unit's state registers) and hold repair
+  stops where it would break setup. Then come the top's detailed routing, ECO, GDS, sign-off in
+  both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
+- The bank has no whole sign-off run with `--record` yet, and its gate-level simulation has not
+  rerun since bank-signoff-2 (see signoff/pending).
+  Bench and coverage at the bank last passed in bank-signoff-3, before the bench gained its
+  latest phases; mutants passed with the current bench in bank-mutants-1.
+- The clock stage's balancing script (flow/brodick_rmc_cts_balance.tcl) keeps an unused path that
+  aims gates one by one, and a comment above its settings still describes gates left unbalanced.
+  Cleaning it changes the clock stage's inputs, so it waits for the next change to that stage.
+- Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
+  with reasons in bank-mutants-1.
 - The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
   `make brodick_rmc-sources`) have not been used by a sign-off run yet.
 - The PLL's lock has no timing arc, and the constraints no longer put an arrival on its pin, so
