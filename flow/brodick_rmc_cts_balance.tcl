@@ -1,33 +1,21 @@
 # Brodick-RMC top, clock stage (hook cts_balance)
 #
 # Balance the clock-gate branches and the banks' clock pins by hand, since the tree builder's own balancing is off
-# at the top. Each clock gate's clock pin, and the input of each bank's clock buffer, is aimed at the ungated
-# registers' mean arrival less the delay behind it: the gate's branch as timed here, or the insertion delay that the
-# bank's view gives. Each pin is tapped from the point of the ungated tree (a tree buffer's output or input) whose
-# arrival, plus the estimated delay of the way to the pin, comes closest to that aim. A way longer than one span
-# gets a chain of its own buffers, at most a span apart, so that no pin hangs on a long clock wire and no two pins
-# share a branch. Each later pass aims every pin earlier by the error that the previous pass left.
+# at the top. The clock gates are grouped by place behind a buffer each. Each group's buffer, and the buffer beside
+# each bank's clock pin, is aimed at the ungated registers' mean arrival less the delay behind it: the group's
+# branches as timed here, or the insertion delay that the bank's view gives. Each is fed by a way of its own from one
+# tap point of the ungated tree, chosen in the first pass, with a chain of buffers at most a span apart where the
+# way is long. Later passes add or take away padding buffers beside the pin by the error that they measure.
 
 # A way's buffers stand at most a span apart. Its delay is estimated from a buffer's delay and the wire's delay per
-# um; the estimate only ranks the tap points, since each pass measures the arrivals. Each tree net takes at most a few
-# ways, so that the taps don't slow one net's other loads, and a shorter way wins a near tie.
+# um; the estimate only chooses the tap point, since each pass measures the arrivals and pads the way.
 set early_clock_span_um 100
 set early_clock_chain_buffer_ps 22
-set early_clock_passes 5
 set early_clock_wire_ps_per_um 0.25
-set early_clock_taps_per_net 3
-set early_clock_gate_reach_um 100
+set early_clock_passes 5
 # Clock gates share a group's buffer within this reach, a few at most
 set early_clock_group_reach_um 40
 set early_clock_group_size 8
-# Clock gates stay where the tree builder hung them, among the registers' sinks. Aimed each at its own tap point,
-# the 48 gates used up the tree's early nets, where each way loads the trunk and moves every other arrival: after
-# three passes the pins stood up to 337 ps from their aims. The gated registers therefore arrive about one gate
-# branch (110 ps) after the others, which the repair after this step sees.
-set early_clock_balance_gates 1
-# Each pass takes this share of the previous pass's error, since a new tap point moves the other arrivals too
-set early_clock_damping 0.7
-set early_clock_ps_per_um_cost 0.02
 
 if {[info exists early_clock_master]} {
   set block [ord::get_db_block]
@@ -120,70 +108,68 @@ if {[info exists early_clock_master]} {
   # the few nets near them and stood up to 200 ps late, or loaded the tree's upper nets until every arrival moved.
   set moves {}
   set groups {}
-  if {$early_clock_balance_gates} {
-    set gates {}
-    foreach inst [$block getInsts] {
-      if {[string match ICG* [[$inst getMaster] getName]] && [gated_mean $inst] ne ""} {
-        lappend gates [list $inst {*}[inst_centre $inst]]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [gated_mean $inst] ne ""} {
+      lappend gates [list $inst {*}[inst_centre $inst]]
+    }
+  }
+  set reach [expr {$early_clock_group_reach_um * $dbu}]
+  foreach gate [lsort -integer -index 1 $gates] {
+    lassign $gate inst x y
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] seed_x seed_y members
+      if {[llength $members] < $early_clock_group_size && abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend members $inst
+        lset groups $g [list $seed_x $seed_y $members]
+        set placed 1
+        break
       }
     }
-    set reach [expr {$early_clock_group_reach_um * $dbu}]
-    foreach gate [lsort -integer -index 1 $gates] {
-      lassign $gate inst x y
-      set placed 0
-      for {set g 0} {$g < [llength $groups]} {incr g} {
-        lassign [lindex $groups $g] seed_x seed_y members
-        if {[llength $members] < $early_clock_group_size && abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
-          lappend members $inst
-          lset groups $g [list $seed_x $seed_y $members]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list $x $y [list $inst]]
-      }
+    if {!$placed} {
+      lappend groups [list $x $y [list $inst]]
     }
-    set count 0
-    foreach group $groups {
-      lassign $group seed_x seed_y members
-      set sum_x 0
-      set sum_y 0
-      foreach inst $members {
-        lassign [inst_centre $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set buffer [odb::dbInst_create $block $buffer_master clock_gate_group_$count]
-      set net [odb::dbNet_create $block clock_gate_group_$count]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [[[lindex $members 0] findITerm CLK] getNet]
-      [$buffer findITerm Y] connect $net
-      foreach inst $members {
-        set iterm [$inst findITerm CLK]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-      $buffer setPlacementStatus PLACED
-      incr count
+  }
+  set count 0
+  foreach group $groups {
+    lassign $group seed_x seed_y members
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [inst_centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    detailed_placement
-    estimate_parasitics -placement
-    set count 0
-    foreach group $groups {
-      set members [lindex $group 2]
-      set buffer [$block findInst clock_gate_group_$count]
-      set means {}
-      foreach inst $members {
-        lappend means [gated_mean $inst]
-      }
-      set behind [expr {[tcl::mathop::+ {*}$means] / [llength $means] \
-        - [get_property [get_pins clock_gate_group_$count/A] arrival_max_rise]}]
-      lappend moves [list [$buffer findITerm A] $buffer $behind group]
-      puts [format "cts: clock gate group %d has %d gates, %.1f ps behind its buffer" $count [llength $members] $behind]
-      incr count
+    set buffer [odb::dbInst_create $block $buffer_master clock_gate_group_$count]
+    set net [odb::dbNet_create $block clock_gate_group_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[[lindex $members 0] findITerm CLK] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach inst $members {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
     }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set count 0
+  foreach group $groups {
+    set members [lindex $group 2]
+    set buffer [$block findInst clock_gate_group_$count]
+    set means {}
+    foreach inst $members {
+      lappend means [gated_mean $inst]
+    }
+    set behind [expr {[tcl::mathop::+ {*}$means] / [llength $means] \
+      - [get_property [get_pins clock_gate_group_$count/A] arrival_max_rise]}]
+    lappend moves [list [$buffer findITerm A] $buffer $behind group]
+    puts [format "cts: clock gate group %d has %d gates, %.1f ps behind its buffer" $count [llength $members] $behind]
+    incr count
   }
 
   # Take each bank's insertion delay from its slow view, and aim at the input of the buffer beside its clock pin
@@ -207,27 +193,6 @@ if {[info exists early_clock_master]} {
     upvar #0 early_clock_span_um span early_clock_chain_buffer_ps buffer_ps early_clock_wire_ps_per_um wire_ps
     set chain [expr {max(0, int(ceil($length / $span)) - 1)}]
     return [list $chain [expr {$chain * $buffer_ps + $length * $wire_ps}]]
-  }
-
-  # A gate's tap points are the nets above it in the tree builder's tree: the leaf net it hangs on, the net that
-  # drives that leaf's buffer, and so on up, each tapped where it meets the buffer below it. These lie near the gate
-  # and load the tree little, so the other arrivals stay put.
-  set gate_taps [dict create]
-  foreach move $moves {
-    lassign $move iterm inst behind kind
-    if {$kind ne "gate"} continue
-    set net [$iterm getNet]
-    set own [list [list $net {*}[inst_centre $inst] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]]
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set buffer [$driver getInst]
-      if {![string match clkbuf_* [$buffer getName]]} break
-      set net [[$buffer findITerm A] getNet]
-      if {$net eq "NULL" || ![string match clknet_* [$net getName]]} break
-      lappend own [list $net {*}[inst_centre $buffer] [get_property [get_pins [$buffer getName]/A] arrival_max_rise]]
-    }
-    dict set gate_taps [$inst getName] $own
   }
 
   # The clock mux drives the trunk weakly, so no way starts on its net

@@ -272,12 +272,12 @@ routing overflow and DRC counts are not yet measured (n/a).
    * - top-groute-3b
      - brodick_rmc
      - global route with clock nets buffered every 60 um
-     - -51.4 (clock stage), -390.1 (global routes), -148.1 (after repair round 1)
-     - -1,071 (clock stage)
-     - +8.7 (clock stage), -164.2 (global routes), -88.3 (after round 1)
+     - -51.4 (clock stage), -390.1 (global routes), -159.0 (after two repair rounds)
+     - -1,071 (clock stage), -14,324 (global routes, after repair)
+     - +8.7 (clock stage), -164.2 (global routes), +0.9 (after repair)
      - 0 after 17 passes
      - n/a
-     - 85,099 um2, 59%
+     - 85,587 um2, 59%
      - top-groute-3.rst
    * - bank-signoff-4
      - remap_bank

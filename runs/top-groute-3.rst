@@ -88,6 +88,17 @@ The tree stage now runs ``repair_clock_nets -max_wire_length 60`` after the tree
      -
      -
      - second round started
+   * - round 2: slew, setup, hold
+     - -177.3
+     - -16,068 (start points)
+     - +10.0 (with margin)
+     - 161 slew buffers; setup from -228.6 with RSZ-0062, worst at ``u_bank3/scan_in[3]``; 883
+       hold buffers
+   * - end of the stage, incremental routes
+     - -159.0
+     - -14,324
+     - +0.9
+     - 85,587 um2, 59%; the incremental routing added no overflow; the stage took about 1 h 25 min
 
 Reading
 -------
@@ -97,4 +108,5 @@ routes time it on the routed layers with their detours. The spread between the t
 above 300 ps of setup and 150 ps of hold, so the top's clock needs work before detailed routing:
 the tree's root and upper nets stand in the channel between banks 1 and 2, pulled there by the
 registers under the ``mig_*`` pins, and the paths that fail join registers on branches that the
-routes moved apart. This run did not reach detailed routing in this session.
+routes moved apart. The stage's database (``groute.odb``) is kept for the next attempt; this run did not reach
+detailed routing.

@@ -38,7 +38,7 @@ pins by padded ways, within 26 ps of their aims (top-cts-3, top-groute-3). Globa
 overflowed over the staging SRAMs, so the band was raised from 92 to 110 um (review case P1), and
 it then converged in 17 passes. On the global routes the tree's upper nets are still far slower
 than placement estimated: setup fell from -51 ps at the clock stage to -390 ps, and hold to
--164 ps, and repair left -177 ps of setup. The top's clock needs work before its detailed
+-164 ps; two rounds of repair left -159 ps of setup (TNS -14.3 ns) and +0.9 ps of hold. The top's clock needs work before its detailed
 routing; the top has no detailed route, GDS or sign-off run, and flat timing has not run.
 
 | Target | Limit | Measured | Run | Commit |
@@ -60,7 +60,7 @@ routing; the top has no detailed route, GDS or sign-off run, and flat timing has
 | Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-4 | 32d16d4 |
 | Top setup and hold after the clock stage (estimate) | slack not negative | WNS -51.4 ps, hold +8.7 ps | top-groute-3 | 32d16d4 |
 | Top global routing | no overflow | 0 after 17 passes (band of 110 um) | top-groute-3 | 32d16d4 |
-| Top setup and hold on the global routes (estimate) | slack not negative | -390.1 and -164.2 ps before repair; -177.3 ps setup after two repair rounds | top-groute-3 | 32d16d4 |
+| Top setup and hold on the global routes (estimate) | slack not negative | -390.1 and -164.2 ps before repair; -159.0 ps setup (TNS -14,324 ps) and +0.9 ps hold after two repair rounds | top-groute-3 | 32d16d4 |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
@@ -72,6 +72,9 @@ entries is about 6,000 cells. The die grows with it, and with the taller band, t
 410 x 240. Bank figures come from the layout that `make remap_bank-views` built with the scripts of
 commit 32d16d4 (bank-route-5); no bank input has changed since. The top's figures come from the
 scripts of commit 32d16d4 with the bank's early views (written from the bank's clock stage).
+After that commit the top's balancing script lost an unused path and its comments were corrected;
+its balancing, run again on the same tree, gave the same ways and the same arrivals to the tenth
+of a picosecond. Make reruns the top from its clock stage for it.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
@@ -79,16 +82,13 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 - The top's clock tree on the global routes (top-groute-3): the tree builder stands its root and
   upper nets in the channel between banks 1 and 2, pulled north by the registers under the
   `mig_*` pins, and those nets run long in the global routes. After repair, setup misses by
-  177 ps (worst into `u_bank3/scan_in[3]` and the table unit's state registers) and hold repair
-  stops where it would break setup. Then come the top's detailed routing, ECO, GDS, sign-off in
+  159 ps (worst into `u_bank3/scan_in[3]` and the table unit's state registers), and
+  hold is met only after 939 hold buffers. Then come the top's detailed routing, ECO, GDS, sign-off in
   both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
 - The bank has no whole sign-off run with `--record` yet, and its gate-level simulation has not
   rerun since bank-signoff-2 (see signoff/pending).
   Bench and coverage at the bank last passed in bank-signoff-3, before the bench gained its
   latest phases; mutants passed with the current bench in bank-mutants-1.
-- The clock stage's balancing script (flow/brodick_rmc_cts_balance.tcl) keeps an unused path that
-  aims gates one by one, and a comment above its settings still describes gates left unbalanced.
-  Cleaning it changes the clock stage's inputs, so it waits for the next change to that stage.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
   with reasons in bank-mutants-1.
 - The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
