@@ -89,6 +89,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   rerun since bank-signoff-2 (see signoff/pending).
   Bench and coverage at the bank last passed in bank-signoff-3, before the bench gained its
   latest phases; mutants passed with the current bench in bank-mutants-1.
+- CI takes 31 to 47 minutes against an aim of 20, mostly the single-threaded compile of the
+  testbench for the bench and coverage builds.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
   with reasons in bank-mutants-1.
 - The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
@@ -132,7 +134,7 @@ lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit 8db3448, `.ci/run` passed in 46.1 minutes on a loaded machine (31.4 minutes for d2ed382), against an aim of
-20. The coverage build and the top's bench build take about 30 minutes each, mostly the
+`build/`. In a clean clone of commit 32d16d4, `.ci/run` passed in 47.2 minutes on a loaded machine (31.4 minutes for d2ed382 on a quieter one), against an
+aim of 20. The coverage build and the top's bench build take about 30 minutes each, mostly the
 single-threaded compile of the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
 with bench, mutants (28 of 30 and 17 of 20 caught) and coverage passed.
