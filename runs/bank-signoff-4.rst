@@ -43,8 +43,14 @@ bank of bank route 5 (scripts of commit 32d16d4) and its views. The RTL-based ch
      - 46.0 mW on the workload at TT (33.9 mW in the macros, 3.3 mW clock, 0.79 mW leakage);
        static drop 0.81% on VSS (5.7 mV) and 0.70% on VDD against the bank's 1%. Estimates on the
        macros' typical views; 39 minutes.
+   * - ``--only gatesim -j 2``
+     - gatesim
+     - pass on the figures
+     - 24 of 24 runs pass on the synthesized and the final netlist (workload, latency,
+       pass-through, migration, miss, ECC, credits, three resets, AXI, counterexamples), each
+       from four starts; 78 minutes
 
-The slack and electrical checks failed only their pending-list item: signoff/pending still held
+The slack, electrical and gatesim checks failed only their pending-list item: signoff/pending still held
 the rows ``remap_bank:slack`` and ``remap_bank:electrical``, and nothing failed under them. The
 rows were taken off. Bench, coverage, mutants, gate-level simulation and the project checks
 (record, levels) were not part of these groups.

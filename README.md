@@ -30,8 +30,8 @@ The bank is routed and passes setup, hold and slew at sign-off (bank-route-5, ba
 Global routing now repairs it in two rounds with setup and slew margins, and its ECO routes every
 net again on its global guides, with no router marker. Sign-off by groups on that layout passed
 every check that it ran (timing, electrical, DRC, LVS, routing, equivalence, crossings, power and
-IR drop); the bench, coverage, mutants and gate-level checks did not run on it in this round, and
-no whole run with `--record` has been made.
+IR drop) and gate-level simulation on both netlists; the bench, coverage and mutants did not run
+on it in this round, and no whole run with `--record` has been made.
 
 The top is not routed. Its clock stage now balances the clock gates in groups and the bank clock
 pins by padded ways, within 26 ps of their aims (top-cts-3, top-groute-3). Global routing first
@@ -55,6 +55,7 @@ routing; the top has no detailed route, GDS or sign-off run, and flat timing has
 | Bank hold, sign-off extraction (estimate) | slack not negative | +9.2 ps (FF) | bank-signoff-4 | 32d16d4 |
 | Bank slew and capacitance, sign-off extraction | at most 320 ps | no pin over | bank-signoff-4 | 32d16d4 |
 | Bank DRC, LVS, routing, equivalence, structure, crossings, placement, grid, macros, clocks, constraints | pass | pass | bank-signoff-4 | 32d16d4 |
+| Bank gate-level simulation, synthesized and final netlists | every run | 24 of 24 | bank-signoff-4 | 32d16d4 |
 | Bank routing and ECO | no violation | 0 router markers after the route and after the ECO | bank-route-5 | 32d16d4 |
 | Bank SLVT share | at most 35% of cells | 1.0% (RVT 91.6%, LVT 7.3%) | bank-route-5 | 32d16d4 |
 | Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-4 | 32d16d4 |
@@ -85,8 +86,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   159 ps (worst into `u_bank3/scan_in[3]` and the table unit's state registers), and
   hold is met only after 939 hold buffers. Then come the top's detailed routing, ECO, GDS, sign-off in
   both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
-- The bank has no whole sign-off run with `--record` yet, and its gate-level simulation has not
-  rerun since bank-signoff-2 (see signoff/pending).
+- The bank has no whole sign-off run with `--record` yet (see signoff/pending).
   Bench and coverage at the bank last passed in bank-signoff-3, before the bench gained its
   latest phases; mutants passed with the current bench in bank-mutants-1.
 - CI takes 31 to 47 minutes against an aim of 20, mostly the single-threaded compile of the
