@@ -289,3 +289,23 @@ routing overflow and DRC counts are not yet measured (n/a).
      - pass
      - 39,983 cells after synthesis, 9,690 um2 placed
      - bank-signoff-4.rst
+   * - top-groute-4
+     - brodick_rmc
+     - global route with every clock sink kept in the band
+     - -0.5 (clock stage), -581.8 (global routes), -113.0 (after two repair rounds)
+     - -0.9 (clock stage), -2,180 (global routes, after repair)
+     - +9.1 (clock stage), -187.3 (global routes), +3.2 (after repair)
+     - 0 after 16 passes
+     - n/a
+     - 85,623 um2, 59%
+     - top-groute-4.rst
+   * - bank-signoff-5
+     - remap_bank
+     - whole sign-off with a record, on bank route 5
+     - +4.7 (sign-off extraction)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - pass
+     - 39,983 cells after synthesis, 9,690 um2 placed
+     - bank-signoff-5.rst

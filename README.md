@@ -30,16 +30,18 @@ The bank is routed and passes setup, hold and slew at sign-off (bank-route-5, ba
 Global routing now repairs it in two rounds with setup and slew margins, and its ECO routes every
 net again on its global guides, with no router marker. Sign-off by groups on that layout passed
 every check that it ran (timing, electrical, DRC, LVS, routing, equivalence, crossings, power and
-IR drop) and gate-level simulation on both netlists; the bench, coverage and mutants did not run
-on it in this round, and no whole run with `--record` has been made.
+IR drop) and gate-level simulation on both netlists. A whole run with `--record` on the same
+layout (bank-signoff-5) then wrote the bank's figures to runs/signoff.csv and passed every check
+but one: the mutant check caught 25 of 30 mutants over all modules against a bar of 26, where the
+same bench and RTL had caught 26 in bank-mutants-1.
 
-The top is not routed. Its clock stage now balances the clock gates in groups and the bank clock
-pins by padded ways, within 26 ps of their aims (top-cts-3, top-groute-3). Global routing first
-overflowed over the staging SRAMs, so the band was raised from 92 to 110 um (review case P1), and
-it then converged in 17 passes. On the global routes the tree's upper nets are still far slower
-than placement estimated: setup fell from -51 ps at the clock stage to -390 ps, and hold to
--164 ps; two rounds of repair left -159 ps of setup (TNS -14.3 ns) and +0.9 ps of hold. The top's clock needs work before its detailed
-routing; the top has no detailed route, GDS or sign-off run, and flat timing has not run.
+The top is not routed yet. Its clock stage balances the clock gates in groups and the bank clock
+pins by padded ways, and every clock sink is now kept in the band and the channel under the bank
+row, so that the tree's root and upper nets stay in the band (top-groute-4). The clock stage then
+met setup within 0.5 ps, and after two rounds of repair on the global routes setup misses by
+113 ps (TNS -2.2 ns, from -14.3 ns in top-groute-3) with hold met. The worst paths are DDR port
+outputs whose global routes run down the channels between banks on M2 to M6 rather than over the
+banks on M7. The top has no GDS or sign-off run, and flat timing has not run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -59,9 +61,11 @@ routing; the top has no detailed route, GDS or sign-off run, and flat timing has
 | Bank routing and ECO | no violation | 0 router markers after the route and after the ECO | bank-route-5 | 32d16d4 |
 | Bank SLVT share | at most 35% of cells | 1.0% (RVT 91.6%, LVT 7.3%) | bank-route-5 | 32d16d4 |
 | Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-4 | 32d16d4 |
-| Top setup and hold after the clock stage (estimate) | slack not negative | WNS -51.4 ps, hold +8.7 ps | top-groute-3 | 32d16d4 |
-| Top global routing | no overflow | 0 after 17 passes (band of 110 um) | top-groute-3 | 32d16d4 |
-| Top setup and hold on the global routes (estimate) | slack not negative | -390.1 and -164.2 ps before repair; -159.0 ps setup (TNS -14,324 ps) and +0.9 ps hold after two repair rounds | top-groute-3 | 32d16d4 |
+| Bank mutants, whole run | at least 85% and 70% | 25 of 30 (83.3%), 17 of 20 | bank-signoff-5 | beee583 |
+| Bank line and branch coverage, whole run | at least 90% each | 99.5% and 98.4% | bank-signoff-5 | beee583 |
+| Top setup and hold after the clock stage (estimate) | slack not negative | WNS -0.5 ps, hold +9.1 ps | top-groute-4 | a5b8a8d |
+| Top global routing | no overflow | 0 after 16 passes | top-groute-4 | a5b8a8d |
+| Top setup and hold on the global routes (estimate) | slack not negative | -581.8 and -187.3 ps before repair; -113.0 ps setup (TNS -2,180 ps) and +3.2 ps hold after two repair rounds | top-groute-4 | a5b8a8d |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
@@ -72,23 +76,19 @@ and the miss entries, which hold full headers, and the hot list at the accepted 
 entries is about 6,000 cells. The die grows with it, and with the taller band, to 499.28 x 292.40 um against the planned
 410 x 240. Bank figures come from the layout that `make remap_bank-views` built with the scripts of
 commit 32d16d4 (bank-route-5); no bank input has changed since. The top's figures come from the
-scripts of commit 32d16d4 with the bank's early views (written from the bank's clock stage).
-After that commit the top's balancing script lost an unused path and its comments were corrected;
-its balancing, run again on the same tree, gave the same ways and the same arrivals to the tenth
-of a picosecond. Make reruns the top from its clock stage for it.
+scripts of commit a5b8a8d, on the routed bank's views.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The top's clock tree on the global routes (top-groute-3): the tree builder stands its root and
-  upper nets in the channel between banks 1 and 2, pulled north by the registers under the
-  `mig_*` pins, and those nets run long in the global routes. After repair, setup misses by
-  159 ps (worst into `u_bank3/scan_in[3]` and the table unit's state registers), and
-  hold is met only after 939 hold buffers. Then come the top's detailed routing, ECO, GDS, sign-off in
-  both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
-- The bank has no whole sign-off run with `--record` yet (see signoff/pending).
-  Bench and coverage at the bank last passed in bank-signoff-3, before the bench gained its
-  latest phases; mutants passed with the current bench in bank-mutants-1.
+- The top's timing on the global routes (top-groute-4): setup misses by 113 ps, worst on the
+  DDR port outputs of bank column 1, whose global routes run down the channel between banks 1
+  and 2 on M2 to M6 with slews up to 894 ps at the port (output ports carry no slew limit in the
+  flow), and on migration-controller paths with about 100 ps of clock skew against them. Then
+  come the top's detailed routing, ECO, GDS, sign-off in both modes and flat timing
+  (`make flat-timing`, written and seen to fail on two bad cases).
+- The bank's mutant check (bank-signoff-5) caught 25 of 30 mutants over all modules against a
+  bar of 26: mutants 17 and 95 survived, which the same bench caught before (see signoff/pending).
 - CI takes 31 to 47 minutes against an aim of 20, mostly the single-threaded compile of the
   testbench for the bench and coverage builds.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
