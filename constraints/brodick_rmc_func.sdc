@@ -29,6 +29,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
+# Hold output ports to the cells' slew limit. Ports carry no limit of their own, so the north outputs, whose wires
+# run 180 um or more up the channels between banks, reached the pins with slews near 900 ps unrepaired.
+set_max_transition 320 [all_outputs]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
