@@ -79,3 +79,14 @@ and north through it on M2 to M6, so the net carries 59 fF and reaches the pin w
 slew. Output ports carry no slew limit in the flow's constraints, so repair left it. The stage
 took about 1 h 31 min. Detailed routing of this database was started to measure the router's
 time and markers at the top.
+
+Experiment: the channels closed to lower layers
+-----------------------------------------------
+
+To push the north nets onto M7 over the banks, a diagnosis session routed the clock stage's
+database again with 90% of M2 to M6 taken away in the side margins and the channels between the
+banks, north of the channel under the row. It did not converge (1,968 overflows after 30 extra
+passes, 1,647 of them on M6), M7's demand doubled, and setup fell to -3.2 ns before repair. M7
+over the banks cannot carry the north traffic alone, so the channels stay open. The output ports
+instead get the cells' 320 ps slew limit in the constraints, so that repair buffers their wires
+in the channels (commit c540bdb).

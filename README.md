@@ -95,6 +95,10 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   with reasons in bank-mutants-1.
 - The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
   `make brodick_rmc-sources`) have not been used by a sign-off run yet.
+- With the routed bank's Liberty present, the top's early sign-off run fails: the first stage of
+  the PLL lock synchronizer (`u_csr.u_sync_pll_lock.sync_stage[0]_reg/D`) is unconstrained in both
+  modes, and 6 of 21 exceptions match no path on the synthesized netlist, which has no scan chains.
+  CI runs that check without the bank's views, where those items are not judged, and passes.
 - The PLL's lock has no timing arc, and the constraints no longer put an arrival on its pin, so
   no path starts at it. The flow's constraint check leaves the first stage of its synchronizer
   unconstrained by name (`asynchronous_endpoints`) and fails on any other unconstrained endpoint,
