@@ -309,3 +309,13 @@ routing overflow and DRC counts are not yet measured (n/a).
      - pass
      - 39,983 cells after synthesis, 9,690 um2 placed
      - bank-signoff-5.rst
+   * - top-route-1
+     - brodick_rmc
+     - detailed route of top-groute-4, no ECO
+     - -113.0 (global routes), -203.4 (routed, extracted)
+     - -11,290 (routed, extracted)
+     - -2.7 (routed, extracted)
+     - 0
+     - 0 router markers
+     - 85,623 um2, 59%
+     - top-route-1.rst

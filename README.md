@@ -35,13 +35,16 @@ layout (bank-signoff-5) then wrote the bank's figures to runs/signoff.csv and pa
 but one: the mutant check caught 25 of 30 mutants over all modules against a bar of 26, where the
 same bench and RTL had caught 26 in bank-mutants-1.
 
-The top is not routed yet. Its clock stage balances the clock gates in groups and the bank clock
+The top is routed once, without an ECO. Its clock stage balances the clock gates in groups and the bank clock
 pins by padded ways, and every clock sink is now kept in the band and the channel under the bank
 row, so that the tree's root and upper nets stay in the band (top-groute-4). The clock stage then
 met setup within 0.5 ps, and after two rounds of repair on the global routes setup misses by
 113 ps (TNS -2.2 ns, from -14.3 ns in top-groute-3) with hold met. The worst paths are DDR port
 outputs whose global routes run down the channels between banks on M2 to M6 rather than over the
-banks on M7. The top has no GDS or sign-off run, and flat timing has not run.
+banks on M7. That database was then routed in detail with no router marker in 51 minutes
+(top-route-1), and on the router's extraction setup misses by 203 ps (TNS -11.3 ns) and hold by
+2.7 ps, with 331 pins over the slew limit. The top has no ECO, GDS or sign-off run, and flat
+timing has not run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -66,10 +69,12 @@ banks on M7. The top has no GDS or sign-off run, and flat timing has not run.
 | Top setup and hold after the clock stage (estimate) | slack not negative | WNS -0.5 ps, hold +9.1 ps | top-groute-4 | a5b8a8d |
 | Top global routing | no overflow | 0 after 16 passes | top-groute-4 | a5b8a8d |
 | Top setup and hold on the global routes (estimate) | slack not negative | -581.8 and -187.3 ps before repair; -113.0 ps setup (TNS -2,180 ps) and +3.2 ps hold after two repair rounds | top-groute-4 | a5b8a8d |
+| Top detailed routing | no violation | 0 router markers in 51 minutes | top-route-1 | a5b8a8d |
+| Top setup and hold, routed, router's extraction (estimate) | slack not negative | -203.4 ps setup (TNS -11,290 ps), -2.7 ps hold; 331 pins over 320 ps of slew | top-route-1 | a5b8a8d |
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
-| Top detailed routing, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
+| Top ECO, GDS, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
@@ -81,12 +86,15 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The top's timing on the global routes (top-groute-4): setup misses by 113 ps, worst on the
-  DDR port outputs of bank column 1, whose global routes run down the channel between banks 1
-  and 2 on M2 to M6 with slews up to 894 ps at the port (output ports carry no slew limit in the
-  flow), and on migration-controller paths with about 100 ps of clock skew against them. Then
-  come the top's detailed routing, ECO, GDS, sign-off in both modes and flat timing
-  (`make flat-timing`, written and seen to fail on two bad cases).
+- The top's timing after detailed routing (top-route-1): setup misses by 203 ps in four families.
+  The DDR port outputs of bank column 1 run down the channel between banks 1 and 2 on M2 to M6
+  (output ports now carry a 320 ps slew limit, commit c540bdb, not yet routed). The scan inputs
+  into bank 3 cross about 400 um within their 500 ps budget, which needs a retiming register near
+  the west pins. The pass-through data registers miss by up to 91 ps, and migration-controller
+  paths carry about 100 ps of clock skew. Slew misses also stand on the scan-enable pins of the
+  registers moved out of the channels and on the clock multiplexers' `test_mode` inputs, nets that
+  repair leaves alone while the constraints hold them constant. Then come the ECO, GDS, sign-off in
+  both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
 - The bank's mutant check (bank-signoff-5) caught 25 of 30 mutants over all modules against a
   bar of 26: mutants 17 and 95 survived, which the same bench caught before (see signoff/pending).
 - CI takes 31 to 47 minutes against an aim of 20, mostly the single-threaded compile of the
