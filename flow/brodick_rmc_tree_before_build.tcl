@@ -36,3 +36,17 @@ puts "tree: $moved clock sinks moved from north of the bank row's south edge int
 if {$moved > 0} {
   detailed_placement
 }
+
+# Buffer the constant nets again for the moved registers and the clock multiplexers.
+# The functional constraints hold scan_en and test_mode at 0, and repair leaves a constant net alone in every
+# later stage, so the scan enable kept its buffers at the moved registers' old places (866 ps of slew at their
+# SE pins in top-route-1) and test_mode reached the clock multiplexers with 724 ps. Both cases are lifted here
+# for one repair with the scan stage's fanout limit.
+set constant_ports [get_ports [list $scan_enable_port test_mode]]
+unset_case_analysis $constant_ports
+set_max_fanout $repair_max_fanout [current_design]
+estimate_parasitics -placement
+repair_design -max_wire_length $repair_max_wire_um
+set_case_analysis 0 $constant_ports
+detailed_placement
+puts "tree: scan enable and test mode buffered again"
