@@ -35,8 +35,8 @@ layout (bank-signoff-5) then wrote the bank's figures to runs/signoff.csv and pa
 but one: the mutant check caught 25 of 30 mutants over all modules against a bar of 26, where the
 same bench and RTL had caught 26 in bank-mutants-1.
 
-The top is routed once, without an ECO. Its clock stage balances the clock gates in groups and the bank clock
-pins by padded ways, and every clock sink is now kept in the band and the channel under the bank
+The top is routed once, without an ECO. Its clock stage balances the clock gates in groups and
+the bank clock pins by padded ways, and every clock sink is now kept in the band and the channel under the bank
 row, so that the tree's root and upper nets stay in the band (top-groute-4). The clock stage then
 met setup within 0.5 ps, and after two rounds of repair on the global routes setup misses by
 113 ps (TNS -2.2 ns, from -14.3 ns in top-groute-3) with hold met. The worst paths are DDR port
@@ -93,7 +93,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   the west pins. The pass-through data registers miss by up to 91 ps, and migration-controller
   paths carry about 100 ps of clock skew. Slew misses also stand on the scan-enable pins of the
   registers moved out of the channels and on the clock multiplexers' `test_mode` inputs, nets that
-  repair leaves alone while the constraints hold them constant. Then come the ECO, GDS, sign-off in
+  repair leaves alone while the constraints hold them constant (the tree stage buffers both
+  again from commit bf76b5b, not yet routed). Then come the ECO, GDS, sign-off in
   both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
 - The bank's mutant check (bank-signoff-5) caught 25 of 30 mutants over all modules against a
   bar of 26: mutants 17 and 95 survived, which the same bench caught before (see signoff/pending).
@@ -111,7 +112,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   no path starts at it. The flow's constraint check leaves the first stage of its synchronizer
   unconstrained by name (`asynchronous_endpoints`) and fails on any other unconstrained endpoint,
   as it failed on this one before the name was listed. The early sign-off check of the top passes
-  with it.
+  with it only while the bank's views are absent (see the item above).
 - The testbench's bounds for host headers behind a copy (2,000 cycles, 32 headers a read phase)
   are looser than the ones that the specification now derives (16 headers at a FIFO head, 21 a
   read phase).
