@@ -319,3 +319,13 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0 router markers
      - 85,623 um2, 59%
      - top-route-1.rst
+   * - top-eco-1
+     - brodick_rmc
+     - ECO on top-route-1, outside make (diagnosis)
+     - -134.1 (after the ECO, extracted)
+     - -6,887
+     - -1.3
+     - 0
+     - 0 router markers
+     - 85,649 um2, 59%
+     - top-eco-1.rst

@@ -35,7 +35,7 @@ layout (bank-signoff-5) then wrote the bank's figures to runs/signoff.csv and pa
 but one: the mutant check caught 25 of 30 mutants over all modules against a bar of 26, where the
 same bench and RTL had caught 26 in bank-mutants-1.
 
-The top is routed once, without an ECO. Its clock stage balances the clock gates in groups and
+The top is routed once, and its ECO has run only by hand. Its clock stage balances the clock gates in groups and
 the bank clock pins by padded ways, and every clock sink is now kept in the band and the channel under the bank
 row, so that the tree's root and upper nets stay in the band (top-groute-4). The clock stage then
 met setup within 0.5 ps, and after two rounds of repair on the global routes setup misses by
@@ -43,8 +43,9 @@ met setup within 0.5 ps, and after two rounds of repair on the global routes set
 outputs whose global routes run down the channels between banks on M2 to M6 rather than over the
 banks on M7. That database was then routed in detail with no router marker in 51 minutes
 (top-route-1), and on the router's extraction setup misses by 203 ps (TNS -11.3 ns) and hold by
-2.7 ps, with 331 pins over the slew limit. The top has no ECO, GDS or sign-off run, and flat
-timing has not run.
+2.7 ps, with 331 pins over the slew limit. The flow's ECO script, run on it by hand, brought
+setup to -134 ps and hold to -1.3 ps (top-eco-1), with the pass-through inputs now worst. The top
+has no GDS or sign-off run, and flat timing has not run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -74,7 +75,8 @@ timing has not run.
 | Channels between banks | at most 12 um | 10.03 um | top-place-2d | c8829bb |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
-| Top ECO, GDS, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
+| Top setup and hold after an ECO run by hand, extracted (estimate) | slack not negative | -134.1 ps setup (TNS -6,887 ps), -1.3 ps hold; 256 slew misses | top-eco-1 | c540bdb |
+| Top GDS, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
