@@ -116,6 +116,16 @@ Checks in every run
        when its block was being migrated meanwhile. A held header can wait for the whole copy and
        then for a copy read phase with priority on its new port, and the migration runs slow
        their loaded channel to 40 to 80 cycles a request.
+   * - Port turns
+     - A host header at the head of its bank FIFO leaves among the next 16 headers that its DDR
+       port sends, its own included. Only headers whose head instant is known from the ports are
+       judged (see Head of a bank FIFO below).
+   * - Copy read share
+     - Between the first and the last read of a complete copy read phase, the source port sends
+       at most 21 host headers, plus one for every three other internal headers that it sends in
+       that time. Every internal header on the port except the phase's own 64 reads counts as
+       other. Each phase prints its counts, and a phase cut short by a cancel or a core reset is
+       not judged.
    * - Ready and reset
      - ``host_*_ready`` is 0 while ``rst_n`` is 0 and until firmware sets ``CTRL.enable``. A DDR port
        sends nothing while its ``ddrN_rst_n`` is 0, except in the first cycle of the reset,
@@ -140,6 +150,37 @@ Checks in every run
        and judges the core outputs only after three ``core_clk_out`` edges, and the AXI outputs
        only after three ``axi_aclk`` edges in reset. Before that the DDR channel models ignore
        their ports.
+
+Head of a bank FIFO
+~~~~~~~~~~~~~~~~~~~
+
+The bench counts every header on each ``ddrN_req`` port as it is sent, host and internal apart.
+The moment at which a host header reaches the head of its bank FIFO is not seen at the ports,
+because the FIFO of a bank drains to all four ports and its input depends on the bank's queue,
+misses and hold buffer. The bench does not look inside the block either, since the same bench
+runs on the netlists, where the crossbar FIFOs have no names. It therefore judges only headers
+whose head instant follows from the hit pipeline in the specification.
+
+Such a header is taken while its bank holds no other host header, and it remains the only one
+of its bank until it leaves. Its block's entry was installed from a table line that returned at
+least 32 cycles before the handshake, with no table read of the block since. A header that finds
+its bank empty in this way is an uncontended hit, which enters the empty FIFO at the end of cycle
+6 and is at its head in cycle 7, where cycle 0 is the handshake. The bench counts the headers
+that the port sends from cycle 8 on, the first cycle in which a header arbitrated in cycle 7 is on
+the pins, up to and including the header itself. The ``latency`` run measures these 8 cycles from
+handshake to pins.
+
+A header is not judged when something in its bank could stall its lookup and move the head
+instant later than the count assumes:
+
+- a table line for a block of its bank returned, or a table write of such a block was sent,
+  within 32 cycles before its handshake or by its cycle 8
+- a table read of its own block was sent while it waited, which shows that it missed
+- a migration of a block of its bank was in progress at its handshake or started while it
+  waited
+
+Every run prints the number of judged headers and the largest count, and the ``migration`` run
+builds a phase in which many of them wait during copy read phases.
 
 Runs
 ----
@@ -228,7 +269,17 @@ Runs
        ``HOT_THRESHOLD`` at 32, block 0 takes 40 reads on its home channel 0. Light traffic over
        256 cached blocks of bank 1 then loads channel 1 alone, and no copy may start in the 3,000
        cycles with migration enabled.
-     - R1, R2, R3, R4, R5, R6, C4, C5, sketch, hot list
+
+       A sixth phase, after a core reset, holds host headers at the FIFO heads of a copy's source
+       port. With ``HOT_THRESHOLD`` at 16, two blocks of bank 0 take 41 and 31 reads, and reads
+       of 96 cached blocks of bank 0 load channel 0. Banks 1 to 3 each have 16 blocks that
+       firmware remapped to channel 0, one set each. From the first copy read on, the pool traffic
+       stops and every bank sends one header at a time, the next only after the last has left,
+       bank 0 to its pool blocks. A header of banks 1 to 3 then finds its bank empty and is judged
+       by the port turn check, while copy reads and the headers of the other three banks compete
+       for port 0. Both hot blocks must migrate, both read phases must be judged for their host
+       share, and at least 16 judged headers must wait during a read phase.
+     - R1, R2, R3, R4, R5, R6, C4, C5, C6, sketch, hot list
    * - ``miss``
      - Sends traffic to new blocks and to blocks that firmware remapped before enabling, and bursts
        of five headers to cold blocks, each of which must cost one table read. Streams of 24 reads
@@ -375,6 +426,9 @@ the ports:
 - A cancel before the first copy read, which leaves no trace at the ports other than
   ``CANCEL_COUNT``.
 - Review case 5 (C5) is reported, not judged, because the design may still cancel such a block.
+- The 16-header bound for a host header that reaches the head of its bank FIFO behind other
+  headers of its bank, or after a stall in its bank. Its head instant is not seen at the ports,
+  so only headers that find their bank empty are judged.
 
 Mutant survivors
 ----------------

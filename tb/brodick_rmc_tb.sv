@@ -763,6 +763,8 @@ module brodick_rmc_tb;
     $display("summary: %0d reads and %0d writes accepted, %0d headers sent, %0d reads checked, max latency %0d cycles",
              accepted_reads, accepted_writes, departed_host, checked_reads, max_latency);
     $display("longest wait with work pending and no request completed: %0d cycles (limit %0d)", progress_gap_max, PROGRESS_LIMIT);
+    $display("port turns: %0d lone hits judged at a FIFO head, up to %0d headers sent on their port (limit %0d), %0d copy read phases judged, up to %0d host headers in one",
+             head_judged, head_wait_max, HEAD_WAIT_LIMIT, phases_judged, phase_host_max);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -1220,6 +1222,9 @@ module brodick_rmc_tb;
 
     // Phase 5: a loaded channel without hot blocks, while block 0 is hot on another channel
     no_candidate_phase();
+
+    // Phase 6: host headers at the FIFO heads of a copy's source port
+    head_wait_phase();
   endtask
 
   // A loaded channel on which no block is hot starts no migration. Block 0, the lowest block
@@ -1269,6 +1274,137 @@ module brodick_rmc_tb;
       error($sformatf("migration of block %h started although no block on loaded channel 1 was hot", started_blocks[i]));
     settle_migrations(32'h1);
     drain();
+    check_migration_counts();
+  endtask
+
+  // Send one header at a time to a bank, each after the last has left, so that each finds the bank
+  // empty
+  bit pacing = 1'b0;
+  task automatic pace_bank(int bank, logic [27:0] blocks[$]);
+    int next;
+    next = 0;
+    while (pacing) begin
+      u_host.send_one(blocks[next], 6'($urandom_range(63)), 1'($urandom_range(1)));
+      while (bank_outstanding[bank] > 0)
+        cycles(1);
+      cycles($urandom_range(3));
+      next = (next + 1) % blocks.size();
+    end
+  endtask
+
+  // Bank 0 loads channel 0 and migrates its two hottest blocks from it. Banks 1 to 3 send paced
+  // headers to blocks that firmware moved to channel 0, so that each is a hit at the head of an
+  // otherwise empty FIFO while copy reads and the headers of bank 0 compete for port 0.
+  task automatic head_wait_phase();
+    localparam int THRESHOLD = 16;
+    localparam int PACED_BLOCKS = 16;
+    localparam int MIN_JUDGED = 16;
+    logic [27:0] pool[$];
+    logic [27:0] hot_blocks[$];
+    logic [27:0] fetch[$];
+    logic [27:0] paced[CHANNELS][$];
+    int judged_before;
+    int judged_copy_before;
+    int wait_max_before;
+    int phases_before;
+    int started_before;
+    int done_before;
+    int waited;
+    $display("cycle %0d: host headers at the FIFO heads of copy source port 0", cycle);
+    clear_hot();
+    restart_core();
+    csr_write(CSR_HOT_THRESHOLD, THRESHOLD);
+    csr_write(CSR_EPOCH, 0);
+    csr_write(CSR_LOAD_THRESHOLD, 32'h0000_6030);
+    service_all(6, 14, 0);
+    for (int c = 1; c < CHANNELS; c++)
+      push_frames(c, 2);
+
+    // Pick hot blocks and a background pool in bank 0
+    for (int i = 0; i < 2; i++)
+      hot_blocks.push_back(lone_block(0, hot_blocks));
+    for (int i = 0; i < 96; i++)
+      pool.push_back(lone_block(0, hot_blocks));
+
+    // Move paced blocks of banks 1 to 3 to channel 0, one set each. The remap runs over a queue,
+    // since a loop with constant bounds is unrolled by the simulator, which would copy the remap
+    // into every pass and triple the build time.
+    for (int k = 1; k < CHANNELS; k++) begin
+      for (int i = 0; i < PACED_BLOCKS; i++) begin
+        paced[k].push_back(new_block(k, i * 16 + k));
+        fetch.push_back(paced[k][i]);
+      end
+    end
+    foreach (fetch[i])
+      firmware_remap(fetch[i], 2'd0, far_frame(0));
+
+    // Fetch every entry, then heat
+    foreach (pool[i])
+      fetch.push_back(pool[i]);
+    foreach (hot_blocks[i])
+      fetch.push_back(hot_blocks[i]);
+    warm(fetch);
+    for (int round = 0; round < 40; round++)
+      for (int i = 0; i < 2; i++)
+        if (round < 40 - 10 * i)
+          u_host.send_one(hot_blocks[i], 6'(round), 1'b0);
+    drain();
+    $display("cycle %0d: bank 0 hot blocks %h (41 reads) and %h (31 reads), %0d paced blocks in each other bank", cycle,
+             hot_blocks[0], hot_blocks[1], PACED_BLOCKS);
+
+    // Load channel 0 from the pool and enable migration
+    service(0, 40, 80);
+    traffic(pool, 1, 0, 10);
+    wait_loaded(0);
+    judged_before = head_judged;
+    judged_copy_before = head_judged_copy;
+    wait_max_before = head_wait_max;
+    head_wait_max = 0;
+    phases_before = phases_judged;
+    started_before = started_blocks.size();
+    done_before = migrations_done;
+    csr_write(CSR_CTRL, 32'h3);
+    waited = 0;
+    while (started_blocks.size() == started_before && waited < 10000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // Pace every bank from the first copy read on. Pool traffic would keep the queue of bank 0 full
+    // and the host ports mostly not ready, so bank 0 drains and then sends paced headers too.
+    u_host.read_on = 1'b0;
+    paced[0] = pool;
+    pacing = 1'b1;
+    for (int k = 0; k < CHANNELS; k++) begin
+      automatic int bank = k;
+      fork
+        pace_bank(bank, paced[bank]);
+      join_none
+    end
+
+    // Wait for two migrations from channel 0
+    waited = 0;
+    while (migrations_done < done_before + 2 && waited < 20000) begin
+      cycles(10);
+      waited += 10;
+    end
+    pacing = 1'b0;
+    csr_write(CSR_CTRL, 32'h1);
+    settle_migrations(32'h1);
+    drain();
+
+    $display("cycle %0d: %0d lone hits judged at their FIFO head, %0d during a copy read phase, up to %0d headers sent on their port (limit %0d)",
+             cycle, head_judged - judged_before, head_judged_copy - judged_copy_before, head_wait_max, HEAD_WAIT_LIMIT);
+    if (wait_max_before > head_wait_max)
+      head_wait_max = wait_max_before;
+    if (migrations_done < done_before + 2)
+      error($sformatf("%0d migrations from channel 0 completed, expected two", migrations_done - done_before));
+    if (phases_judged < phases_before + 2)
+      error($sformatf("%0d complete copy read phases, expected two", phases_judged - phases_before));
+    if (head_judged_copy - judged_copy_before < MIN_JUDGED)
+      error($sformatf("%0d lone hits waited at a FIFO head during a copy read phase, at least %0d needed",
+                      head_judged_copy - judged_copy_before, MIN_JUDGED));
+    check_free_counts();
     check_migration_counts();
   endtask
 

@@ -190,6 +190,7 @@ module rmc_ddr_channel
         slot.ready_cycle = cycle + longint'(service_time());
         if (slots.size() > 0 && slots[$].ready_cycle > slot.ready_cycle)
           slot.ready_cycle = slots[$].ready_cycle;
+        port_send(channel, req_hdr);
         if (req_hdr[39])
           internal_depart(channel, req_hdr);
         else

@@ -16,6 +16,7 @@ package rmc_scoreboard;
     longint unsigned accept_cycle;
     longint unsigned expected[$];
     longint unsigned prior[$];
+    bit lone_hit;
   endclass
 
   // One location of a block from a given cycle on
@@ -49,6 +50,8 @@ package rmc_scoreboard;
     longint unsigned last_write_beat;
     longint unsigned table_cycle;
     int host_on_source;
+    longint unsigned phase_host_base;
+    longint unsigned phase_internal_base;
   } migration_t;
 
   // One cycle of a host burst
@@ -142,6 +145,38 @@ package rmc_scoreboard;
   return_t returns[$];
   bit held_lines[logic [33:0]];
   longint unsigned fill_return_cycle[logic [27:0]];
+  longint unsigned table_read_cycle[logic [27:0]];
+
+  // Headers sent on each DDR port
+  typedef struct {
+    longint unsigned cycle;
+    bit host;
+  } sent_t;
+  sent_t sent_log[CHANNELS][$];
+  longint unsigned host_sent[CHANNELS] = '{default: 0};
+  longint unsigned internal_sent[CHANNELS] = '{default: 0};
+
+  // Port turns for host headers
+  localparam int HEAD_WAIT_LIMIT = 16;
+  localparam int PHASE_HOST_LIMIT = 21;
+  localparam int INTERNAL_PER_HOST = 3;
+  localparam int SENT_LOG_CYCLES = 8192;
+
+  // A hit that finds its bank empty is at the head of its bank FIFO in cycle 7 after the handshake.
+  // Headers on the pins from cycle 8 on were arbitrated while it waited there.
+  localparam int HEAD_PIN_CYCLE = 8;
+
+  // A fill, update or arm in the bank near the handshake may stall the lookup and move the head
+  // instant later than the count assumes, so such a header is not judged.
+  localparam int QUIET_CYCLES = 32;
+  int bank_outstanding[CHANNELS] = '{default: 0};
+  host_rec lone_rec[CHANNELS] = '{default: null};
+  longint unsigned bank_disturbed[CHANNELS] = '{default: 0};
+  int head_judged = 0;
+  int head_judged_copy = 0;
+  int head_wait_max = 0;
+  int phases_judged = 0;
+  int phase_host_max = 0;
 
   // Step the rebuilt loads once a cycle with the credits in use at the ports
   function automatic void load_cycle(logic [CHANNELS-1:0] sent, logic [CHANNELS-1:0] credited, bit in_reset);
@@ -311,6 +346,97 @@ package rmc_scoreboard;
     end
   endfunction
 
+  // Count a DDR port header
+  function automatic void port_send(logic [1:0] chan, logic [79:0] hdr);
+    sent_t entry;
+    entry.cycle = cycle;
+    entry.host = !hdr[39];
+    sent_log[chan].push_back(entry);
+    while (sent_log[chan][0].cycle + SENT_LOG_CYCLES < cycle)
+      void'(sent_log[chan].pop_front());
+    if (entry.host)
+      host_sent[chan]++;
+    else
+      internal_sent[chan]++;
+  endfunction
+
+  // Find a copy read phase on a port
+  function automatic bit read_phase_on(logic [1:0] chan);
+    for (int b = 0; b < 2; b++)
+      if (mig[b].active && !mig[b].done && mig[b].src_chan == chan && mig[b].reads != '0 && mig[b].reads != '1)
+        return 1;
+    return 0;
+  endfunction
+
+  // Find a migration in a bank
+  function automatic bit bank_migrating(int bank);
+    for (int b = 0; b < 2; b++)
+      if (mig[b].active && !mig[b].done && home_channel(mig[b].block) == 2'(bank))
+        return 1;
+    return 0;
+  endfunction
+
+  // A fill, update or arm in a bank. A lone header that may not yet have reached its FIFO head is
+  // no longer judged.
+  function automatic void bank_disturb(int bank, bit always_drop);
+    bank_disturbed[bank] = cycle;
+    if (lone_rec[bank] != null && (always_drop || cycle <= lone_rec[bank].accept_cycle + HEAD_PIN_CYCLE)) begin
+      lone_rec[bank].lone_hit = 0;
+      lone_rec[bank] = null;
+    end
+  endfunction
+
+  // Judge whether an entry has settled
+  function automatic bit sure_hit(logic [27:0] block);
+    if (!fetched.exists(block) || !fill_return_cycle.exists(block))
+      return 0;
+    if (table_read_cycle.exists(block) && table_read_cycle[block] >= fill_return_cycle[block])
+      return 0;
+    return fill_return_cycle[block] + QUIET_CYCLES < cycle;
+  endfunction
+
+  // Count the port turns of a lone hit
+  function automatic void head_wait_check(host_rec rec, logic [1:0] chan);
+    int total;
+    int internal;
+    longint unsigned first;
+    first = rec.accept_cycle + HEAD_PIN_CYCLE;
+    total = 0;
+    internal = 0;
+    for (int i = sent_log[chan].size() - 1; i >= 0 && sent_log[chan][i].cycle >= first; i--) begin
+      total++;
+      if (!sent_log[chan][i].host)
+        internal++;
+    end
+    head_judged++;
+    if (read_phase_on(chan))
+      head_judged_copy++;
+    if (total > head_wait_max)
+      head_wait_max = total;
+    if (total > HEAD_WAIT_LIMIT)
+      error($sformatf("host header %h of bank %0d, taken at cycle %0d into an empty bank, left port %0d with %0d headers sent there from cycle %0d (%0d internal, %0d host), limit %0d",
+                      rec.hdr, home_channel(hdr_block(rec.hdr)), rec.accept_cycle, chan, total, first, internal,
+                      total - internal, HEAD_WAIT_LIMIT));
+  endfunction
+
+  // Check the host share of a read phase
+  function automatic void read_phase_check(int b, logic [1:0] chan);
+    longint unsigned host;
+    longint unsigned internal;
+    longint unsigned limit;
+    host = host_sent[chan] - mig[b].phase_host_base;
+    internal = internal_sent[chan] - mig[b].phase_internal_base - longint'(LINES - 1);
+    limit = PHASE_HOST_LIMIT + internal / INTERNAL_PER_HOST;
+    phases_judged++;
+    if (int'(host) > phase_host_max)
+      phase_host_max = int'(host);
+    $display("cycle %0d: copy read phase of block %h on port %0d: %0d host and %0d other internal headers between its first and last read, host limit %0d",
+             cycle, mig[b].block, chan, host, internal, limit);
+    if (host > limit)
+      error($sformatf("port %0d sent %0d host headers during the copy read phase of block %h from cycle %0d, limit %0d with %0d other internal headers",
+                      chan, host, mig[b].block, mig[b].first_read, limit, internal));
+  endfunction
+
   // Host header accepted at the port
   function automatic void host_accept(logic [79:0] hdr, bit write);
     host_rec rec;
@@ -341,6 +467,19 @@ package rmc_scoreboard;
     outstanding[hdr_tag(hdr)] = rec;
     order.accept(hdr_block(hdr), rec.serial);
     touched[hdr_block(hdr)] = 1;
+    lone_accept(rec);
+  endfunction
+
+  // Mark a lone hit in its bank
+  function automatic void lone_accept(host_rec rec);
+    int bank;
+    bank = home_channel(hdr_block(rec.hdr));
+    rec.lone_hit = bank_outstanding[bank] == 0 && !bank_migrating(bank) && sure_hit(hdr_block(rec.hdr)) &&
+                   bank_disturbed[bank] + QUIET_CYCLES < cycle;
+    if (lone_rec[bank] != null)
+      lone_rec[bank].lone_hit = 0;
+    lone_rec[bank] = rec.lone_hit ? rec : null;
+    bank_outstanding[bank]++;
   endfunction
 
   // Allowed places of a block between two cycles
@@ -386,6 +525,11 @@ package rmc_scoreboard;
     rec = outstanding[hdr_tag(hdr)];
     outstanding.delete(hdr_tag(hdr));
     block = hdr_block(rec.hdr);
+    bank_outstanding[home_channel(block)]--;
+    if (lone_rec[home_channel(block)] == rec)
+      lone_rec[home_channel(block)] = null;
+    if (rec.lone_hit)
+      head_wait_check(rec, chan);
     if (hdr[79:34] != rec.hdr[79:34])
       error($sformatf("header %h left as %h with other opcode, tag or attributes", rec.hdr, hdr));
     if (hdr[5:0] != rec.hdr[5:0])
@@ -480,6 +624,9 @@ package rmc_scoreboard;
         if (!touched.exists(block))
           error($sformatf("table read for block %h that the host never used", block));
         table_reads[block] = table_reads.exists(block) ? table_reads[block] + 1 : 1;
+        table_read_cycle[block] = cycle;
+        if (lone_rec[home_channel(block)] != null && hdr_block(lone_rec[home_channel(block)].hdr) == block)
+          bank_disturb(home_channel(block), 1'b1);
       end
     end
   endfunction
@@ -513,6 +660,9 @@ package rmc_scoreboard;
         mig[b].src_frame = hdr[33:6];
         mig[b].src_remapped = remapped_block.exists(block) && remapped_block[block];
         mig[b].first_read = cycle;
+        mig[b].phase_host_base = host_sent[chan];
+        mig[b].phase_internal_base = internal_sent[chan];
+        bank_disturb(home_channel(block), 1'b1);
         started_blocks.push_back(block);
         $display("cycle %0d: migration on buffer %0d of block %h from channel %0d frame %h", cycle, b, block, chan, hdr[33:6]);
         if (load_judged) begin
@@ -538,6 +688,8 @@ package rmc_scoreboard;
       end
       mig[b].reads[l] = 1;
       mig[b].last_read = cycle;
+      if (mig[b].reads == '1)
+        read_phase_check(b, chan);
       return;
     end
     if (!mig[b].active || mig[b].done) begin
@@ -575,6 +727,7 @@ package rmc_scoreboard;
       if (mig[b].active && !mig[b].done && mig[b].block == block) begin
         if (mig[b].writes != '1 || mig[b].write_beats < 256)
           error($sformatf("table write for block %h before its copy finished", block));
+        bank_disturb(home_channel(block), 1'b0);
         mig[b].table_sent = 1;
         mig[b].table_cycle = cycle;
         return;
@@ -651,6 +804,7 @@ package rmc_scoreboard;
     if (table_block(line, tag[7:5], block)) begin
       fetched[block] = 1;
       fill_return_cycle[block] = cycle;
+      bank_disturb(home_channel(block), 1'b0);
     end
   endfunction
 
@@ -669,6 +823,10 @@ package rmc_scoreboard;
       order.forget(hdr_block(outstanding[t].hdr), outstanding[t].serial);
     outstanding.delete();
     fetched.delete();
+    for (int k = 0; k < CHANNELS; k++) begin
+      bank_outstanding[k] = 0;
+      lone_rec[k] = null;
+    end
     for (int b = 0; b < 2; b++) begin
       if (mig[b].active && !mig[b].done)
         $display("cycle %0d: migration of block %h abandoned by the core reset", cycle, mig[b].block);
