@@ -1519,17 +1519,17 @@ module brodick_rmc_tb;
     firmware_start(32'h1);
   endtask
 
-  // Lukewarm blocks enter the bank's hot list first, then the hottest and the second hottest. A
-  // block that shares its row 0 sketch counter with the hottest and one that shares its row 1
-  // counter with the second hottest take one read less than the threshold and must stay put.
+  // Lukewarm blocks enter the bank's hot list first, then the hottest and the second hottest.
+  // Sixteen blocks that share their row 0 sketch counter with the hottest or their row 1 counter
+  // with the second hottest take one read less than the threshold and must stay put.
   task automatic hot_order_phase(int bank, int lukewarm);
     localparam int THRESHOLD = 8;
     logic [27:0] pool[$];
     logic [27:0] phase_blocks[$];
     logic [27:0] hottest;
     logic [27:0] second;
-    logic [27:0] row0_block;
-    logic [27:0] row1_block;
+    logic [27:0] row0_blocks[$];
+    logic [27:0] row1_blocks[$];
     logic [27:0] bystander;
     logic [27:0] cold_blocks[$];
     int started_before;
@@ -1563,10 +1563,19 @@ module brodick_rmc_tb;
     second = phase_blocks[lukewarm + 1];
     if (bank == 1)
       firmware_remap(second, 2'(bank), next_free_frame(bank));
-    row0_block = sharing_block(hottest, 0, 2, phase_blocks, 1'b1);
-    phase_blocks.push_back(row0_block);
-    row1_block = sharing_block(second, 1, -1, phase_blocks, 1'b1);
-    phase_blocks.push_back(row1_block);
+
+    // Blocks below the threshold that share one counter with the hottest or the second hottest
+    // block, with their own counter in the other row in each of the eight lanes of a word. Their
+    // estimate is then their own count, and a counter lane that reads high in either row lifts one
+    // of them over the threshold.
+    for (int lane = 0; lane < 8; lane++) begin
+      row0_blocks.push_back(sharing_block(hottest, 0, lane, phase_blocks, 1'b1));
+      phase_blocks.push_back(row0_blocks[lane]);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      row1_blocks.push_back(sharing_block(second, 1, lane, phase_blocks, 1'b1));
+      phase_blocks.push_back(row1_blocks[lane]);
+    end
 
     // Cold blocks with counters of their own, read twice more behind a stalled channel below
     for (int i = 0; i < 32; i++) begin
@@ -1591,8 +1600,8 @@ module brodick_rmc_tb;
         reads.push_back(THRESHOLD + 1);
       reads.push_back(39);
       reads.push_back(THRESHOLD + 4);
-      reads.push_back(THRESHOLD - 2);
-      reads.push_back(THRESHOLD - 2);
+      for (int i = 0; i < 16; i++)
+        reads.push_back(THRESHOLD - 2);
       for (int round = 0; round < 39; round++) begin
         if (round == THRESHOLD - 2) begin
           drain();
@@ -1611,8 +1620,11 @@ module brodick_rmc_tb;
         end
       end
     end
-    $display("cycle %0d: bank %0d hottest %h (40 reads), second %h (%0d), sharing blocks %h and %h (%0d each)",
-             cycle, bank, hottest, second, THRESHOLD + 5, row0_block, row1_block, THRESHOLD - 1);
+    $display("cycle %0d: bank %0d hottest %h (40 reads), second %h (%0d), 16 sharing blocks (%0d reads each)",
+             cycle, bank, hottest, second, THRESHOLD + 5, THRESHOLD - 1);
+    for (int lane = 0; lane < 8; lane++)
+      $display("cycle %0d: bank %0d lane %0d: %h shares row 0 with the hottest, %h shares row 1 with the second", cycle, bank,
+               lane, row0_blocks[lane], row1_blocks[lane]);
     for (int i = 0; i < lukewarm; i++)
       $display("cycle %0d: bank %0d lukewarm block %h (%0d reads)", cycle, bank, phase_blocks[i], THRESHOLD + 2);
 
@@ -1700,10 +1712,15 @@ module brodick_rmc_tb;
         error($sformatf("bank %0d: second migration took %h, the second hottest block is %h", bank,
                         started_blocks[started_before + 1], second));
     end
-    for (int i = started_before; i < started_blocks.size(); i++)
-      if (started_blocks[i] == row0_block || started_blocks[i] == row1_block)
-        error($sformatf("bank %0d: block %h migrated with %0d headers, below the threshold of %0d", bank, started_blocks[i],
-                        THRESHOLD - 1, THRESHOLD));
+    for (int lane = 0; lane < 8; lane++)
+      for (int i = started_before; i < started_blocks.size(); i++) begin
+        if (started_blocks[i] == row0_blocks[lane])
+          error($sformatf("bank %0d: block %h migrated with %0d headers, below the threshold of %0d, sharing row 0 with the hottest and with its row 1 counter in lane %0d",
+                          bank, started_blocks[i], THRESHOLD - 1, THRESHOLD, lane));
+        if (started_blocks[i] == row1_blocks[lane])
+          error($sformatf("bank %0d: block %h migrated with %0d headers, below the threshold of %0d, sharing row 1 with the second and with its row 0 counter in lane %0d",
+                          bank, started_blocks[i], THRESHOLD - 1, THRESHOLD, lane));
+      end
     foreach (cold_blocks[c])
       for (int i = started_before; i < started_blocks.size(); i++)
         if (started_blocks[i] == cold_blocks[c])
@@ -2873,6 +2890,114 @@ module brodick_rmc_tb;
 
     // Headers that arrive while held headers are released
     release_phase();
+
+    // A block taken up again after a cancel
+    retake_phase();
+  endtask
+
+  // A watch slot holds its block until the release that follows a cancel has ended, so the other
+  // slot may not take the block up again while its held writes are still on their way to the old
+  // frame. Two read-only blocks of bank 0 carry the load of channel 0, a hotter decoy and the
+  // block, and migrate at once on the two staging buffers. Once the decoy's migration has
+  // completed, which frees its buffer, 40 writes to distinct lines of the block fill the hold
+  // buffer and cancel its migration. The block, still the hottest, must then be copied again with
+  // migration left on, while cold blocks keep channel 0 loaded. That copy must complete with no
+  // host write reaching the old frame after its first copy read, and every line must read back the
+  // last write to it.
+  task automatic retake_phase();
+    localparam int WRITES = 40;
+    logic [27:0] pool[$];
+    logic [27:0] decoy;
+    logic [27:0] block;
+    logic [31:0] cancels_before;
+    logic [31:0] cancels;
+    int decoy_buffer;
+    int buffer;
+    int waited;
+    bit decoy_done;
+    bit retaken;
+    $display("cycle %0d: a block taken up again after a cancel", cycle);
+    clear_hot();
+    restart_core();
+    migration_setup(8, 32'h1);
+    for (int c = 1; c < CHANNELS; c++)
+      service(c, 2, 8, 0);
+    mixed_pool(pool, 0, 48);
+    traffic(pool, 1, 1, 60);
+    decoy = new_block(0);
+    block = new_block(0);
+    heat(decoy, 20, 0, 48);
+    heat(block, 20, 0, 32);
+    wait_loaded(0);
+    csr_read(CSR_CANCEL_COUNT, cancels_before);
+    csr_write(CSR_CTRL, 32'h3);
+
+    // Stop the decoy once its copy runs, and wait for the block's copy and the decoy's update
+    wait_copy(decoy, 20000, decoy_buffer);
+    cool(decoy);
+    wait_copy(block, 20000, buffer);
+    decoy_done = 0;
+    waited = 0;
+    while (!decoy_done && waited < 20000) begin
+      cycles(1);
+      waited++;
+      foreach (completed_blocks[i])
+        if (completed_blocks[i] == decoy)
+          decoy_done = 1;
+    end
+    $display("cycle %0d: retake: decoy %h on buffer %0d updated %b, block %h on buffer %0d", cycle, decoy, decoy_buffer,
+             decoy_done, block, buffer);
+    if (decoy_buffer < 0 || buffer < 0 || !decoy_done || !mig[buffer].active || mig[buffer].done) begin
+      error($sformatf("retake: block %h was not being copied once the migration of decoy %h had completed", block, decoy));
+      return;
+    end
+
+    // Slow the copy writes, so that the writes to the block reach the hold buffer before the commit
+    write_ready_percent = 20;
+    for (int l = 0; l < WRITES; l++)
+      u_host.send_one(block, 6'(l), 1'b1);
+    $display("cycle %0d: %0d writes to %h during its copy", cycle, WRITES, block);
+    cancels = cancels_before;
+    waited = 0;
+    while (cancels == cancels_before && waited < 10000) begin
+      cycles(50);
+      waited += 50;
+      csr_read(CSR_CANCEL_COUNT, cancels);
+    end
+    write_ready_percent = 100;
+    $display("cycle %0d: retake: CANCEL_COUNT %0d to %0d", cycle, cancels_before, cancels);
+    if (cancels == cancels_before)
+      error($sformatf("retake: %0d writes during the copy of block %h cancelled no migration", WRITES, block));
+
+    // Stop the block's traffic, since every header that reaches it during the release joins the
+    // release and keeps the slot busy. Reads of 256 cold blocks keep channel 0 loaded instead, with
+    // a few reads each, far below the threshold.
+    cool(block);
+    for (int i = 0; i < 256; i++)
+      pool.push_back(new_block(0));
+    traffic(pool, 1, 0, 60);
+
+    // Wait for the copy after the cancel to complete
+    retaken = 0;
+    waited = 0;
+    while (!retaken && waited < 30000) begin
+      cycles(10);
+      waited += 10;
+      foreach (completed_blocks[i])
+        if (completed_blocks[i] == block)
+          retaken = 1;
+    end
+    csr_write(CSR_CTRL, 32'h1);
+    clear_hot();
+    $display("cycle %0d: retake: block %h copied again and updated %b", cycle, block, retaken);
+    if (!retaken)
+      error($sformatf("retake: block %h, still the hottest, was not copied again after the cancel", block));
+    settle_migrations();
+    drain();
+    read_block(block);
+    drain();
+    check_free_counts();
+    check_migration_counts();
   endtask
 
   // A header that reaches a block while its held headers are released joins the end of the

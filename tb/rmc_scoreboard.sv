@@ -52,6 +52,8 @@ package rmc_scoreboard;
     int host_on_source;
     longint unsigned phase_host_base;
     longint unsigned phase_internal_base;
+    int source_writes;
+    logic [5:0] source_write_line;
   } migration_t;
 
   // One cycle of a host burst
@@ -550,6 +552,17 @@ package rmc_scoreboard;
     for (int b = 0; b < 2; b++)
       if (mig[b].active && !mig[b].done && mig[b].src_chan == chan && mig[b].reads != '1 && mig[b].reads != '0)
         mig[b].host_on_source++;
+
+    // Count writes that reach the source frame once the copy has begun. Those that passed their
+    // lookup before the arm are granted before the acknowledge, and later ones wait in the hold
+    // buffer, so only a copy that is then cancelled may have any.
+    for (int b = 0; b < 2; b++)
+      if (rec.write && mig[b].active && !mig[b].done && mig[b].block == block && mig[b].src_chan == chan &&
+          mig[b].src_frame == hdr[33:6] && mig[b].reads != '0) begin
+        if (mig[b].source_writes == 0)
+          mig[b].source_write_line = hdr[5:0];
+        mig[b].source_writes++;
+      end
     departing.push_back(rec);
     departed_host++;
     return rec;
@@ -742,6 +755,9 @@ package rmc_scoreboard;
       if (mig[b].active && !mig[b].done && mig[b].block == block) begin
         if (entry != table_entry(mig[b].dest_frame, mig[b].dest_chan, 1'b1))
           error($sformatf("table entry %h for block %h, copy went to channel %0d frame %h", entry, block, mig[b].dest_chan, mig[b].dest_frame));
+        if (mig[b].source_writes != 0)
+          error($sformatf("migration of block %h completed, but %0d host writes reached its old frame %h on channel %0d after its first copy read, the first to line %0d",
+                          block, mig[b].source_writes, mig[b].src_frame, mig[b].src_chan, mig[b].source_write_line));
         set_location(block, entry[29:28], entry[27:0], 1'b1);
         last_move[block] = cycle;
         mig[b].done = 1;
