@@ -99,6 +99,10 @@ Checks in every run
    * - Loss and duplication
      - Every accepted header leaves once. A header with an unknown tag fails, and the run fails if
        headers are still outstanding at its end.
+   * - Source writes
+     - A migration that completes has sent no host write to its old frame after its first copy
+       read. Writes that passed their lookup before the arm are granted before the acknowledge,
+       and later ones wait in the hold buffer, so only a copy that is then cancelled may have any.
    * - Misses
      - A block's header leaves only after a table line holding its entry has returned since the
        last core reset. Table requests go to the table line's home channel, with the entry index
@@ -236,17 +240,20 @@ Runs
        read that finds the miss still open merges into it and reports no hit), the blocks are read
        in rounds of one read each, so that reads of one sketch counter lie apart. Lukewarm blocks
        take 10 reads in all, the hottest block 40 and the second hottest 13, so that in bank 0, with
-       six lukewarm blocks, the hottest takes entry 6 and the second entry 7 of the hot list. Two
-       more blocks take 7 reads each. One shares its row 0 sketch counter with the hottest block and
-       has its row 1 counter in lane 2 of its word; the other shares its row 1 counter with the
-       second hottest. The read that reaches the threshold goes to one block at a time, since hits
-       may leave out of order and the hot list fills in the order of its hits. Thirty-two cold
-       blocks of the bank are then read twice more while the bank's channel is stalled, so that
-       their headers fill the bank queue and replay until it runs again. Each of these hits reports
-       the estimate stored at its first pass, three in all, and none of these blocks may migrate.
+       six lukewarm blocks, the hottest takes entry 6 and the second entry 7 of the hot list.
+       Sixteen more blocks take 7 reads each. Eight share their row 0 sketch counter with the
+       hottest block and eight their row 1 counter with the second hottest, and in each group the
+       block's own counter in the other row lies in a different one of the eight lanes of its word.
+       The estimate of each is its own count, so a counter lane that reads high in either row lifts
+       one of them over the threshold. The read that reaches the threshold goes to one block at a
+       time, since hits may leave out of order and the hot list fills in the order of its hits.
+       Thirty-two cold blocks of the bank are then read twice more while the bank's channel is
+       stalled, so that their headers fill the bank queue and replay until it runs again. Each of
+       these hits reports the estimate stored at its first pass, three in all, and none of these
+       blocks may migrate.
        Migration is then enabled, and once the first copy has started 20 writes to its block wait in
        the hold buffer. The first migration must take the hottest block and the second the second
-       hottest, the second copy must start before the first has finished, and neither block below
+       hottest, the second copy must start before the first has finished, and no block below
        the threshold may migrate. The lukewarm blocks then load the channel again while the moved
        hottest block stays the hottest entry, and one more migration runs, whose copy reads must
        come from where its block lies. Bank 2 has frames only on channels 1 and 3, so that its
@@ -373,7 +380,7 @@ Runs
        find every write. In both cases the block takes its headers before migration is enabled,
        so that it is the hottest when the first offer is taken.
 
-       A last phase releases held headers under traffic, in eight rounds, each after a core reset.
+       A further phase releases held headers under traffic, in eight rounds, each after a core reset.
        Two read-only blocks of bank 0 take 20% of traffic each and migrate at once, one on each
        staging buffer. After its last copy beat each block's headers turn half writes, so that
        they wait in the hold buffer from the commit, and they keep coming for 300 cycles after the
@@ -381,6 +388,17 @@ Runs
        that arrives in the cycle in which the hold buffer runs empty must join the release. Both
        watch slots must release, both migrations of every round must complete, and every header
        must leave once, in order, for a place its block held.
+
+       A final phase, after a core reset, cancels a migration while the other staging buffer is
+       free. A decoy block and the block, both read-only in bank 0, take 20% of traffic each and
+       migrate at once, the decoy first. Once the decoy's migration has completed, copy writes are
+       slowed to 20% ready and 40 writes to distinct lines of the block fill the hold buffer,
+       which must cancel the migration. The block's traffic then stops, and reads of 256 cold
+       blocks of bank 0 keep channel 0 loaded with migration still enabled. The block, still the
+       hottest, must be copied again and updated. Since the cancelled slot holds the block until
+       its release has ended, the new copy may not read the old frame while the held writes are
+       still on their way to it. The new migration must pass the source write check (see Checks
+       in every run), and every line of the block is read back.
      - C1, C2
 
 Figures
@@ -485,6 +503,19 @@ same after the change, since it comes from the RTL, and the check now catches 26
 20, all by a failing run. The table gives the fate of each survivor, numbered as in the check's
 ``mutants.csv``.
 
+A later whole run of the bank with the same bench let mutants 17 and 95 survive. Neither had a
+check aimed at it, and both catches had rested on blocks and timing that the bench draws with
+``$urandom``, whose sequence follows the start state. The check starts every run from all ones
+when that start passes, and from zeros otherwise. Mutant 17 was seen only when the one block that
+shared its row 1 counter with the second hottest happened to have its row 0 counter in lane 3.
+Mutant 95 was seen only when the other staging buffer happened to be free as a migration was
+cancelled. The hot-order phases now cover every lane of both rows, and the ``counterexamples``
+run builds the cancel with a free buffer, so that both catches hold from any start. With these
+checks the bank's check catches 26 of 30 and 18 of 20 again, 17 by ``migration`` and 95 by
+``counterexamples``. Mutant 99, a cancel that never reaches the controller, now counts as caught
+because its ``counterexamples`` run reaches the processor-time limit. The run has failed by then,
+but goes on through its later phases.
+
 .. list-table::
    :header-rows: 1
 
@@ -508,6 +539,15 @@ same after the change, since it comes from the RTL, and the check now catches 26
    * - 92 and 106: a lookup that read the ways before a write is not replayed (in every stage, or
        in stage 4 only)
      - Caught by ``miss``. One of the second reads around a fill costs a second table read
+   * - 17: the lowest bit of lane 3 held at 1 in every word written to sketch row 0
+     - Caught by ``migration``, in the hot-order phase of every bank. The block that shares its row 1
+       counter with the second hottest and has its own row 0 counter in lane 3 reads an estimate of
+       about twice its 7 reads, above the second hottest's 13, and migrates in its place
+   * - 95: a watch slot in its release taken as inactive
+     - Caught by ``counterexamples``, in its last phase. The block of the cancelled migration is
+       offered and armed on the free buffer during the release, and the new copy reads the old
+       frame before the held writes reach it. The source write check fails the completed
+       migration, and the order and data checks fail as well
    * - 105: the offer of every bank held valid
      - Caught by ``migration``, phase 5. The empty offer names block 0, which then migrates off
        a channel that is not loaded

@@ -309,6 +309,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - pass
      - 39,983 cells after synthesis, 9,690 um2 placed
      - bank-signoff-5.rst
+   * - bank-mutants-2
+     - remap_bank
+     - bench and mutants only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 26 of 30 and 18 of 20 (from 25 and 17)
+     - bank-mutants-2.rst
    * - top-route-1
      - brodick_rmc
      - detailed route of top-groute-4, no ECO
