@@ -339,3 +339,43 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0 router markers
      - 85,649 um2, 59%
      - top-eco-1.rst
+   * - top-groute-5
+     - brodick_rmc
+     - global route of the clock stage with the channel buffers taken out and the channels' lower layers closed (diagnosis)
+     - -1,311.6 (global routes, no repair)
+     - -382,049
+     - -327.5
+     - 74
+     - not routed
+     - not measured
+     - top-groute-5.rst
+   * - top-groute-6
+     - brodick_rmc
+     - global route with two repair rounds, make from the tree stage with the scan enable and test mode buffered again
+     - -332.8 (global routes)
+     - -9,787
+     - +6.4
+     - 0
+     - not routed
+     - 85,735 um2, 59%
+     - top-groute-6.rst
+   * - top-route-2
+     - brodick_rmc
+     - detailed route of top-groute-6, before its ECO
+     - -311.6 (routed, router's extraction)
+     - -32,318
+     - -60.3
+     - 0
+     - 0 router markers
+     - 85,735 um2, 59%
+     - top-route-2.rst
+   * - top-groute-7
+     - brodick_rmc
+     - global route with the north ports buffered at their pins and the channels closed (trial, not on main)
+     - -250.8 (global routes, after round 2's setup repair)
+     - -12,616
+     - not measured (round 2's hold repair unfinished)
+     - 0
+     - not routed
+     - not measured
+     - top-groute-7.rst

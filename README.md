@@ -37,26 +37,37 @@ same bench and RTL had caught 26 in bank-mutants-1. Both lost catches had rested
 start state decides. The bench now has a check aimed at each, and the bench and mutant check pass
 with 26 of 30 and 18 of 20 (bank-mutants-2).
 
-The top is routed once, and its ECO has run only by hand. Its clock stage balances the clock gates in groups and
-the bank clock pins by padded ways, and every clock sink is now kept in the band and the channel under the bank
-row, so that the tree's root and upper nets stay in the band (top-groute-4). The clock stage then
-met setup within 0.5 ps, and after two rounds of repair on the global routes setup misses by
-113 ps (TNS -2.2 ns, from -14.3 ns in top-groute-3) with hold met. The worst paths are DDR port
-outputs whose global routes run down the channels between banks on M2 to M6 rather than over the
-banks on M7. That database was then routed in detail with no router marker in 51 minutes
-(top-route-1), and on the router's extraction setup misses by 203 ps (TNS -11.3 ns) and hold by
-2.7 ps, with 331 pins over the slew limit. The flow's ECO script, run on it by hand, brought
-setup to -134 ps and hold to -1.3 ps (top-eco-1), with the pass-through inputs now worst. The top
-has no GDS or sign-off run, and flat timing has not run.
+The top is routed twice, and its ECO has run only by hand. Its clock stage balances the clock
+gates in groups and the bank clock pins by padded ways, and every clock sink is kept in the band
+and the channel under the bank row, so that the tree's root and upper nets stay in the band
+(top-groute-4). That run met setup within 0.5 ps at the clock stage and missed it by 113 ps after
+two rounds of repair on the global routes. Routed with no router marker (top-route-1), it missed
+setup by 203 ps and hold by 2.7 ps on the router's extraction, and the flow's ECO script, run on
+it by hand, brought that to -134 ps and -1.3 ps (top-eco-1).
+
+The second make run of the top (top-groute-6, scripts of commit 65cf331) adds the 320 ps output
+slew limit and buffers the scan enable and test mode again at the tree stage. Its global routing
+ended at -333 ps: hold repair stopped early in the first round, and the 788 hold buffers of the
+second round cost setup. It routed with no router marker (top-route-2), at -312 ps of setup and
+-60 ps of hold on the router's extraction. Its ECO stage was stopped before it
+finished. The top has no GDS or sign-off run, and flat timing has not run.
+
+The north ports are the main open problem. Their wires reach the band down the 10 um channels
+between banks on M2 to M6, rather than over the banks on M7, because repair puts their buffers in
+the channels. With those buffers taken out and the channels' lower layers closed, global routing
+carried the north traffic on M7 (top-groute-5). A trial that buffers each north port
+at its pin and in the band (top-groute-7, commit 5f163e7 on branch `north-port-buffers`) kept the
+channels free and routed with no overflow, but ended the second repair round at -251 ps against
+-171 ps without it, with the pass-through inputs worst, so it stays off main.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 8db3448 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 8db3448 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 8db3448 |
-| Mutants over all modules (top's draw) | at least 26 of 30 | 28 | `signoff run --only mutants`, CI in a clean clone | 8db3448 |
-| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | 8db3448 |
-| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 8db3448 |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 65cf331 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 65cf331 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 65cf331 |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | d098d9e |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | d098d9e |
+| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 65cf331 |
 | Mutants, bank's own draw | at least 85% and 70% | 26 of 30, 18 of 20 (from 21 and 15) | bank-mutants-1 | 8db3448 |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,983 | bank-signoff-4 | 32d16d4 |
 | Bank setup at SS, sign-off extraction (estimate) | slack not negative | +4.7 ps | bank-signoff-4 | 32d16d4 |
@@ -79,6 +90,8 @@ has no GDS or sign-off run, and flat timing has not run.
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top, with 96 lockup latches) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI in a clean clone | 8db3448 |
 | Top setup and hold after an ECO run by hand, extracted (estimate) | slack not negative | -134.1 ps setup (TNS -6,887 ps), -1.3 ps hold; 256 slew misses | top-eco-1 | c540bdb |
+| Top setup and hold on the global routes, second make run (estimate) | slack not negative | -332.8 ps setup (TNS -9,787 ps), +6.4 ps hold after two repair rounds; 0 overflow after 25 passes | top-groute-6 | 65cf331 |
+| Top setup and hold, second routing, router's extraction (estimate) | slack not negative | -311.6 ps setup (TNS -32,318 ps), -60.3 ps hold; 314 slew and capacitance misses; 0 router markers | top-route-2 | 65cf331 |
 | Top GDS, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
@@ -86,22 +99,23 @@ and the miss entries, which hold full headers, and the hot list at the accepted 
 entries is about 6,000 cells. The die grows with it, and with the taller band, to 499.28 x 292.40 um against the planned
 410 x 240. Bank figures come from the layout that `make remap_bank-views` built with the scripts of
 commit 32d16d4 (bank-route-5); no bank input has changed since. The top's figures come from the
-scripts of commit a5b8a8d, on the routed bank's views.
+scripts of commits a5b8a8d (top-groute-4, top-route-1, top-eco-1) and 65cf331 (top-groute-5,
+top-groute-6, top-route-2), on the routed bank's views.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The top's timing after detailed routing (top-route-1): setup misses by 203 ps in four families.
-  The DDR port outputs of bank column 1 run down the channel between banks 1 and 2 on M2 to M6
-  (output ports now carry a 320 ps slew limit, commit c540bdb, not yet routed). The scan inputs
-  into bank 3 cross about 400 um within their 500 ps budget, which needs a retiming register near
-  the west pins. The pass-through data registers miss by up to 91 ps, and migration-controller
-  paths carry about 100 ps of clock skew. Slew misses also stand on the scan-enable pins of the
-  registers moved out of the channels and on the clock multiplexers' `test_mode` inputs, nets that
-  repair leaves alone while the constraints hold them constant (the tree stage buffers both
-  again from commit bf76b5b, not yet routed). Then come the ECO, GDS, sign-off in
-  both modes and flat timing (`make flat-timing`, written and seen to fail on two bad cases).
-- CI takes 31 to 47 minutes against an aim of 20, mostly the single-threaded compile of the
+- The top's timing after detailed routing (top-route-2): setup misses by 312 ps and hold by 60 ps,
+  with 314 pins over the slew or capacitance limit. The DDR header outputs of bank column 1 run
+  down the channel between banks 1 and 2 on M2 to M6 and reach their pins with up to 1,314 ps of
+  slew, although the output ports carry a 320 ps limit. The scan inputs into bank 3 cross about
+  400 um within their 500 ps budget (-220 ps), which needs a retiming register near the west pins.
+  The DDR resets and the pass-through inputs miss by up to 138 ps, and migration-controller paths
+  carry about 100 ps of clock skew. Hold misses end on the scan-out retiming flops and in the
+  crossbar. Hold repair at global routing stops early in its first round and costs setup in its
+  second (top-groute-6). Then come the ECO, GDS, sign-off in both modes and flat timing (`make
+  flat-timing`, written and seen to fail on two bad cases).
+- CI takes 31 to 58 minutes against an aim of 20, mostly the single-threaded compile of the
   testbench for the bench and coverage builds.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
   with reasons in bank-mutants-1.
@@ -109,16 +123,26 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   `make brodick_rmc-sources`) have not been used by a sign-off run yet.
 - With the routed bank's Liberty present, the top's early sign-off run fails: the first stage of
   the PLL lock synchronizer (`u_csr.u_sync_pll_lock.sync_stage[0]_reg/D`) is unconstrained in both
-  modes, and 6 of 21 exceptions match no path on the synthesized netlist, which has no scan chains.
-  CI runs that check without the bank's views, where those items are not judged, and passes.
-- The PLL's lock has no timing arc, and the constraints no longer put an arrival on its pin, so
-  no path starts at it. The flow's constraint check leaves the first stage of its synchronizer
-  unconstrained by name (`asynchronous_endpoints`) and fails on any other unconstrained endpoint,
-  as it failed on this one before the name was listed. The early sign-off check of the top passes
-  with it only while the bank's views are absent (see the item above).
-- The testbench's bounds for host headers behind a copy (2,000 cycles, 32 headers a read phase)
-  are looser than the ones that the specification now derives (16 headers at a FIFO head, 21 a
-  read phase).
+  modes, because the PLL's lock has no timing arc, and 6 of 21 exceptions match no path on the
+  synthesized netlist, which has no scan chains. CI runs that check without the bank's views,
+  where those items are not judged, and passes. Commits 62c85d1 and 2bb851d (branch
+  `pll-lock-arc`) give lock an arc from `ref_clk` and derate the PLL's one-corner views by 10%.
+  With them, the same early run passes `constrained` and `sdc`, and 4 exceptions, all on scan
+  paths, still match no path on the synthesized netlist. They are not on main yet, since they
+  change the top's constraints and so rebuild the top from its floorplan, and the layout of the
+  current pass was built without them.
+- The bank's mutant check now counts mutant 99 only as a run that ran out of time: its
+  `counterexamples` run reports errors from cycle 54,169 on but carries on into the retake phase,
+  past the command's time limit. The retake phase catches mutant 95 only if the migration
+  controller takes the free staging buffer after a cancel, which the specification does not
+  state.
+- The testbench judges the specification's port-turn bound (16 headers) only for host headers that
+  find their bank empty, whose arrival at the FIFO head follows from the hit pipeline, and it
+  relies on the specification's pipeline for that instant. The copy read share (21 host headers
+  plus one per three internal ones) is judged on every complete read phase. By reasoning, 22 host headers can pass with one or two
+  internal headers in a phase, one over the specification's figure; no run has shown it. Only seed 1 has run
+  with these checks, and the reference model's hit latency constant (7) differs from the
+  specification's and the measured 8 cycles, which the latency run reports as a note.
 - Review case C5 (a block hot with writes cancels its migration again and again) is not fixed and
   stays open in the frozen RTL.
 - signoff/pending lists each check that does not pass yet, with its figure.
@@ -150,7 +174,9 @@ lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit 32d16d4, `.ci/run` passed in 47.2 minutes on a loaded machine (31.4 minutes for d2ed382 on a quieter one), against an
-aim of 20. The coverage build and the top's bench build take about 30 minutes each, mostly the
-single-threaded compile of the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
-with bench, mutants (28 of 30 and 17 of 20 caught) and coverage passed.
+`build/`. In a clean clone of commit 65cf331, `.ci/run` passed in 58.4 minutes on a machine busy
+with a top run, and in 64.8 minutes for d098d9e, which is commit ecc6373 with the two PLL lock
+commits (31.4 minutes for d2ed382 on a quieter machine), against an aim of 20. The coverage
+build and the top's bench build take 30 to 50 minutes each, mostly the single-threaded compile of
+the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
+with bench, mutants (29 of 30 and 17 of 20 caught at d098d9e) and coverage passed.
