@@ -121,7 +121,8 @@ $(top_final) &: build/brodick_rmc/final.sum | build/brodick_rmc/eco.odb
 brodick_rmc-final: $(top_final)
 .PHONY: brodick_rmc-final
 
-# Merge the cells, the routed bank and the SRAMs into the top's DEF. The PLL is a black box with no layout here.
+# Merge the cells and the routed bank into the top's DEF. The kit ships no layout for the staging and free-list SRAMs
+# (fakeram_256x128, fakeram7_64x28), and the PLL is a black box, so they stay empty cells.
 top_lefs := $(platform_dir)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(platform_dir)/lef/fakeram_256x128.lef $(platform_dir)/lef/fakeram7_64x28.lef $(BANK_VIEWS)/remap_bank.lef views/rmc_pll.lef
 top_gds := $(bank_cell_gds) build/remap_bank/final.gds
@@ -130,7 +131,7 @@ build/brodick_rmc/final.gds: build/brodick_rmc/gds.sum | build/brodick_rmc/final
 	@echo "brodick_rmc gds: klayout scripts/merge_gds.py, log in build/brodick_rmc/gds.log"
 	@rm -f $@
 	@klayout -zz -r scripts/merge_gds.py -rd def_file=build/brodick_rmc/final.def -rd top=brodick_rmc -rd out=$@ \
-	  -rd lef_files="$(top_lefs)" -rd gds_files="$(top_gds)" -rd allow_empty='^(fake(ram|regfile)_|rmc_pll$$)' 2>&1 \
+	  -rd lef_files="$(top_lefs)" -rd gds_files="$(top_gds)" -rd allow_empty='^(fake(ram7?|regfile)_|rmc_pll$$)' 2>&1 \
 	  | tee build/brodick_rmc/gds.log | awk '/^gds:|ERROR/' || { tail -n 20 build/brodick_rmc/gds.log; exit 1; }
 	@test -s $@
 

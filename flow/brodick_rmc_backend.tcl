@@ -66,5 +66,11 @@ set groute_max_layer M8
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25 M8 1.0}
 
 # Finishing
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+#
+# Each flavour needs fill of its own, since the filler places a cell only where it continues its neighbours' implant.
+# Repair after routing swaps some cells to LVT, and with RVT fill alone the filler stopped (DPL-0050, top-final-1).
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 set physical_only_pattern {^(FILLER|TAPCELL)}

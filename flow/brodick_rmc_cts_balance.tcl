@@ -142,7 +142,7 @@ if {[info exists early_clock_master]} {
       incr sum_y $y
     }
     set buffer [odb::dbInst_create $block $buffer_master clock_gate_group_$count]
-    set net [odb::dbNet_create $block clock_gate_group_$count]
+    set net [odb::dbNet_create $block clock_gate_group_${count}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[[lindex $members 0] findITerm CLK] getNet]
     [$buffer findITerm Y] connect $net
@@ -297,7 +297,7 @@ if {[info exists early_clock_master]} {
           set by [expr {$y + ($pin_y >= $y ? 1 : -1) * ($along - $across)}]
         }
         set cell [odb::dbInst_create $block $buffer_master clock_way_${pass}_[dict get $serial $name]_$k]
-        set output [odb::dbNet_create $block clock_way_${pass}_[dict get $serial $name]_$k]
+        set output [odb::dbNet_create $block clock_way_${pass}_[dict get $serial $name]_${k}_net]
         $output setSigType CLOCK
         [$cell findITerm A] connect $from
         [$cell findITerm Y] connect $output
