@@ -37,9 +37,10 @@ set_max_transition 320 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The staging and free-list SRAM views are typical only, so their delays take 10% instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+# The staging and free-list SRAM views and the PLL's carry one set of figures, so their delays take 10%
+# instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */rmc_pll}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */rmc_pll}]
 
 # Find each clock's mean arrival once. Each search times the whole design again, which took minutes a clock in
 # flat timing of both levels.
@@ -100,8 +101,8 @@ budget_inputs ref_clk 0 [get_ports ref_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 
-# Lock is asynchronous and leaves the PLL with no timing arc, so no path starts at it and it needs no bound.
-# It reaches the core only through two-flop synchronizers and the asynchronous assertion of the core reset.
+# Lock leaves the PLL on a reference clock edge and reaches the core only through two-flop synchronizers and the
+# asynchronous assertion of the core reset. The reference crossings below bound it.
 
 # The CSR block crosses between the AXI and core domains by request and acknowledge with held data.
 # Bound each crossing to one core period and drop its hold check.

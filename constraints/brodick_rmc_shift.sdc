@@ -32,9 +32,10 @@ set_max_transition 320 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The staging and free-list SRAM views are typical only, so their delays take 10% instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+# The staging and free-list SRAM views and the PLL's carry one set of figures, so their delays take 10%
+# instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */rmc_pll}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */rmc_pll}]
 
 # Every port at the tester's budget
 set outside [at_mean_arrival scan_clk]
@@ -56,8 +57,10 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Lock is asynchronous and leaves the PLL with no timing arc, so no path starts at it and it needs no bound.
-# It reaches the core only through two-flop synchronizers and the asynchronous assertion of the core reset.
+# Lock leaves the PLL on a reference clock edge into a scan-clocked synchronizer. Bound it to one core period
+# and drop its hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks scan_clk]
 
 # The divider and enable registers run on scan_clk in shift while the PLL samples them with ref_clk, and the PLL
 # is bypassed. Bound the crossing to one core period and drop its hold check.

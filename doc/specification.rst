@@ -323,11 +323,15 @@ leaves on the south edge as a forwarded copy of the core clock root.
 Crossings use two-flop synchronizers or a request and acknowledge handshake with held data, each
 bounded by a 1.0 ns maximum delay without clock latency and with no hold check. The PLL's divider
 and enable are registered in the reference domain with a synchronous reset only, so that the PLL's
-150 ps setup and 50 ps hold are timed on every path into it.
+150 ps setup and 50 ps hold are timed on every path into it. The PLL's views give ``lock`` an arc
+from the rising edge of ``ref_clk`` (200 ps), since its lock detector counts reference cycles. The
+architecture plan (PLL views) gives ``lock`` no arc, but then no path reaches the first stage of its synchronizer,
+which stays unconstrained. With the arc, the reference crossings bound ``lock`` to the
+synchronizers and to the core reset like any other reference signal.
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% on-chip variation on cells and nets, and hold
-also at FF. Paths through the SRAMs, whose views are typical only, take a further 10% derate, and
-figures that rest on those views are estimates.
+also at FF. Paths through the SRAMs and the PLL, whose views carry one set of figures, take a
+further 10% derate, and figures that rest on the SRAM views are estimates.
 
 Clock gates
 ~~~~~~~~~~~

@@ -96,6 +96,8 @@ set ref_clk_cap 1.2
 set input_cap 0.6
 set clk_out_max_cap 40
 set lock_max_cap 20
+set lock_delay_ps 200
+set lock_slew_ps 40
 set area [expr {$width * $height}]
 
 # The 4 mA from VDDA at 0.7 V is a steady bias current, so it is written as
@@ -103,7 +105,7 @@ set area [expr {$width * $height}]
 set supply_power_pw [expr {4.0e-3 * 0.7 * 1.0e12}]
 
 proc write_corner {path corner process voltage temperature} {
-  global banner setup_ps hold_ps ref_clk_cap input_cap clk_out_max_cap lock_max_cap area supply_power_pw
+  global banner setup_ps hold_ps ref_clk_cap input_cap clk_out_max_cap lock_max_cap lock_delay_ps lock_slew_ps area supply_power_pw
 
   set condition "PVT_[string map {. P} $voltage]V_${temperature}C"
   set lib [open $path w]
@@ -202,16 +204,30 @@ proc write_corner {path corner process voltage temperature} {
     puts $lib "    }"
   }
 
-  # Outputs carry no arcs. The constraints create core_clk on clk_out, and
-  # lock is asynchronous.
-  foreach {name max_cap} [list clk_out $clk_out_max_cap lock $lock_max_cap] {
-    puts $lib "    pin ($name) {"
-    puts $lib "      direction : output;"
-    puts $lib "      max_capacitance : $max_cap;"
-    puts $lib "      related_power_pin : VDDA;"
-    puts $lib "      related_ground_pin : VSS;"
-    puts $lib "    }"
+  # Clock output, with no arc. The constraints create core_clk on it.
+  puts $lib "    pin (clk_out) {"
+  puts $lib "      direction : output;"
+  puts $lib "      max_capacitance : $clk_out_max_cap;"
+  puts $lib "      related_power_pin : VDDA;"
+  puts $lib "      related_ground_pin : VSS;"
+  puts $lib "    }"
+
+  # Lock, launched by the reference clock that the lock detector counts
+  puts $lib "    pin (lock) {"
+  puts $lib "      direction : output;"
+  puts $lib "      max_capacitance : $lock_max_cap;"
+  puts $lib "      related_power_pin : VDDA;"
+  puts $lib "      related_ground_pin : VSS;"
+  puts $lib "      timing () {"
+  puts $lib "        related_pin : \"ref_clk\";"
+  puts $lib "        timing_type : rising_edge;"
+  foreach {table value} [list cell_rise $lock_delay_ps cell_fall $lock_delay_ps rise_transition $lock_slew_ps fall_transition $lock_slew_ps] {
+    puts $lib "        $table (scalar) {"
+    puts $lib "          values (\"$value\");"
+    puts $lib "        }"
   }
+  puts $lib "      }"
+  puts $lib "    }"
 
   puts $lib "  }"
   puts $lib "}"
