@@ -19,9 +19,6 @@ set extra_lefs [list $bank_views/remap_bank.lef views/rmc_pll.lef]
 set func_sdc constraints/brodick_rmc_func.sdc
 set shift_sdc constraints/brodick_rmc_shift.sdc
 
-# Lock leaves the PLL with no timing arc, so the first stage of its synchronizer has no path to time
-set asynchronous_endpoints {u_csr.u_sync_pll_lock.sync_stage[0]_reg/D}
-
 # Synthesis
 set map_vts {LVT RVT}
 set flop_vt RVT
