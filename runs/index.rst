@@ -379,3 +379,53 @@ routing overflow and DRC counts are not yet measured (n/a).
      - not routed
      - not measured
      - top-groute-7.rst
+   * - top-eco-2
+     - brodick_rmc
+     - ECO stage of the make run on top-route-2: repair, legalization and a new detailed route of every net
+     - -311.6 before repair (router's extraction)
+     - -32,318 before repair
+     - -60.3 before repair; 1,214 hold buffers
+     - 0
+     - 1 router marker (M4 spacing at bank 1)
+     - 85,850 um2, 60%
+     - top-eco-2.rst
+   * - top-final-1
+     - brodick_rmc
+     - finishing, extraction and GDS of top-eco-2, by the rules' commands after three fixes
+     - -250.0 (sign-off rules' extraction in the flow)
+     - -94,365
+     - -14.3
+     - 0
+     - 1 router marker
+     - 85,850 um2, 59.6%; SLVT 12.0%
+     - top-final-1.rst
+   * - top-signoff-1
+     - brodick_rmc
+     - sign-off by groups on top-final-1, both modes
+     - -250.0 (func, SS)
+     - -91,530 (func, SS)
+     - -14.3 (func, FF); -480.7 (shift, SS)
+     - 0
+     - see record
+     - 85,850 um2
+     - top-signoff-1.rst
+   * - top-flat-1
+     - both
+     - flat timing of top-final-1 with four banks of bank-route-5
+     - -261.0 (func, SS)
+     - -67,571 (func, SS)
+     - -19.2 (func, FF); -480.7 (shift, SS)
+     - n/a
+     - n/a
+     - 210,456 instances
+     - top-flat-1.rst
+   * - bank-signoff-6
+     - remap_bank
+     - whole sign-off with a record, on bank route 5: SIGNOFF PASS
+     - +4.7 (sign-off extraction)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - pass
+     - 39,983 cells after synthesis, 9,690 um2 placed
+     - bank-signoff-6.rst
