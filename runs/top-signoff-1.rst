@@ -82,3 +82,36 @@ endpoints at SS, one more than before). Those commits are now on main.
    FAIL  constrained  18 of 19 items passed, 1967 s
            fail crossings/func: core_clk to axi_clk: no bound on the paths to axi_rresp[1]_reg/SI
    PASS  sdc          24 of 24 items passed, 1969 s
+
+Layout, decks and gate-level simulation
+---------------------------------------
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 179 s
+   PASS  grid         9 of 9 items passed, 513 s
+   PASS  macros       19 of 19 items passed, 1446 s
+   FAIL  routing      5 of 6 items passed, 1717 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_bank1 and net17047 at 243.606 145.356 um
+   PASS  power        4 of 4 items passed, 3899 s
+   FAIL  ir           0 of 3 items passed, 5005 s
+           fail drop/VDDA: 10.887 % (at most 2), 76.2 mV at u_pll (29.916, 32.58)
+           fail drop/VSS: 7.6646 % (at most 2), 53.7 mV at u_pll (34.716, 32.58)
+           fail drop/VDD: 7.6916 % (at most 2), 53.8 mV at u_bank3 (433.152, 205.293)
+   PASS  lvs          7 of 7 items passed, 861 s
+   PASS  drc          3 of 3 items passed, 2573 s
+           note: the deck ran on 300 of the die's 1500 windows; --seed draws others
+           note: 186998 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The routing check's one marker is the router's last (top-eco-2). The IR-drop check fed each supply
+from the bump feed points of ``signoff/brodick_rmc.sources.toml`` (40 VDD and 40 VSS points on
+M9, two VDDA bumps north of the PLL) at the workload's power, 214 mW on VDD by the solver's sum,
+with each bank counted at the 45.97 mW of its own run; the drop is four to five times the 2% limit.
+The worst VSS point lies beside the PLL, where the core grid stops at the keep-out, and the VDDA
+drop comes from the PLL's own feed. DRC passed on the 300 windows that the command draws; black
+boxes (the PLL and two SRAM types without a layout) were taken as their LEF pins.
+
+The gate-level simulation group ran with two cores. Its compile of the gate-level bench, whose
+largest file holds the top's netlist as 29 MB of C++, had not finished when the session's runs
+ended, so gatesim has no result. The power check's own workload run on the final netlist, without cell
+delays, finished in the layout group after about an hour.

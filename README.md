@@ -12,6 +12,11 @@ The routed `remap_bank` (110 x 165 um core, run bank-route-5, after its ECO): th
 stand against the west and east edges, the two sketch register files under the north edge, and all
 signal pins on the south edge.
 
+![Finished brodick_rmc](runs/brodick_rmc_final.png)
+
+The finished top (run top-final-1): the four banks in a row in the north half, the band of top
+logic below them, and the PLL in the south-west corner.
+
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
 in [doc/interface.rst](doc/interface.rst), its use in [doc/integration.rst](doc/integration.rst),
 the review findings in [doc/design_review.rst](doc/design_review.rst), the protocol models in
@@ -26,39 +31,38 @@ changes need a reason from a report, a review case or a failing test. The testbe
 models, the scan shift simulation and the four-state reset simulation run, and line and branch
 coverage reach 98.5% and 97.7% in CI.
 
-The bank is routed and passes setup, hold and slew at sign-off (bank-route-5, bank-signoff-4).
-Global routing now repairs it in two rounds with setup and slew margins, and its ECO routes every
-net again on its global guides, with no router marker. Sign-off by groups on that layout passed
-every check that it ran (timing, electrical, DRC, LVS, routing, equivalence, crossings, power and
-IR drop) and gate-level simulation on both netlists. A whole run with `--record` on the same
-layout (bank-signoff-5) then wrote the bank's figures to runs/signoff.csv and passed every check
-but one: the mutant check caught 25 of 30 mutants over all modules against a bar of 26, where the
-same bench and RTL had caught 26 in bank-mutants-1. Both lost catches had rested on traffic that the
-start state decides. The bench now has a check aimed at each, and the bench and mutant check pass
-with 26 of 30 and 18 of 20 (bank-mutants-2).
+The bank is signed off at its own level. A whole run with `--record` on the layout of bank-route-5
+(bank-signoff-6, at commit 5e5ac0b) ended SIGNOFF PASS: setup +4.7 ps at SS and hold +9.2 ps at
+FF on the sign-off extraction, DRC, LVS, equivalence with the synthesized netlist and the RTL,
+crossings, gate-level simulation on both netlists, 46.0 mW with 0.81% of IR drop, 99.5% of lines
+and 98.4% of branches covered, and 26 of 30 and 18 of 20 mutants caught.
 
-The top is routed twice, and its ECO has run only by hand. Its clock stage balances the clock
-gates in groups and the bank clock pins by padded ways, and every clock sink is kept in the band
-and the channel under the bank row, so that the tree's root and upper nets stay in the band
-(top-groute-4). That run met setup within 0.5 ps at the clock stage and missed it by 113 ps after
-two rounds of repair on the global routes. Routed with no router marker (top-route-1), it missed
-setup by 203 ps and hold by 2.7 ps on the router's extraction, and the flow's ECO script, run on
-it by hand, brought that to -134 ps and -1.3 ps (top-eco-1).
+The top has routed GDS from its second make run. The sign-off command's timing, logic, layout and
+deck checks have run on it by groups in both modes, and the function checks (design, bench,
+mutants, coverage) run on the RTL in CI; no whole run has been made at the top (top-signoff-1). Its ECO stage (top-eco-2) repaired slew,
+setup and hold on the router's extraction and routed every net again, ending with one router marker
+(an M4 spacing at the edge of bank 1). The finishing stage first stopped on its RVT-only fill list,
+the GDS merge on the free-list SRAM's missing layout, and the sign-off command's netlist reader on
+nets named like instances and ports; each is fixed in the scripts, and the layout was finished by
+the rules' commands run by hand (top-final-1). Sign-off on it passed size, equivalence with the
+synthesized netlist and with the RTL, structure, crossings, placement, grid, macros, power, DRC
+(on the 300 windows that the command draws), LVS, corners, parasitics, the constraint check `sdc`
+and `levels` (the bank's whole run). It failed slack, electrical, clocks, constrained, exceptions,
+routing and IR drop: functional setup misses by 250 ps at SS, shift hold by 481 ps, the DDR header
+outputs reach their pins with up to 1,171 ps of slew, 71 ports have no buffer, the router's last
+marker stands, and the static drop is 7.7% on VDD and VSS and 10.9% on VDDA against 2%. The
+gate-level simulation had not finished compiling when the session's runs ended. Flat timing across
+both levels (top-flat-1) reads -261 ps of setup at SS and -19 ps of hold at FF in functional mode,
+and -481 ps of hold in shift; the bank's registers see the core clock 33 to 110 ps before the
+top's.
 
-The second make run of the top (top-groute-6, scripts of commit 65cf331) adds the 320 ps output
-slew limit and buffers the scan enable and test mode again at the tree stage. Its global routing
-ended at -333 ps: hold repair stopped early in the first round, and the 788 hold buffers of the
-second round cost setup. It routed with no router marker (top-route-2), at -312 ps of setup and
--60 ps of hold on the router's extraction. Its ECO stage was stopped before it
-finished. The top has no GDS or sign-off run, and flat timing has not run.
-
-The north ports are the main open problem. Their wires reach the band down the 10 um channels
-between banks on M2 to M6, rather than over the banks on M7, because repair puts their buffers in
-the channels. With those buffers taken out and the channels' lower layers closed, global routing
-carried the north traffic on M7 (top-groute-5). A trial that buffers each north port
-at its pin and in the band (top-groute-7, commit 5f163e7 on branch `north-port-buffers`) kept the
-channels free and routed with no overflow, but ended the second repair round at -251 ps against
--171 ps without it, with the pass-through inputs worst, so it stays off main.
+The north ports are the main open problem of the layout. Their wires reach the band down the 10 um
+channels between banks on M2 to M6, rather than over the banks on M7, because repair puts their
+buffers in the channels. With those buffers taken out and the channels' lower layers closed, global
+routing carried the north traffic on M7 (top-groute-5). A trial that buffers each north port at its
+pin and in the band (top-groute-7, commit 5f163e7 on branch `north-port-buffers`) kept the channels
+free and routed with no overflow, but ended the second repair round at -251 ps against -171 ps
+without it, with the pass-through inputs worst, so it stays off main.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -78,9 +82,10 @@ channels free and routed with no overflow, but ended the second repair round at 
 | Bank routing and ECO | no violation | 0 router markers after the route and after the ECO | bank-route-5 | 32d16d4 |
 | Bank SLVT share | at most 35% of cells | 1.0% (RVT 91.6%, LVT 7.3%) | bank-route-5 | 32d16d4 |
 | Bank power and static IR drop (estimate) | IR drop at most 1% (bank's share) | 46.0 mW, 0.81% on VSS (5.7 mV), 0.70% on VDD | bank-signoff-4 | 32d16d4 |
-| Bank mutants, whole run | at least 85% and 70% | 25 of 30 (83.3%), 17 of 20 | bank-signoff-5 | beee583 |
+| Bank mutants, whole run | at least 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | bank-signoff-6 | 5e5ac0b |
 | Bank mutants, bench and mutants only | at least 85% and 70% | 26 of 30 (86.7%), 18 of 20 | bank-mutants-2 | 503640a |
-| Bank line and branch coverage, whole run | at least 90% each | 99.5% and 98.4% | bank-signoff-5 | beee583 |
+| Bank line and branch coverage, whole run | at least 90% each | 99.5% and 98.4% | bank-signoff-6 | 5e5ac0b |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | bank-signoff-6 | 5e5ac0b |
 | Top setup and hold after the clock stage (estimate) | slack not negative | WNS -0.5 ps, hold +9.1 ps | top-groute-4 | a5b8a8d |
 | Top global routing | no overflow | 0 after 16 passes | top-groute-4 | a5b8a8d |
 | Top setup and hold on the global routes (estimate) | slack not negative | -581.8 and -187.3 ps before repair; -113.0 ps setup (TNS -2,180 ps) and +3.2 ps hold after two repair rounds | top-groute-4 | a5b8a8d |
@@ -92,7 +97,20 @@ channels free and routed with no overflow, but ended the second repair round at 
 | Top setup and hold after an ECO run by hand, extracted (estimate) | slack not negative | -134.1 ps setup (TNS -6,887 ps), -1.3 ps hold; 256 slew misses | top-eco-1 | c540bdb |
 | Top setup and hold on the global routes, second make run (estimate) | slack not negative | -332.8 ps setup (TNS -9,787 ps), +6.4 ps hold after two repair rounds; 0 overflow after 25 passes | top-groute-6 | 65cf331 |
 | Top setup and hold, second routing, router's extraction (estimate) | slack not negative | -311.6 ps setup (TNS -32,318 ps), -60.3 ps hold; 314 slew and capacitance misses; 0 router markers | top-route-2 | 65cf331 |
-| Top GDS, IR drop, DRC, LVS, flat timing | sign-off | not reached | | |
+| Top ECO, make run (estimate) | no router marker | 1 marker (M4 spacing at bank 1) after 64 iterations, 1,361 new cells | top-eco-2 | 65cf331 |
+| Top setup and hold, finishing extraction (estimate) | slack not negative | -250.0 ps setup (TNS -94,365 ps), -14.3 ps hold | top-final-1 | a1b6be1 |
+| Top SLVT share, utilization, channels, PLL keep-out, VDDA (own check) | at most 35%; 12 um; pass | 12.0%; 59.6%; 10.03 um; pass | top-final-1 | a1b6be1 |
+| Top setup at sign-off, functional mode (estimate) | slack not negative | -250.0 ps at SS (1,312 endpoints, 91.5 ns in all), -74.2 ps at TT, -25.3 ps at FF | top-signoff-1 | a1b6be1 |
+| Top hold at sign-off (estimate) | slack not negative | -14.3 ps at FF (functional), -480.7 ps at SS (shift, 172 endpoints) | top-signoff-1 | a1b6be1 |
+| Top slew and port buffers at sign-off | at most 320 ps; a buffer at each port | 243 pins over at SS, worst 1,171 ps; 71 ports unbuffered | top-signoff-1 | a1b6be1 |
+| Top port registers' clock arrival | within 50 ps of the mean | 115.8 ps at SS | top-signoff-1 | a1b6be1 |
+| Top equivalence, RTL, structure, crossings, LVS, corners, parasitics, sdc, levels | pass | pass | top-signoff-1 | a1b6be1 |
+| Top constrained, exceptions | pass | lock synchronizer unconstrained (timed in a trial with the lock arc now on main); one scan input unbounded; 2 of 21 exceptions match no path (2 of 23 with the lock arc) | top-signoff-1 | a1b6be1 |
+| Top placement, grid, macros, power, DRC (300 windows), LVS | pass | pass | top-signoff-1 | a1b6be1 |
+| Top routing rules | no violation | 1 M4 spacing marker at bank 1 | top-signoff-1 | a1b6be1 |
+| Top static IR drop at the bump feed points (estimate) | at most 2% | 7.7% VDD, 7.7% VSS, 10.9% VDDA | top-signoff-1 | a1b6be1 |
+| Top gate-level simulation | every run | not finished (bench compile) | top-signoff-1 | a1b6be1 |
+| Flat timing, both levels (estimate) | slack not negative | setup -261.0 ps (func, SS), hold -19.2 ps (func, FF), hold -480.7 ps (shift, SS) | top-flat-1 | a1b6be1 |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
@@ -100,37 +118,55 @@ entries is about 6,000 cells. The die grows with it, and with the taller band, t
 410 x 240. Bank figures come from the layout that `make remap_bank-views` built with the scripts of
 commit 32d16d4 (bank-route-5); no bank input has changed since. The top's figures come from the
 scripts of commits a5b8a8d (top-groute-4, top-route-1, top-eco-1) and 65cf331 (top-groute-5,
-top-groute-6, top-route-2), on the routed bank's views.
+top-groute-6, top-route-2, top-eco-2), on the routed bank's views; the first GDS was finished with
+the fixes of commit 25e689a (top-final-1) and signed off by groups, and timed flat, with the
+configuration and constraints of commit a1b6be1 (top-signoff-1, top-flat-1). Main has since taken
+the PLL lock commits, whose effect on that layout the trial in top-signoff-1 gives.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The top's timing after detailed routing (top-route-2): setup misses by 312 ps and hold by 60 ps,
-  with 314 pins over the slew or capacitance limit. The DDR header outputs of bank column 1 run
-  down the channel between banks 1 and 2 on M2 to M6 and reach their pins with up to 1,314 ps of
-  slew, although the output ports carry a 320 ps limit. The scan inputs into bank 3 cross about
-  400 um within their 500 ps budget (-220 ps), which needs a retiming register near the west pins.
-  The DDR resets and the pass-through inputs miss by up to 138 ps, and migration-controller paths
-  carry about 100 ps of clock skew. Hold misses end on the scan-out retiming flops and in the
-  crossbar. Hold repair at global routing stops early in its first round and costs setup in its
-  second (top-groute-6). Then come the ECO, GDS, sign-off in both modes and flat timing (`make
-  flat-timing`, written and seen to fail on two bad cases).
-- CI takes 31 to 58 minutes against an aim of 20, mostly the single-threaded compile of the
+- The top's timing at sign-off (top-signoff-1, signoff/pending): functional setup misses by
+  250 ps at SS, worst in the crossbar FIFO counts, then the DDR resets (-126 ps at the ports), the
+  pass-through inputs and the scan inputs into bank 3; functional hold by 14 ps at FF. The DDR
+  header outputs of bank columns 1 and 2 run down the channels between banks on M2 to M6 and reach
+  their pins with up to 1,171 ps of slew against the 320 ps limit, and the core clock reaches the
+  port registers up to 116 ps from their mean arrival (at most 50 ps). 71 ports are driven or read
+  by logic with no buffer, since the top's flow buffers no port. Flat timing (top-flat-1) adds that
+  the banks' registers see the core clock 33 to 110 ps before the top's, and paths across the banks'
+  edge miss hold by 13 ps at FF. Hold repair at global routing stops early in its first round and
+  costs setup in its second (top-groute-6).
+- Shift mode times the functional paths between clock domains on the one scan clock, with scan
+  enable free, and misses hold there by 481 ps (the AXI tree is much shorter than the core tree),
+  with output hold at 284 ps and removal at the core reset synchronizer at 198 ps. A capture mode
+  of its own, with shift holding scan enable high, is what these call for; it is not written yet.
+- The top's ECO ended with one router marker (top-eco-2), an M4 spacing between a rerouted net and
+  bank 1's obstruction. Rerouting that net alone was stopped after 20 minutes, since the router's
+  first pass visited the whole die and left 8 markers.
+- The layout of top-final-1 was finished by the make rules' commands run by hand, after the fill
+  list, the GDS rule's empty-cell pattern and the clock nets' names were fixed. The fill list sits in
+  a file that every back-end stage reads, and the PLL lock commits change the constraints, so make
+  at this commit rebuilds the top from its floorplan. No whole sign-off run has been made at the top.
+- The top's static IR drop at its bump feed points is 7.7% on VDD and VSS and 10.9% on VDDA
+  against 2% (top-signoff-1): the grid over the band and banks and the PLL's VDDA feed need
+  widening, and more feed points may be needed.
+- The top's gate-level simulation has no result: its bench compile had not finished after 90
+  minutes, and no whole sign-off run has been made at the top.
+- CI takes 31 to 65 minutes against an aim of 20, mostly the single-threaded compile of the
   testbench for the bench and coverage builds.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
   with reasons in bank-mutants-1.
 - The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
   `make brodick_rmc-sources`) have not been used by a sign-off run yet.
-- With the routed bank's Liberty present, the top's early sign-off run fails: the first stage of
-  the PLL lock synchronizer (`u_csr.u_sync_pll_lock.sync_stage[0]_reg/D`) is unconstrained in both
-  modes, because the PLL's lock has no timing arc, and 6 of 21 exceptions match no path on the
-  synthesized netlist, which has no scan chains. CI runs that check without the bank's views,
-  where those items are not judged, and passes. Commits 62c85d1 and 2bb851d (branch
-  `pll-lock-arc`) give lock an arc from `ref_clk` and derate the PLL's one-corner views by 10%.
-  With them, the same early run passes `constrained` and `sdc`, and 4 exceptions, all on scan
-  paths, still match no path on the synthesized netlist. They are not on main yet, since they
-  change the top's constraints and so rebuild the top from its floorplan, and the layout of the
-  current pass was built without them.
+- The first stage of the PLL lock synchronizer (`u_csr.u_sync_pll_lock.sync_stage[0]_reg/D`) was
+  unconstrained at the top's sign-off in both modes (top-signoff-1), because the PLL's lock had no
+  timing arc. Main now carries the two commits of branch `pll-lock-arc`, which give lock an arc
+  from `ref_clk` and derate the PLL's one-corner views by 10%; with them the same layout's
+  constraint check times that stage, and slack is unchanged. Since they change the constraints
+  and the PLL's views, make at this commit rebuilds the top from its floorplan. Still open: the
+  scan input of `axi_rresp[1]_reg` has no bound from `core_clk` in functional mode, and 2 of 23
+  exceptions (core to reference clock, written for scan paths that scan enable held low cuts in
+  functional mode) match no path on the layout.
 - The bank's mutant check now counts mutant 99 only as a run that ran out of time: its
   `counterexamples` run reports errors from cycle 54,169 on but carries on into the retake phase,
   past the command's time limit. The retake phase catches mutant 95 only if the migration
@@ -174,9 +210,10 @@ lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit 65cf331, `.ci/run` passed in 58.4 minutes on a machine busy
-with a top run, and in 64.8 minutes for d098d9e, which is commit ecc6373 with the two PLL lock
-commits (31.4 minutes for d2ed382 on a quieter machine), against an aim of 20. The coverage
+`build/`. Continuous integration passed on commit 5e5ac0b in 63.0 minutes, on a machine busy with
+the top's runs; in a clean clone of commit 65cf331, `.ci/run` passed in 58.4 minutes, and in 64.8
+minutes for d098d9e, which is commit ecc6373 with the two PLL lock commits (31.4 minutes for
+d2ed382 on a quieter machine), against an aim of 20. The coverage
 build and the top's bench build take 30 to 50 minutes each, mostly the single-threaded compile of
 the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
 with bench, mutants (29 of 30 and 17 of 20 caught at d098d9e) and coverage passed.
