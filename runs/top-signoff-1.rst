@@ -105,8 +105,8 @@ Layout, decks and gate-level simulation
 
 The routing check's one marker is the router's last (top-eco-2). The IR-drop check fed each supply
 from the bump feed points of ``signoff/brodick_rmc.sources.toml`` (40 VDD and 40 VSS points on
-M9, two VDDA bumps north of the PLL) at the workload's power, 214 mW on VDD by the solver's sum,
-with each bank counted at the 45.97 mW of its own run; the drop is four to five times the 2% limit.
+M9, two VDDA bumps north of the PLL) at the workload's power, 219.5 mW in all by the power check (205.4 mW of it in the
+macros, each bank counted at the 45.97 mW of its own run, and 14.0 mW in the top's own cells); the drop is four to five times the 2% limit.
 The worst VSS point lies beside the PLL, where the core grid stops at the keep-out, and the VDDA
 drop comes from the PLL's own feed. DRC passed on the 300 windows that the command draws; black
 boxes (the PLL and two SRAM types without a layout) were taken as their LEF pins.

@@ -108,6 +108,7 @@ without it, with the pass-through inputs worst, so it stays off main.
 | Top constrained, exceptions | pass | lock synchronizer unconstrained (timed in a trial with the lock arc now on main); one scan input unbounded; 2 of 21 exceptions match no path (2 of 23 with the lock arc) | top-signoff-1 | a1b6be1 |
 | Top placement, grid, macros, power, DRC (300 windows), LVS | pass | pass | top-signoff-1 | a1b6be1 |
 | Top routing rules | no violation | 1 M4 spacing marker at bank 1 | top-signoff-1 | a1b6be1 |
+| Top power at the workload (estimate) | reported | 219.5 mW, of which 205.4 mW in the banks, SRAMs and PLL | top-signoff-1 | a1b6be1 |
 | Top static IR drop at the bump feed points (estimate) | at most 2% | 7.7% VDD, 7.7% VSS, 10.9% VDDA | top-signoff-1 | a1b6be1 |
 | Top gate-level simulation | every run | not finished (bench compile) | top-signoff-1 | a1b6be1 |
 | Flat timing, both levels (estimate) | slack not negative | setup -261.0 ps (func, SS), hold -19.2 ps (func, FF), hold -480.7 ps (shift, SS) | top-flat-1 | a1b6be1 |
