@@ -57,6 +57,13 @@ Timing
            fail paths: 2 of 21 exceptions match no path in any mode: set_max_delay at constraints/brodick_rmc_func.sdc:128, set_false_path at constraints/brodick_rmc_func.sdc:130
    PASS  sdc          24 of 24 items passed, 1849 s
 
+The worst functional path at SS (``setup.rpt`` of the check) runs from the read pointer of bank 1's
+crossbar FIFO to the count of bank 2's: the core clock reaches the launching register at 725 ps
+and the capturing one at 456 ps, so the tree's skew takes 269 ps from the cycle, and the logic
+between them takes 958 ps over about thirty cells, three of them hold buffers of the ECO. The
+top's registers see the core clock between 507 and 728 ps (top-flat-1), and that spread, more
+than the logic, is what the next pass has to bring down.
+
 Shift-mode hold fails on functional paths between the clock domains: in shift every domain runs on
 ``scan_clk``, scan enable is left free, and the AXI registers' tree is much shorter than the core's (in
 functional mode at SS their clock arrives at 184 ps on average against 598 ps, top-flat-1), so that the register interface's paths into the core domain (``u_csr.core_req_reg`` into its
