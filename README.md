@@ -128,7 +128,8 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 ## Open items
 
 - The top's timing at sign-off (top-signoff-1, signoff/pending): functional setup misses by
-  250 ps at SS, worst in the crossbar FIFO counts, then the DDR resets (-126 ps at the ports), the
+  250 ps at SS, worst in the crossbar FIFO counts, where the core clock reaches the launching
+  register 269 ps after the capturing one (the top's registers spread over 220 ps), then the DDR resets (-126 ps at the ports), the
   pass-through inputs and the scan inputs into bank 3; functional hold by 14 ps at FF. The DDR
   header outputs of bank columns 1 and 2 run down the channels between banks on M2 to M6 and reach
   their pins with up to 1,171 ps of slew against the 320 ps limit, and the core clock reaches the
