@@ -66,12 +66,12 @@ without it, with the pass-through inputs worst, so it stays off main.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 65cf331 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 65cf331 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 65cf331 |
-| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | d098d9e |
-| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | d098d9e |
-| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 65cf331 |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 017e438 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 017e438 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 017e438 |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | 017e438 |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | 017e438 |
+| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 017e438 |
 | Mutants, bank's own draw | at least 85% and 70% | 26 of 30, 18 of 20 (from 21 and 15) | bank-mutants-1 | 8db3448 |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,983 | bank-signoff-4 | 32d16d4 |
 | Bank setup at SS, sign-off extraction (estimate) | slack not negative | +4.7 ps | bank-signoff-4 | 32d16d4 |
@@ -212,8 +212,10 @@ lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
 and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
 synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. Continuous integration passed on commit 5e5ac0b in 63.0 minutes, on a machine busy with
-the top's runs; in a clean clone of commit 65cf331, `.ci/run` passed in 58.4 minutes, and in 64.8
+`build/`. In a clean clone of commit 017e438, `.ci/run` passed in 57.0 minutes on a machine busy
+with the top's sign-off runs, with 29 of 30 and 17 of 20 mutants caught and 98.5% of lines and
+97.7% of branches covered. Continuous integration passed on commit 5e5ac0b in 63.0 minutes; in a
+clean clone of commit 65cf331, `.ci/run` passed in 58.4 minutes, and in 64.8
 minutes for d098d9e, which is commit ecc6373 with the two PLL lock commits (31.4 minutes for
 d2ed382 on a quieter machine), against an aim of 20. The coverage
 build and the top's bench build take 30 to 50 minutes each, mostly the single-threaded compile of
