@@ -174,7 +174,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function ci-coverage ci-layout
 	@echo "ci: done"
 
-ci-layout: ci-flow check-cases ci-early scan-sim-remap_bank scan-sim-cases xstate-sim xstate-cases
+ci-layout: ci-flow check-cases ci-early scan-sim-remap_bank scan-sim-cases xstate-sim xstate-cases scan-data-proof scan-data-proof-cases
 
 .PHONY: ci ci-function ci-coverage ci-layout ci-early
 

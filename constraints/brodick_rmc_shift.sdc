@@ -18,7 +18,23 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Shift selects scan_clk at all three muxes and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
-# Scan enable stays free in shift, so that its tree and both register inputs are timed at the scan clock.
+# Shift holds scan enable high, as the architecture's shift mode sets it, but the constraints leave it free: scan
+# enable also drives the test enable of every clock gate, and held at 1 there it lets the timer pass no clock edge
+# through the gate, which would leave the gated registers without a clock. Its tree is timed at scan_clk here and
+# against the scan port budget in the functional mode.
+
+# With scan enable high, every scan flop loads its scan input, and its data input reaches nothing: its next state
+# is SI wherever SE is 1 (proved from the kit's cell functions by scripts/scan_data_proof.py). The kit's scan flops
+# condition their data-input checks on SE low, but also carry an unconditional hold arc that the timer keeps, so
+# data paths between domains, all on scan_clk here, were judged as hold misses. Drop hold at the data input of
+# each scan flop; scan inputs, enables, resets and every other register keep their checks. Before scan
+# insertion the netlist has no scan flop, and the command is left out.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "lib_pin_name == D"]
+if {[llength $scan_data_pins] > 0} {
+  # Data inputs of scan flops, which scan enable high deselects (see above)
+  set_false_path -hold -to $scan_data_pins
+}
 
 # Port loads and drivers
 set_load 4 [all_outputs]

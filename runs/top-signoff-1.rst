@@ -118,7 +118,15 @@ The worst VSS point lies beside the PLL, where the core grid stops at the keep-o
 drop comes from the PLL's own feed. DRC passed on the 300 windows that the command draws; black
 boxes (the PLL and two SRAM types without a layout) were taken as their LEF pins.
 
-The gate-level simulation group ran with two cores. Its compile of the gate-level bench, whose
-largest file holds the top's netlist as 29 MB of C++, had not finished when the session's runs
-ended, so gatesim has no result. The power check's own workload run on the final netlist, without cell
+The gate-level simulation group ran with two cores (``--only gatesim -j 2 --out
+build/signoff/top_gatesim1``) and passed in 6,453 s: each of the 12 tests passed from seeds 1 to 3
+and from all ones on the synthesized and on the final netlist (24 of 24 items). Most of that time
+went to the single-threaded compile of the final netlist's model, whose largest file holds the top's
+netlist as 29 MB of C++; the runs themselves took one to two seconds each.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 6453 s
+
+The power check's own workload run on the final netlist, without cell
 delays, finished in the layout group after about an hour.

@@ -51,3 +51,26 @@ $(addprefix xstate-case-,$(xstate_cases)): xstate-case-%:
 
 xstate-cases: $(addprefix xstate-case-,$(xstate_cases))
 	@echo "xstate-cases: every bad case failed"
+
+# Prove from the kit's cell functions that a scan flop with scan enable high loads its scan input, the premise
+# of the shift constraints' hold exception at scan flops' data inputs
+scan_data_libs := $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib*)
+
+.PHONY: scan-data-proof scan-data-proof-cases
+
+scan-data-proof:
+	@test -n "$(scan_data_libs)" || { echo "scan-data-proof: FAIL no sequential Liberty files of the kit"; exit 1; }
+	@mkdir -p build
+	@python3 scripts/scan_data_proof.py 'SDFH*' $(scan_data_libs) > build/scan_data_proof.log 2>&1; \
+	  status=$$?; tail -n 1 build/scan_data_proof.log; exit $$status
+
+# The bad case, a scan flop with its select swapped, must fail with a reason
+scan-data-proof-cases:
+	@mkdir -p build
+	@if python3 scripts/scan_data_proof.py 'SDFH*' tests/cases/scan_data_proof_swapped.lib > build/scan_data_proof_case.log 2>&1; then \
+	  echo "scan-data-proof-cases: tests/cases/scan_data_proof_swapped.lib passed but should fail"; exit 1; \
+	elif ! grep -q '^scan-data-proof: FAIL 1 of 1 cells' build/scan_data_proof_case.log; then \
+	  cat build/scan_data_proof_case.log; echo "scan-data-proof-cases: failed without judging the cell"; exit 1; \
+	else \
+	  echo "scan-data-proof-cases: the swapped scan flop failed"; \
+	fi
