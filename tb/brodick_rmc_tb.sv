@@ -3105,31 +3105,139 @@ module brodick_rmc_tb;
       error("the releases under paced traffic did not use both watch slots");
   endtask
 
+  // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
+  // as a function of its own: in one block, every run's tasks were expanded into a single function that took
+  // most of the bench's compile time.
+  bit run_chosen;
+  int run_seed;
+  bit run_seeded;
+
   initial begin
-    int seed;
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+    run_seeded = $value$plusargs("seed=%d", run_seed);
     if ($value$plusargs("period_ns=%f", ref_period_ns))
       $display("reference clock period %0.3f ns", ref_period_ns);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("run %s", test_name);
-    case (test_name)
-      "workload":        run_workload();
-      "latency":         run_latency();
-      "passthrough":     run_passthrough();
-      "migration":       run_migration();
-      "miss":            run_miss();
-      "ecc":             run_ecc();
-      "credits":         run_credits();
-      "reset_core":      run_reset_core();
-      "reset_other":     run_reset_other();
-      "reset_all":       run_reset_all();
-      "axi":             run_axi();
-      "counterexamples": run_counterexamples();
-      default:           error($sformatf("unknown run %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples"})) begin
+      error($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+    run_chosen = 1'b1;
+  end
+
+  // Seed the random numbers of the process that runs the test
+  function automatic void seed_run();
+    if (run_seeded)
+      void'($urandom(run_seed));
+  endfunction
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "workload") begin
+      seed_run();
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "latency") begin
+      seed_run();
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "passthrough") begin
+      seed_run();
+      run_passthrough();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "migration") begin
+      seed_run();
+      run_migration();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "miss") begin
+      seed_run();
+      run_miss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "ecc") begin
+      seed_run();
+      run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "credits") begin
+      seed_run();
+      run_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reset_core") begin
+      seed_run();
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reset_other") begin
+      seed_run();
+      run_reset_other();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "reset_all") begin
+      seed_run();
+      run_reset_all();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "axi") begin
+      seed_run();
+      run_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "counterexamples") begin
+      seed_run();
+      run_counterexamples();
+      finish_run();
+    end
   end
 
 endmodule
