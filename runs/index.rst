@@ -419,6 +419,26 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 210,456 instances
      - top-flat-1.rst
+   * - top-flat-2
+     - both
+     - flat timing of top-final-1, shift mode, with the hold exception at scan flops' data inputs
+     - +662.0 (shift, SS)
+     - 0
+     - -242.7 (shift, SS); -166.3 (shift, FF)
+     - n/a
+     - n/a
+     - 210,456 instances
+     - top-flat-2.rst
+   * - top-clock-1
+     - brodick_rmc
+     - reading of the core clock's arrivals at the top's registers by place, on top-final-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,111 top registers, 507 to 728 ps at SS
+     - top-clock-1.rst
    * - bank-signoff-6
      - remap_bank
      - whole sign-off with a record, on bank route 5: SIGNOFF PASS
