@@ -26,14 +26,14 @@ set_case_analysis 1 [get_ports test_mode]
 # With scan enable high, every scan flop loads its scan input, and its data input reaches nothing: its next state
 # is SI wherever SE is 1 (proved from the kit's cell functions by scripts/scan_data_proof.py). The kit's scan flops
 # condition their data-input checks on SE low, but also carry an unconditional hold arc that the timer keeps, so
-# data paths between domains, all on scan_clk here, were judged as hold misses. Drop hold at the data input of
-# each scan flop; scan inputs, enables, resets and every other register keep their checks. Before scan
-# insertion the netlist has no scan flop, and the command is left out.
+# data paths between domains, all on scan_clk here, were judged as hold misses. Drop hold from registers to the
+# data input of each scan flop; paths from ports keep it, as do scan inputs, enables, resets and every other
+# register. Before scan insertion the netlist has no scan flop, and the command is left out.
 set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
   -filter "lib_pin_name == D"]
 if {[llength $scan_data_pins] > 0} {
   # Data inputs of scan flops, which scan enable high deselects (see above)
-  set_false_path -hold -to $scan_data_pins
+  set_false_path -hold -from [all_registers -clock_pins] -to $scan_data_pins
 }
 
 # Port loads and drivers
