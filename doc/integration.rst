@@ -96,3 +96,11 @@ output, so a chain with an odd number of stages returns its data inverted.
 
 The stage counts come from the stitched databases of run top-place-2d and change with
 each layout. Each run of ``make scan-sim-brodick_rmc`` prints them.
+
+The shift constraints (``constraints/brodick_rmc_shift.sdc``) leave ``scan_en`` free, since held at 1
+through the clock gates' test enable it stops the timer's clock at the gates. They drop hold from
+registers to the data input of each scan flop, which ``scan_en`` at 1 deselects (``make
+scan-data-proof`` proves it from the kit's cell functions); paths from ports keep their checks. No
+capture mode is timed: a capture pulse on ``scan_clk`` with ``scan_en`` at 0 clocks the AXI domain
+some 400 ps before the core domain at this layout, so the data paths between the two would miss
+hold. Capture one domain at a time.

@@ -21,7 +21,8 @@ lint warnings. The bench files include the two packages
 themselves, so the file order does not matter, but the build must run from the project's root.
 You start a run with ``build/tb/obj/Vbrodick_rmc_tb +test=NAME``. ``tb/runs.txt`` lists the
 plusargs of every run. ``+period_ns`` sets the ``ref_clk`` period (10 ns by default), and
-``+seed`` seeds the random choices.
+``+seed`` seeds the random choices. Each run lives in an initial block of its own, which starts once the
+plusargs are read and seeds its own process, so that the simulator builds each run as a function of its own.
 
 Every run must pass from any start state and with any seed. Check a change with
 ``+verilator+seed+1`` to ``+verilator+seed+4`` and with ``+verilator+rand+reset+2`` (random state)

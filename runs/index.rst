@@ -419,6 +419,26 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 210,456 instances
      - top-flat-1.rst
+   * - top-signoff-2
+     - brodick_rmc
+     - first whole sign-off run at the top, on top-final-1: SIGNOFF OPEN, 22 passed
+     - -250.0 (func, SS)
+     - -91,530 (func, SS)
+     - -14.3 (func, FF); -283.6 (shift, SS)
+     - 0
+     - pass (300 windows); 1 router marker
+     - 39,888 placed cells, 59.6%
+     - top-signoff-2.rst
+   * - top-signoff-3
+     - brodick_rmc
+     - whole sign-off run with --record at b02111a, on top-final-1: SIGNOFF OPEN, 22 passed, 7 open and pending
+     - -250.0 (func, SS)
+     - -91,530 (func, SS)
+     - -14.3 (func, FF); -283.6 (shift, SS)
+     - 0
+     - pass (300 windows); 1 router marker
+     - 39,888 placed cells, 59.6%
+     - top-signoff-3.rst
    * - top-flat-2
      - both
      - flat timing of top-final-1, shift mode, with the hold exception at scan flops' data inputs
@@ -439,6 +459,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 6,111 top registers, 507 to 728 ps at SS
      - top-clock-1.rst
+   * - top-tree-1
+     - brodick_rmc
+     - trial: tree builder buffering every 60 um, measured on the global routes without repair
+     - -702.0 (clock stage; main -721.5)
+     - -303,278 (main -202,769)
+     - -84.5
+     - not judged
+     - n/a
+     - core clock at top registers 498 to 751 ps after balancing (main 595 to 803)
+     - top-tree-1.rst
    * - bank-signoff-6
      - remap_bank
      - whole sign-off with a record, on bank route 5: SIGNOFF PASS

@@ -37,24 +37,25 @@ FF on the sign-off extraction, DRC, LVS, equivalence with the synthesized netlis
 crossings, gate-level simulation on both netlists, 46.0 mW with 0.81% of IR drop, 99.5% of lines
 and 98.4% of branches covered, and 26 of 30 and 18 of 20 mutants caught.
 
-The top has routed GDS from its second make run. The sign-off command's timing, logic, layout and
-deck checks have run on it by groups in both modes, and the function checks (design, bench,
-mutants, coverage) run on the RTL in CI; no whole run has been made at the top (top-signoff-1). Its ECO stage (top-eco-2) repaired slew,
-setup and hold on the router's extraction and routed every net again, ending with one router marker
-(an M4 spacing at the edge of bank 1). The finishing stage first stopped on its RVT-only fill list,
-the GDS merge on the free-list SRAM's missing layout, and the sign-off command's netlist reader on
-nets named like instances and ports; each is fixed in the scripts, and the layout was finished by
-the rules' commands run by hand (top-final-1). Sign-off on it passed size, equivalence with the
-synthesized netlist and with the RTL, structure, crossings, placement, grid, macros, power, DRC
-(on the 300 windows that the command draws), LVS, corners, parasitics, the constraint check `sdc`
-and `levels` (the bank's whole run). It failed slack, electrical, clocks, constrained, exceptions,
-routing and IR drop: functional setup misses by 250 ps at SS, shift hold by 481 ps, the DDR header
-outputs reach their pins with up to 1,171 ps of slew, 71 ports have no buffer, the router's last
-marker stands, and the static drop is 7.7% on VDD and VSS and 10.9% on VDDA against 2%. The
-gate-level simulation had not finished compiling when the session's runs ended. Flat timing across
-both levels (top-flat-1) reads -261 ps of setup at SS and -19 ps of hold at FF in functional mode,
-and -481 ps of hold in shift; the bank's registers see the core clock 33 to 110 ps before the
-top's.
+The top has routed GDS from its second make run. Its ECO stage (top-eco-2) repaired slew, setup
+and hold on the router's extraction and routed every net again, ending with one router marker (an
+M4 spacing at the edge of bank 1). The finishing stage first stopped on its RVT-only fill list, the
+GDS merge on the free-list SRAM's missing layout, and the sign-off command's netlist reader on nets
+named like instances and ports; each is fixed in the scripts, and the layout was finished by the
+rules' commands run by hand (top-final-1). A whole sign-off run with `--record` on it
+(top-signoff-3, at commit b02111a) ended SIGNOFF OPEN: 22 checks passed (lock, design, size, equivalence with the
+synthesized netlist and with the RTL, structure, crossings, bench, coverage, mutants, gate-level
+simulation on both netlists, placement, grid, macros, power, DRC on the 300 windows that the
+command draws, LVS, corners, parasitics, the constraint check `sdc`, `levels` and the goals), and
+the seven that failed are all on signoff/pending: slack, clocks, electrical, constrained,
+exceptions, routing and IR drop. Functional setup misses by 250 ps at SS, shift-mode hold by
+283.6 ps at the AXI read outputs, the DDR header outputs reach their pins with up to 1,171 ps
+of slew, 71 ports have no buffer, the router's last marker stands, and the static drop is 7.7% on
+VDD and VSS and 10.9% on VDDA against 2%. Flat timing across both levels reads -261 ps of setup
+at SS and -19 ps of hold at FF in functional mode (top-flat-1) and -243 ps of hold in shift
+(top-flat-2); the bank's registers see the core clock 33 to 110 ps before the top's, and the top's
+own registers see it from 507 to 728 ps, later in the west of the band than in the east
+(top-clock-1).
 
 The north ports are the main open problem of the layout. Their wires reach the band down the 10 um
 channels between banks on M2 to M6, rather than over the banks on M7, because repair puts their
@@ -66,12 +67,12 @@ without it, with the pass-through inputs worst, so it stays off main.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 017e438 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 017e438 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 017e438 |
-| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | 017e438 |
-| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | 017e438 |
-| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 017e438 |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | 5bad8b2 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | 5bad8b2 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | 5bad8b2 |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | 5bad8b2 |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | 5bad8b2 |
+| Line and branch coverage | at least 90% each | 98.5% of lines, 97.7% of branches | `make ci-coverage`, CI in a clean clone | 5bad8b2 |
 | Mutants, bank's own draw | at least 85% and 70% | 26 of 30, 18 of 20 (from 21 and 15) | bank-mutants-1 | 8db3448 |
 | Bank cells after synthesis | planned 24,000 (ceiling 48,000) | 39,983 | bank-signoff-4 | 32d16d4 |
 | Bank setup at SS, sign-off extraction (estimate) | slack not negative | +4.7 ps | bank-signoff-4 | 32d16d4 |
@@ -100,18 +101,24 @@ without it, with the pass-through inputs worst, so it stays off main.
 | Top ECO, make run (estimate) | no router marker | 1 marker (M4 spacing at bank 1) after 64 iterations, 1,361 new cells | top-eco-2 | 65cf331 |
 | Top setup and hold, finishing extraction (estimate) | slack not negative | -250.0 ps setup (TNS -94,365 ps), -14.3 ps hold | top-final-1 | a1b6be1 |
 | Top SLVT share, utilization, channels, PLL keep-out, VDDA (own check) | at most 35%; 12 um; pass | 12.0%; 59.6%; 10.03 um; pass | top-final-1 | a1b6be1 |
-| Top setup at sign-off, functional mode (estimate) | slack not negative | -250.0 ps at SS (1,312 endpoints, 91.5 ns in all), -74.2 ps at TT, -25.3 ps at FF | top-signoff-1 | a1b6be1 |
+| Top setup at sign-off, functional mode (estimate) | slack not negative | -250.0 ps at SS (1,312 endpoints, 91.5 ns in all), -74.2 ps at TT, -25.3 ps at FF | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
 | Top hold at sign-off (estimate) | slack not negative | -14.3 ps at FF (functional), -480.7 ps at SS (shift, 172 endpoints) | top-signoff-1 | a1b6be1 |
-| Top slew and port buffers at sign-off | at most 320 ps; a buffer at each port | 243 pins over at SS, worst 1,171 ps; 71 ports unbuffered | top-signoff-1 | a1b6be1 |
-| Top port registers' clock arrival | within 50 ps of the mean | 115.8 ps at SS | top-signoff-1 | a1b6be1 |
-| Top equivalence, RTL, structure, crossings, LVS, corners, parasitics, sdc, levels | pass | pass | top-signoff-1 | a1b6be1 |
+| Top hold in shift at sign-off, with the hold exception at scan flops' data inputs (estimate) | slack not negative | output hold -283.6 ps at SS (42 AXI read outputs), hold -129.3 ps (8 endpoints, scan enable and one from `rst_n`), removal -198.1 ps at the core reset synchronizer | top-signoff-3 | b02111a |
+| Top slew and port buffers at sign-off | at most 320 ps; a buffer at each port | 243 pins over at SS, worst 1,171 ps; 71 ports unbuffered | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top port registers' clock arrival | within 50 ps of the mean | 115.8 ps at SS | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top equivalence, RTL, structure, crossings, LVS, corners, parasitics, sdc, levels | pass | pass | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
 | Top constrained, exceptions | pass | lock synchronizer unconstrained (timed in a trial with the lock arc now on main); one scan input unbounded; 2 of 21 exceptions match no path (2 of 23 with the lock arc) | top-signoff-1 | a1b6be1 |
-| Top placement, grid, macros, power, DRC (300 windows), LVS | pass | pass | top-signoff-1 | a1b6be1 |
-| Top routing rules | no violation | 1 M4 spacing marker at bank 1 | top-signoff-1 | a1b6be1 |
-| Top power at the workload (estimate) | reported | 219.5 mW, of which 205.4 mW in the banks, SRAMs and PLL | top-signoff-1 | a1b6be1 |
-| Top static IR drop at the bump feed points (estimate) | at most 2% | 7.7% VDD, 7.7% VSS, 10.9% VDDA | top-signoff-1 | a1b6be1 |
-| Top gate-level simulation | every run | not finished (bench compile) | top-signoff-1 | a1b6be1 |
+| Top placement, grid, macros, power, DRC (300 windows), LVS | pass | pass | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top routing rules | no violation | 1 M4 spacing marker at bank 1 | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top power at the workload (estimate) | reported | 219.5 mW, of which 205.4 mW in the banks, SRAMs and PLL | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top static IR drop at the bump feed points (estimate) | at most 2% | 7.7% VDD, 7.7% VSS, 10.9% VDDA | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top gate-level simulation, synthesized and final netlists | every run | 24 of 24 (6,453 s by groups; 929 s in the whole run) | top-signoff-1, top-signoff-3 | a1b6be1, b02111a |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 22 checks passed; slack, clocks, electrical, constrained, exceptions, routing and IR drop open, each on the pending list | top-signoff-3 | b02111a |
+| Top constrained, whole run | pass | the scan input of `axi_rresp[1]_reg` has no bound from `core_clk`; 2 of 24 exceptions match no path | top-signoff-3 | b02111a |
 | Flat timing, both levels (estimate) | slack not negative | setup -261.0 ps (func, SS), hold -19.2 ps (func, FF), hold -480.7 ps (shift, SS) | top-flat-1 | a1b6be1 |
+| Flat timing in shift, with the hold exception at scan flops' data inputs (estimate) | slack not negative | hold -242.7 ps at SS (53 endpoints), -166.3 ps at FF (60 endpoints, before the exception was limited to paths from registers) | top-flat-2 | b02111a, d6cc9a5 |
+| Core clock at the top's registers, finished layout (estimate) | reported; port registers within 50 ps of their mean | 507 to 728 ps at SS, later in the west of the band | top-clock-1 | 853b711 |
+| Proof that scan flops with scan enable high ignore their data input | every SDFH cell of the kit | 36 of 36 | `make scan-data-proof`, CI in a clean clone | 5bad8b2 |
 
 The bank is almost twice the planned size. Its flops sit mostly in the hold buffer, the bank queue
 and the miss entries, which hold full headers, and the hot list at the accepted minimum of 8
@@ -122,12 +129,13 @@ scripts of commits a5b8a8d (top-groute-4, top-route-1, top-eco-1) and 65cf331 (t
 top-groute-6, top-route-2, top-eco-2), on the routed bank's views; the first GDS was finished with
 the fixes of commit 25e689a (top-final-1) and signed off by groups, and timed flat, with the
 configuration and constraints of commit a1b6be1 (top-signoff-1, top-flat-1). Main has since taken
-the PLL lock commits, whose effect on that layout the trial in top-signoff-1 gives.
+the PLL lock commits, whose effect on that layout the trial in top-signoff-1 gives. The whole run
+top-signoff-3 judged the same layout with the constraints, bench and configuration of commit b02111a.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Open items
 
-- The top's timing at sign-off (top-signoff-1, signoff/pending): functional setup misses by
+- The top's timing at sign-off (top-signoff-1 and the whole run top-signoff-3, signoff/pending): functional setup misses by
   250 ps at SS, worst in the crossbar FIFO counts, where the core clock reaches the launching
   register 269 ps after the capturing one (the top's registers spread over 220 ps), then the DDR resets (-126 ps at the ports), the
   pass-through inputs and the scan inputs into bank 3; functional hold by 14 ps at FF. The DDR
@@ -138,37 +146,48 @@ Figures that rest on the SRAMs' typical-only views are estimates.
   the banks' registers see the core clock 33 to 110 ps before the top's, and paths across the banks'
   edge miss hold by 13 ps at FF. Hold repair at global routing stops early in its first round and
   costs setup in its second (top-groute-6).
-- Shift mode times the functional paths between clock domains on the one scan clock, with scan
-  enable free, and misses hold there by 481 ps (the AXI tree is much shorter than the core tree),
-  with output hold at 284 ps and removal at the core reset synchronizer at 198 ps. A capture mode
-  of its own, with shift holding scan enable high, is what these call for; it is not written yet.
+- The top's clock tree is not yet the trunk that the architecture describes. The tree builder roots
+  its tree at the centre of its sinks, 220 um from the clock multiplexer, and the tree stage's own
+  repair of long clock nets after the build puts buffers on some branches and not on their
+  siblings; the core clock reaches the top's registers from 507 to 728 ps, later in the west of the
+  band than in the east (top-clock-1). A trial that lets the tree builder buffer every 60 um narrowed the ungated
+  tree's spread on the global routes from 341 to 210 ps, but after the clock stage's balancing it
+  spread over 253 ps against main's 208, with worse setup (top-tree-1, branch
+  `tree-spacing-trial`). The clock stage's own constraint check, run in the session that balanced
+  the tree, reported 2,347 unclocked clock pins there that a fresh session did not find.
+- Shift mode: the architecture holds scan enable high, but the constraints leave it free, since
+  held at 1 through the clock gates' test enable it leaves their registers without a clock in the
+  timer. Hold from registers to the data inputs of scan flops is dropped instead, with a proof from
+  the kit's cell functions (`make scan-data-proof`); it had missed by 481 ps on data paths between
+  domains, all on the one scan clock (top-signoff-1). What remains (top-signoff-3): output hold at
+  the AXI read outputs, whose registers the short AXI tree clocks some 420 ps before the scan
+  clock's mean arrival, hold from `scan_en` to the scan enable pins of late core registers and from
+  `rst_n` into one crossbar count, and removal at the core reset synchronizer, which test mode bypasses. No capture mode is timed:
+  with scan enable low on the one scan clock, the data paths between domains would miss hold as in
+  top-signoff-1, so capture across domains needs a scan clock balanced across the domains or a
+  capture procedure that keeps them apart.
 - The top's ECO ended with one router marker (top-eco-2), an M4 spacing between a rerouted net and
   bank 1's obstruction. Rerouting that net alone was stopped after 20 minutes, since the router's
   first pass visited the whole die and left 8 markers.
 - The layout of top-final-1 was finished by the make rules' commands run by hand, after the fill
   list, the GDS rule's empty-cell pattern and the clock nets' names were fixed. The fill list sits in
   a file that every back-end stage reads, and the PLL lock commits change the constraints, so make
-  at this commit rebuilds the top from its floorplan. No whole sign-off run has been made at the top.
+  at this commit rebuilds the top from its floorplan; `make signoff` has not run from a clean
+  checkout to the top's GDS.
 - The top's static IR drop at its bump feed points is 7.7% on VDD and VSS and 10.9% on VDDA
-  against 2% (top-signoff-1): the grid over the band and banks and the PLL's VDDA feed need
+  against 2% (top-signoff-1, top-signoff-3): the grid over the band and banks and the PLL's VDDA feed need
   widening, and more feed points may be needed.
-- The top's gate-level simulation has no result: its bench compile had not finished after 90
-  minutes, and no whole sign-off run has been made at the top.
-- CI takes 31 to 65 minutes against an aim of 20, mostly the single-threaded compile of the
-  testbench for the bench and coverage builds.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports,
   with reasons in bank-mutants-1.
-- The bump feed points for the top's IR-drop check (signoff/brodick_rmc.sources.toml, written by
-  `make brodick_rmc-sources`) have not been used by a sign-off run yet.
 - The first stage of the PLL lock synchronizer (`u_csr.u_sync_pll_lock.sync_stage[0]_reg/D`) was
   unconstrained at the top's sign-off in both modes (top-signoff-1), because the PLL's lock had no
   timing arc. Main now carries the two commits of branch `pll-lock-arc`, which give lock an arc
   from `ref_clk` and derate the PLL's one-corner views by 10%; with them the same layout's
   constraint check times that stage, and slack is unchanged. Since they change the constraints
   and the PLL's views, make at this commit rebuilds the top from its floorplan. Still open: the
-  scan input of `axi_rresp[1]_reg` has no bound from `core_clk` in functional mode, and 2 of 23
+  scan input of `axi_rresp[1]_reg` has no bound from `core_clk` in functional mode, and 2 of 24
   exceptions (core to reference clock, written for scan paths that scan enable held low cuts in
-  functional mode) match no path on the layout.
+  functional mode) match no path on the layout (top-signoff-3).
 - The bank's mutant check now counts mutant 99 only as a run that ran out of time: its
   `counterexamples` run reports errors from cycle 54,169 on but carries on into the retake phase,
   past the command's time limit. The retake phase catches mutant 95 only if the migration
@@ -210,14 +229,13 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 `make ci` runs `signoff run` with lock, design, bench and mutants at the top, coverage at the top,
 lock and design at the bank, the bank flow through scan stitching
 with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
-and the reset simulation with their bad cases, and `signoff run --early` on the placed bank and the
-synthesized top. Stages are redone when the content of their inputs changes. Outputs go to
-`build/`. In a clean clone of commit 017e438, `.ci/run` passed in 57.0 minutes on a machine busy
-with the top's sign-off runs, with 29 of 30 and 17 of 20 mutants caught and 98.5% of lines and
-97.7% of branches covered. Continuous integration passed on commit 5e5ac0b in 63.0 minutes; in a
-clean clone of commit 65cf331, `.ci/run` passed in 58.4 minutes, and in 64.8
-minutes for d098d9e, which is commit ecc6373 with the two PLL lock commits (31.4 minutes for
-d2ed382 on a quieter machine), against an aim of 20. The coverage
-build and the top's bench build take 30 to 50 minutes each, mostly the single-threaded compile of
-the testbench, and run side by side. The top ends SIGNOFF PARTIAL,
-with bench, mutants (29 of 30 and 17 of 20 caught at d098d9e) and coverage passed.
+and the reset simulation with their bad cases, the proof that the kit's scan flops ignore their
+data input with scan enable high (`make scan-data-proof`) with its bad case, and `signoff run
+--early` on the placed bank and the synthesized top. Stages are redone when the content of their
+inputs changes. Outputs go to `build/`. In a clean clone of commit 5bad8b2, `.ci/run` passed in
+18.4 minutes, against an aim of 20, on a machine that also ran the top's whole sign-off run: 29 of
+30 and 17 of 20 mutants caught, 98.5% of lines and 97.7% of branches covered, and the bench's
+figures as before. Until that commit the bench compiled every run into one function of some
+400,000 lines of C++, which took about 50 minutes of each bench, coverage and gate-level build, and
+CI took 31 to 65 minutes (57.0 minutes for 017e438). The top ends SIGNOFF PARTIAL in CI, with
+bench, mutants and coverage passed.
