@@ -232,10 +232,10 @@ with its floorplan and scan check and the check's bad cases, the scan shift simu
 and the reset simulation with their bad cases, the proof that the kit's scan flops ignore their
 data input with scan enable high (`make scan-data-proof`) with its bad case, and `signoff run
 --early` on the placed bank and the synthesized top. Stages are redone when the content of their
-inputs changes. Outputs go to `build/`. In a clean clone of commit 5bad8b2, `.ci/run` passed in
-18.4 minutes, against an aim of 20, on a machine that also ran the top's whole sign-off run: 29 of
-30 and 17 of 20 mutants caught, 98.5% of lines and 97.7% of branches covered, and the bench's
-figures as before. Until that commit the bench compiled every run into one function of some
+inputs changes. Outputs go to `build/`. In a clean clone of commit 8d2feb6, `.ci/run` passed in
+13.7 minutes, against an aim of 20: 29 of 30 and 17 of 20 mutants caught, 98.5% of lines and 97.7%
+of branches covered, and the bench's figures as before (18.4 minutes for commit 5bad8b2, on a
+machine that also ran the top's whole sign-off run). Until that commit the bench compiled every run into one function of some
 400,000 lines of C++, which took about 50 minutes of each bench, coverage and gate-level build, and
 CI took 31 to 65 minutes (57.0 minutes for 017e438). The top ends SIGNOFF PARTIAL in CI, with
 bench, mutants and coverage passed.
