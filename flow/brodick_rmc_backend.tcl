@@ -82,7 +82,17 @@ set eco_setup_margin 5
 # Global routing therefore runs up to M8 with M8's capacity taken away, and detailed routing stops at M7.
 # The horizontal layers keep more of their tracks, since the band's traffic passes the staging SRAMs on M6 alone.
 set groute_max_layer M8
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25 M8 1.0}
+#
+# The global router also halves a layer's capacity wherever a macro obstructs the layer below, if the layer's default
+# via is nearly as wide as its pitch (a transition layer, so that fat vias find room). V6 covers 54 nm of M7's 64 nm
+# pitch, so M7 over the banks' M6 obstruction kept 4 of its 9 tracks a gcell (with no grid and no reserve, 462 of
+# 592 empty gcells across the row at y = 200 um had lost 5 tracks, and none in the band had). After the 25% reserve,
+# 3 were left for the north wires, whose pins stand up to 7 a micron over the banks, and most of those wires went
+# round the banks below M7 (250 of 435 inputs in top-groute-13). The detailed router has no such rule. M7 therefore
+# gets half as much again everywhere, and the groute hook takes half of that away outside the banks, which leaves
+# about three quarters of M7's tracks to global routing both over the banks and elsewhere.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 -0.5 M8 1.0}
+set m7_outside_banks_adjustment 0.5
 
 # Finishing
 #
