@@ -67,6 +67,8 @@ set scan_out_retiming {scan_out*_reg}
 
 # Port buffers. The north ports' wires over the bank row are driven by the stronger cell at both ends.
 set port_buffer_cell BUFx4f_ASAP7_75t_R
+# Clock inputs that buffer_ports leaves alone and that meet more than a clock multiplexer at their pin
+set unbuffered_clock_ports {ref_clk}
 set long_wire_buffer_cell BUFx12f_ASAP7_75t_R
 
 # ECO on the routed layout.

@@ -217,6 +217,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "tree: $port_buffers port buffers stood at their pins"
 
+# buffer_ports passes clock inputs by, so ref_clk met the PLL and the reference registers straight from its pin
+# (top-signoff-4). It gets a port buffer at its pin like every other port. The PLL's reference input and the
+# reference tree both hang on the buffer, so that the divider and enable registers keep their timing to the PLL.
+foreach port $unbuffered_clock_ports {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name ${port}_port_buffer
+  puts "tree: $port buffered at its pin"
+}
+
 # Carry each north port between the band and its pin buffer on one wire over the row.
 # The wire is driven by a strong buffer at either end and kept out of repair, which would split it into the
 # channels again. The placement estimate takes the platform's average wire resistance (32 ohm/um) for it, where M7
