@@ -69,6 +69,12 @@ set scan_out_retiming {scan_out*_reg}
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 # Clock inputs that buffer_ports leaves alone and that meet more than a clock multiplexer at their pin
 set unbuffered_clock_ports {ref_clk}
+
+# Reference tree's delay line, so that the scan clock reaches its registers nearer the core registers in shift. A BUFx2
+# on its neighbour's input takes about 30 ps at SS, so eight bring the reference registers about 240 ps later.
+set ref_clock_mux_cell u_clock_reset.u_ref_clock_mux.u_mux
+set ref_tree_delay_cell BUFx2_ASAP7_75t_R
+set ref_tree_delay_buffers 8
 set long_wire_buffer_cell BUFx12f_ASAP7_75t_R
 
 # ECO on the routed layout.
