@@ -28,6 +28,94 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Split the leaves whose registers lie in groups far apart. The tree builder put an AXI port register at the west
+# edge and five CSR registers 115 um east of it on one leaf of the AXI tree, and the far ones saw 84 ps of clock
+# slew at TT (top-signoff-4, at most 60 ps); the leaf's wire was too short for the long-wire repair below. Registers
+# join a group when they stand within the clustering diameter of one of its members. The group nearest the leaf
+# buffer stays on it, and each other group gets a buffer of the same cell at its centre, fed from the leaf buffer's
+# input net, so that it keeps the leaf's depth.
+proc register_groups {iterms reach} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [[$member getInst] getLocation] mx my
+        if {abs($mx - $x) + abs($my - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [linsert $rest end [linsert $joined end $iterm]]
+  }
+  return $groups
+}
+set reach [ord::microns_to_dbu $clock_cluster_diameter]
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {[string match trunk_buffer_* [[$driver getInst] getName]]} continue
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 2} continue
+  set groups [register_groups $registers $reach]
+  if {[llength $groups] < 2} continue
+  # Keep the group with the register nearest the leaf buffer
+  lassign [[$driver getInst] getLocation] dx dy
+  set best ""
+  foreach group $groups {
+    foreach member $group {
+      lassign [[$member getInst] getLocation] mx my
+      set distance [expr {abs($mx - $dx) + abs($my - $dy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set kept $group
+      }
+    }
+  }
+  set feed [[[$driver getInst] findITerm A] getNet]
+  foreach group $groups {
+    if {$group eq $kept} continue
+    set sx 0
+    set sy 0
+    foreach member $group {
+      lassign [[$member getInst] getLocation] mx my
+      incr sx $mx
+      incr sy $my
+    }
+    set name leaf_split_$split_buffers
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $group_net
+    foreach member $group {
+      $member disconnect
+      $member connect $group_net
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_buffers
+  }
+}
+detailed_placement
+puts "tree: $split_buffers register groups taken off leaves that reached them from afar"
+
 # Buffer every clock net longer than 60 um before the branches are balanced. The tree builder leaves its upper nets
 # unbuffered between branch points: its root net ran 467 um in the global routes, and the wire ahead of one
 # first-level buffer took 250 ps at FF, where placement had estimated a fraction of that (top-groute-3).
