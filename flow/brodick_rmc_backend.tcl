@@ -92,15 +92,17 @@ set eco_setup_margin 5
 set groute_max_layer M8
 #
 # The global router also halves a layer's capacity wherever a macro obstructs the layer below, if the layer's default
-# via is nearly as wide as its pitch (a transition layer, so that fat vias find room). V6 covers 54 nm of M7's 64 nm
-# pitch, so M7 over the banks' M6 obstruction kept 4 of its 9 tracks a gcell (with no grid and no reserve, 462 of
-# 592 empty gcells across the row at y = 200 um had lost 5 tracks, and none in the band had). After the 25% reserve,
-# 3 were left for the north wires, whose pins stand up to 7 a micron over the banks, and most of those wires went
-# round the banks below M7 (250 of 435 inputs in top-groute-13). The detailed router has no such rule. M7 therefore
-# gets half as much again everywhere, and the groute hook takes half of that away outside the banks, which leaves
-# about three quarters of M7's tracks to global routing both over the banks and elsewhere.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 -0.5 M8 1.0}
-set m7_outside_banks_adjustment 0.5
+# via covers more than 0.8 of its track pitch (a transition layer, so that fat vias find room). V7's 54 nm on M7's
+# 64 nm tracks makes M7 one, so over the banks' M6 obstruction M7 kept 4 of its 9 tracks a gcell (with no grid and no
+# reserve, 462 of 592 empty gcells across the row at y = 200 um had lost 5 tracks, and none in the band had). After
+# the 25% reserve, 3 were left for the north wires, whose pins stand up to 7 a micron over the banks, and most of those
+# wires went round the banks below M7 (250 of 435 inputs in top-groute-13). The detailed router has no such rule, and
+# V7 is a plain via. The global routing stage therefore counts M7 on tracks 70 nm apart while it routes (54/70 is
+# under 0.8), which leaves 8 tracks a gcell over the banks and elsewhere, and puts the 64 nm tracks back at once.
+# A region adjustment outside the banks was tried first: on M7 it raised capacity instead (derated resources
+# 9.6 million against 2.4 million, with 255 tracks in some gcells of the region's edge row).
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.25 M8 1.0}
+set groute_m7_track_step_um 0.070
 
 # Finishing
 #

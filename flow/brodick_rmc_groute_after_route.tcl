@@ -10,6 +10,18 @@
 # global routes: the taps at the latest tap's mean, each bank at the registers' mean less its insertion delay, and
 # core_clk_out at the port registers' mean. A tap or way that is late loses padding buffers that stand at its pin.
 
+
+# Put M7's own tracks back, which the groute_before_global_route hook widened for the global router's capacities
+set m7 [[ord::get_db_tech] findLayer M7]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m7]
+set m7_grid [odb::dbTrackGrid_create [ord::get_db_block] $m7]
+foreach pattern $::m7_patterns_x {
+  $m7_grid addGridPatternX {*}$pattern
+}
+foreach pattern $::m7_patterns_y {
+  $m7_grid addGridPatternY {*}$pattern
+}
+puts "groute: M7 tracks [lindex $::m7_patterns_x 0 2] nm apart again"
 source [file dirname [info script]]/brodick_rmc_tree_trunk.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

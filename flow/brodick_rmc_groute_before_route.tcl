@@ -43,23 +43,3 @@ foreach {left right} $edges {
 }
 puts "groute: M2 to M6 closed to 10% in the channels and side margins north of the row"
 
-# Take back on M7 outside the banks the capacity that the layer adjustment added for the banks' transition rule
-# (see the backend settings): in the band and the channel under the row, in the channels and side margins beside
-# the banks, and in the margin north of them. The regions reach the banks' edges, so that no gcell there keeps the
-# added capacity.
-set die [$block getDieArea]
-set row_south [[lindex $bank_boxes 0] yMin]
-set row_north [[lindex $bank_boxes 0] yMax]
-set m7_regions [list \
-  [list [$die xMin] [$die yMin] [$die xMax] $row_south] \
-  [list [$die xMin] $row_north [$die xMax] [$die yMax]]]
-foreach {left right} $edges {
-  if {$right > $left} {
-    lappend m7_regions [list $left $row_south $right $row_north]
-  }
-}
-foreach region $m7_regions {
-  set_global_routing_region_adjustment [lmap value $region {ord::dbu_to_microns $value}] -layer M7 \
-    -adjustment $m7_outside_banks_adjustment
-}
-puts "groute: M7 adjusted by $m7_outside_banks_adjustment in [llength $m7_regions] regions outside the banks"

@@ -28,6 +28,7 @@ run_hook groute_before_route
 
 # Route every net
 pin_access
+run_hook groute_before_global_route
 global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
 puts "groute: global_route done"
 run_hook groute_after_route
