@@ -21,9 +21,9 @@ rtl_brodick_rmc := $(packages_common) $(packages_bank) $(packages_top) $(modules
 # Stage inputs by level
 sdc_library := /opt/signoff/sdc.tcl
 synth_inputs = flow/synth.tcl flow/$(1).tcl $(rtl_$(1))
-floorplan_inputs = flow/platform.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
+floorplan_inputs = flow/platform.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins_$(1).tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 pdn_inputs = flow/platform.tcl flow/pdn.tcl flow/pdn_$(1).tcl $(wildcard flow/pdn_$(1)_*.tcl) flow/$(1).tcl
-place_inputs = flow/platform.tcl flow/place.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
+place_inputs = flow/platform.tcl flow/place.tcl flow/pins_$(1).tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 scan_inputs = flow/platform.tcl flow/scan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 shift_inputs = flow/platform.tcl flow/shift.tcl flow/$(1).tcl constraints/$(1)_shift.sdc $(sdc_library)
 abstract_inputs = flow/platform.tcl flow/abstract.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
