@@ -357,16 +357,22 @@ foreach iterm [$root_net getITerms] {
     lappend sinks $iterm
   }
 }
+# The columns and the trunk's row follow the band's registers. The scan-out retiming flops stand at their pins on
+# the west edge; counted, they stretched the first column to the die's edge and moved every tap (top-groute-14).
+# They hang on the first column's tap like any register west of it.
 set sum_y 0
 set sink_x {}
+set box_sinks 0
 foreach iterm $sinks {
+  if {[lsearch -exact $retiming [$iterm getInst]] >= 0} continue
+  incr box_sinks
   lassign [inst_centre [$iterm getInst]] x y
   set sum_y [expr {$sum_y + $y}]
   lappend sink_x $x
 }
 set x_min [tcl::mathfunc::min {*}$sink_x]
 set x_max [tcl::mathfunc::max {*}$sink_x]
-set trunk_y [expr {$sum_y / [llength $sinks]}]
+set trunk_y [expr {$sum_y / $box_sinks}]
 
 # Keep the trunk's row clear of the macros in the band. At the sinks' mean it ran along the staging SRAMs' north
 # edge, whose obstruction takes M1 to M4, and the router took its spans around them on M5 (a 96 um span took
