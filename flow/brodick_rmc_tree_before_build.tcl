@@ -1,5 +1,66 @@
 # Brodick-RMC top, tree stage (hook tree_before_build)
 
+# Spread the north pins evenly over their ranges of the pin plan, on the M7 tracks that the supply straps leave free.
+# The pin placer packs each range's pins together near their logic, up to 63 pins in 8 um, more than the M7 tracks
+# over a bank carry there, and global routing took 250 of the 435 wires between pin and band buffer round the
+# banks on M2 to M4 instead (fab_in_data to the pass-through -97 ps, top-groute-13). The pins move before the port
+# wires below are built to them.
+source [file join [file dirname [info script]] pins_brodick_rmc.tcl]
+set tech_m7 [[ord::get_db_tech] findLayer $pin_ver_layer]
+set pin_width [$tech_m7 getWidth]
+set pin_depth [ord::microns_to_dbu 0.069]
+set die_top [[$block getDieArea] yMax]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] ne $tech_m7 || [$sbox yMax] < $die_top - $pin_depth} continue
+      lappend straps [list [expr {[$sbox xMin] - [$tech_m7 getSpacing]}] [expr {[$sbox xMax] + [$tech_m7 getSpacing]}]]
+    }
+  }
+}
+set tracks [[$block findTrackGrid $tech_m7] getGridX]
+set spread 0
+foreach {region patterns} $pin_plan {
+  if {![regexp {^top:([0-9.]+)-([0-9.]+)$} $region -> west east]} continue
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  set free {}
+  foreach x $tracks {
+    if {$x - $pin_width / 2 < [ord::microns_to_dbu $west] || $x + $pin_width / 2 > [ord::microns_to_dbu $east]} continue
+    set clear 1
+    foreach strap $straps {
+      if {$x + $pin_width / 2 > [lindex $strap 0] && $x - $pin_width / 2 < [lindex $strap 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $x
+    }
+  }
+  if {[llength $free] < 2 * [llength $names]} {
+    error "tree: [llength $free] free M7 tracks for [llength $names] pins in $region"
+  }
+  set index 0
+  foreach name [lsort -dictionary $names] {
+    set x [lindex $free [expr {int(($index + 0.5) * [llength $free] / [llength $names])}]]
+    place_pin -pin_name $name -layer $pin_ver_layer -pin_size [list [ord::dbu_to_microns $pin_width] 0.069] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$die_top - $pin_depth / 2}]]]
+    incr index
+    incr spread
+  }
+}
+puts "tree: $spread north pins spread over their ranges"
+
 # Keep every clock sink in the band and the channel under the bank row.
 # Timing-driven placement drew about 40 registers of the migration return port (ret_copy_data) up the middle channel
 # towards the mig_* pins, as far as 289 um, beside the soft blockage over the bank row. The tree builder centres

@@ -3,9 +3,14 @@
 # Find the bank columns in um
 set block [ord::get_db_block]
 set columns {}
-foreach name [instances_of $bank_master] {
-  set box [[$block findInst $name] getBBox]
-  lappend columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+set pll_box ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    lappend columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  } elseif {[[$inst getMaster] getName] eq $pll_master} {
+    set pll_box $box
+  }
 }
 set columns [lsort -real -index 0 $columns]
 lassign [lindex $columns 0] bank0_west bank0_east
@@ -17,7 +22,6 @@ set die_east [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_north [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 # Find the PLL keep-out's north and east edges
-set pll_box [[$block findInst [lindex [instances_of $pll_master] 0]] getBBox]
 set keep_out_east [expr {[ord::dbu_to_microns [$pll_box xMax]] + $pll_keep_out}]
 set keep_out_north [expr {[ord::dbu_to_microns [$pll_box yMax]] + $pll_keep_out}]
 
