@@ -4,7 +4,7 @@
 # inputs of that stage alone.
 
 backend_common = flow/corners.tcl flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard flow/$(1)_hooks.tcl)
-tree_inputs = $(backend_common) $(wildcard flow/$(1)_tree_*.tcl) flow/tree.tcl constraints/$(1)_func.sdc $(sdc_library)
+tree_inputs = $(backend_common) $(wildcard flow/$(1)_tree_*.tcl) flow/pins_$(1).tcl flow/tree.tcl constraints/$(1)_func.sdc $(sdc_library)
 cts_inputs = $(backend_common) $(wildcard flow/$(1)_cts_*.tcl) flow/cts.tcl constraints/$(1)_func.sdc $(sdc_library)
 groute_inputs = $(backend_common) $(wildcard flow/$(1)_groute_*.tcl) flow/groute.tcl constraints/$(1)_func.sdc $(sdc_library)
 route_inputs = $(backend_common) $(wildcard flow/$(1)_route_*.tcl) flow/route.tcl
