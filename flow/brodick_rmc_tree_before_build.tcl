@@ -191,8 +191,29 @@ foreach inst $retiming {
     error "tree: no port for [$inst getName]"
   }
   set box [$port getBBox]
-  $inst setLocation [$core xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setLocation [$core xMin] $pin_y
   $inst setPlacementStatus PLACED
+  # The cells between the flop and its port follow it: the flop has only an inverted output, and the inverter after
+  # it, left where placement put it near the bank, took the wire out and back again (scan_out[13] -402 ps on the
+  # global routes of top-groute-15)
+  set net [[$inst findITerm QN] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] != 1} {
+      error "tree: [$net getName] from [$inst getName] has [llength $loads] loads on its way to [$port getName]"
+    }
+    set cell [[lindex $loads 0] getInst]
+    $cell setLocation [$core xMin] $pin_y
+    $cell setPlacementStatus PLACED
+    set output ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+  }
 }
 
 # The retiming flops stay unlocked, since repair upsizes them, and a locked flop that grows overlaps its neighbour
