@@ -338,6 +338,20 @@ registers' mean arrival.
      - ``scan_clk`` (``shift`` mode)
      - 30 ps, 10 ps
 
+``ref_clk`` meets a buffer at its pin, which drives the PLL's reference input and the reference
+clock mux. Behind the AXI and reference muxes each tree starts with a line of BUFx2, about 27 ps
+each at SS. In shift the scan clock reaches all three trees through their muxes, and without the
+lines it reached the PLL's divider and enable registers 545 ps ahead of the port registers' mean on
+the core trunk (top-signoff-4), and the AXI registers about 645 ps ahead on the global routes of
+top-groute-17, against the 500 ps that the clocks check allows. The tree stage lays 28 and 24
+buffers, and the global routing stage sizes each line again on the global routes, so that each
+tree's registers sit as far behind their mux as the core registers sit behind theirs (about 765 ps
+in top-groute-17, which took 26 buffers on the reference line). In functional mode the AXI and
+reference port budgets are taken at their own trees' mean arrival, the domains meet only through
+synchronizers and handshakes bounded without clock latency, and the PLL samples the divider and
+enable at its reference pin ahead of the line, where a later launch only adds hold margin against
+a 10 ns period.
+
 Crossings use two-flop synchronizers or a request and acknowledge handshake with held data, each
 bounded by a 1.0 ns maximum delay without clock latency and with no hold check. The PLL's divider
 and enable are registered in the reference domain with a synchronous reset only, so that the PLL's
@@ -373,7 +387,10 @@ a bank port see the same arrival. The insertion delay is taken midway between th
 longest clock path of the bank's slow view (195.3 and 252.0 ps, so 223.7 ps). ``core_clk_out`` is fed
 in the same way and leaves at the port registers' mean arrival, through buffers alone, so that the
 timer keeps its path from ``core_clk``. The SRAM clock pins hang on the nearest leaf buffer of the
-register tree.
+register tree. Where a leaf of any tree clocks registers in groups further apart than the tree
+builder's clustering diameter of 30 um, each group away from the leaf buffer gets a buffer of its
+own at its centre, on the leaf buffer's input net, so that it keeps the leaf's depth. One AXI leaf
+had reached CSR registers 115 um away with 84 ps of clock slew at TT (top-signoff-4, at most 60).
 
 The tree stage measures all of this with placement parasitics, which model every clock wire on M5.
 On the global routes the clock nets take longer paths and more vias, and the taps' registers spread
@@ -535,6 +552,16 @@ second in the bottom rows at the ``fab_out`` pins. The ``fab_in`` wires cross ba
 on M7 between a pin buffer and a band buffer, as the other north ports do, and the full cycle
 between the stages runs down the band. Over a bank no horizontal layer is free below M8, which
 carries power, so a north port's wire must leave its pin southwards.
+
+M7 must therefore keep its tracks over the banks in global routing as well. The global router halves
+a layer's capacity wherever a macro obstructs the layer below, if the layer's default via covers
+more than 0.8 of its track pitch, so that fat vias find room. V7 covers 54 nm of M7's 64 nm
+tracks, so M7 counted 4 of its 9 tracks a gcell over the banks, 3 after the 25% reserve, and the
+north wires, whose pins stand up to seven a micron over a bank, went round the banks on M2 to M5
+(250 of 435 inputs in top-groute-13). V7 is a plain via and the detailed router has no such rule,
+so the global routing stage counts M7 on tracks 70 nm apart while it routes and puts the 64 nm
+tracks back before anything else reads them. M7 then counts 8 tracks a gcell over the banks and
+elsewhere.
 
 The bank outline follows from 54% utilization, counted as standard cells and taps plus macros over
 the core area. The four ways take 4 x 702 um2 and the two register files 2 x 281 um2, 3,371 um2 in

@@ -70,11 +70,15 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R
 # Clock inputs that buffer_ports leaves alone and that meet more than a clock multiplexer at their pin
 set unbuffered_clock_ports {ref_clk}
 
-# Reference tree's delay line, so that the scan clock reaches its registers nearer the core registers in shift. A BUFx2
-# on its neighbour's input takes about 30 ps at SS, so eight bring the reference registers about 240 ps later.
-set ref_clock_mux_cell u_clock_reset.u_ref_clock_mux.u_mux
-set ref_tree_delay_cell BUFx2_ASAP7_75t_R
-set ref_tree_delay_buffers 8
+# Delay lines behind the AXI and reference clock multiplexers, so that in shift the scan clock reaches their registers
+# near the core registers' mean: multiplexer, buffer name and the tree stage's count. A BUFx2 on its neighbour's input
+# takes about 27 ps at SS. The global routing stage sizes the lines again on the global routes, where the core tree
+# sits about 765 ps behind its multiplexer (top-groute-17) and the reference tree needed 26 buffers to match it.
+set shift_delay_cell BUFx2_ASAP7_75t_R
+set shift_delay_lines {
+  u_clock_reset.u_axi_clock_mux.u_mux axi_tree_delay 28
+  u_clock_reset.u_ref_clock_mux.u_mux ref_tree_delay 24
+}
 set long_wire_buffer_cell BUFx12f_ASAP7_75t_R
 
 # ECO on the routed layout.

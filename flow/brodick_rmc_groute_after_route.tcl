@@ -200,6 +200,79 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_balance "balance pass $pass"
 }
 
+# Size the AXI and reference trees' delay lines on the global routes, so that each tree's registers sit as far
+# behind its multiplexer as the core registers sit behind theirs: in shift all three take the scan clock at their
+# multiplexers. Buffers join or leave a line at its end, beside the multiplexer.
+set core_mux [$block findInst [lindex $clock_root_pin 0]]
+proc tree_insertion {mux} {
+  set registers [registers_below [[[lindex [delay_line $mux] end] findITerm Y] getNet]]
+  return [expr {[mean_arrival $registers] - [arrival [$mux getName]/Y]}]
+}
+proc core_insertion {} {
+  return [expr {[mean_arrival $::all_registers] - [arrival [$::core_mux getName]/Y]}]
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  set changes {}
+  foreach {mux_cell line_name line_buffers} $shift_delay_lines {
+    set mux [$block findInst $mux_cell]
+    set line [delay_line $mux]
+    set step [expr {([arrival [[lindex $line end] getName]/Y] - [arrival $mux_cell/Y]) / [llength $line]}]
+    set delta [expr {int(round(([core_insertion] - [tree_insertion $mux]) / $step))}]
+    set delta [expr {max($delta, 1 - [llength $line])}]
+    lassign [$mux getLocation] line_x line_y
+    for {set k 0} {$k < $delta} {incr k} {
+      set output [[[lindex [delay_line $mux] end] findITerm Y] getNet]
+      set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $shift_delay_cell] ${line_name}_g${pass}_$k]
+      set net [odb::dbNet_create $block ${line_name}_g${pass}_${k}_out]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $output
+      [$cell findITerm Y] connect $net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $cell setLocation $line_x $line_y
+      $cell setPlacementStatus PLACED
+    }
+    for {set k 0} {$k > $delta} {incr k -1} {
+      set last [lindex [delay_line $mux] end]
+      set input [[$last findITerm A] getNet]
+      set output [[$last findITerm Y] getNet]
+      set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      odb::dbInst_destroy $last
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+    }
+    lappend changes [format "%s %+d (%.1f ps a buffer)" $line_name $delta $step]
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_lines.rpt
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  estimate_parasitics -global_routing
+  set insertions [lmap {mux_cell line_name line_buffers} $shift_delay_lines {
+    format "%s %d buffers, %.1f ps" $line_name [llength [delay_line [$block findInst $mux_cell]]] [tree_insertion [$block findInst $mux_cell]]
+  }]
+  puts [format "groute: delay lines pass %d: %s; trees behind their multiplexers: core %.1f ps, %s" $pass \
+    [join $changes {, }] [core_insertion] [join $insertions {, }]]
+}
+
 # Lock the tree's cells for the rest of the flow. The repair rounds' legalizer moved unlocked tree buffers to make
 # room for new cells, and the routes of their nets, laid again, spread the registers from 764-834 ps after balancing
 # to 689-834 ps (top-groute-12).

@@ -6,6 +6,7 @@
 # banks on M2 to M4 instead (fab_in_data to the pass-through -97 ps, top-groute-13). The pins move before the port
 # wires below are built to them.
 source [file join [file dirname [info script]] pins_brodick_rmc.tcl]
+source [file join [file dirname [info script]] brodick_rmc_tree_trunk.tcl]
 set tech_m7 [[ord::get_db_tech] findLayer $pin_ver_layer]
 set pin_width [$tech_m7 getWidth]
 set pin_depth [ord::microns_to_dbu 0.069]
@@ -312,34 +313,32 @@ foreach port $unbuffered_clock_ports {
   puts "tree: $port buffered at its pin"
 }
 
-# Delay the reference tree behind its clock multiplexer. In shift the scan clock reached the reference tree's
-# registers (the PLL's divider and enable) at 142 ps at SS, 545 ps ahead of the port registers' mean of 687 ps on the
-# core trunk (top-signoff-4, at most 500 ps). In functional mode those registers meet the PLL, which samples them
-# at its own reference pin ahead of the line, where a later launch only adds hold margin against a 10 ns period,
-# and the other domains only through synchronizers; the reference domain's own paths see the same delay at both ends.
-set ref_mux [$block findInst $ref_clock_mux_cell]
-if {$ref_mux eq "NULL"} {
-  error "tree: no reference clock multiplexer $ref_clock_mux_cell"
+# Delay the AXI and reference trees behind their clock multiplexers. In shift the scan clock reaches all three trees
+# through their multiplexers, and without a line it reached the PLL's divider and enable registers on the reference
+# tree 545 ps ahead of the port registers' mean on the core trunk (top-signoff-4, at most 500 ps); on the global
+# routes of top-groute-17 the AXI registers came 645 ps ahead. In functional mode the AXI and reference port budgets
+# are taken at their own trees' mean arrival, the domains meet only through synchronizers and handshakes bounded
+# without clock latency, and the PLL samples the divider and enable at its reference pin ahead of the line, where a
+# later launch only adds hold margin against a 10 ns period. The global routing stage sizes each line again on the
+# global routes.
+foreach {mux_cell line_name line_buffers} $shift_delay_lines {
+  set mux [$block findInst $mux_cell]
+  if {$mux eq "NULL"} {
+    error "tree: no clock multiplexer $mux_cell"
+  }
+  lassign [$mux getLocation] line_x line_y
+  # insert_buffer keeps the loads on the net that it is given, so each buffer joins the line just ahead of them
+  set loads_net [get_nets [[[$mux findITerm Y] getNet] getName]]
+  for {set k 0} {$k < $line_buffers} {incr k} {
+    insert_buffer -buffer_cell $shift_delay_cell -net $loads_net \
+      -location [list [ord::dbu_to_microns $line_x] [ord::dbu_to_microns $line_y]] -buffer_name ${line_name}_$k
+  }
+  set line [delay_line $mux]
+  if {[llength $line] != $line_buffers} {
+    error "tree: found [llength $line] buffers behind $mux_cell, not $line_buffers"
+  }
+  puts "tree: $line_buffers [string map {_ASAP7_75t_R {}} $shift_delay_cell] behind $mux_cell"
 }
-lassign [$ref_mux getLocation] line_x line_y
-# insert_buffer keeps the loads on the net that it is given, so each buffer joins the line just ahead of them
-set loads_net [get_nets [[[$ref_mux findITerm Y] getNet] getName]]
-for {set k 0} {$k < $ref_tree_delay_buffers} {incr k} {
-  insert_buffer -buffer_cell $ref_tree_delay_cell -net $loads_net \
-    -location [list [ord::dbu_to_microns $line_x] [ord::dbu_to_microns $line_y]] -buffer_name ref_tree_delay_$k
-}
-set line_net [[$ref_mux findITerm Y] getNet]
-set line_buffers 0
-while {[llength [$line_net getITerms]] == 2} {
-  $line_net setSigType CLOCK
-  set load [lsearch -inline -not -exact [lmap iterm [$line_net getITerms] {expr {[[$iterm getMTerm] getName] eq "A" ? $iterm : ""}}] ""]
-  set line_net [[[$load getInst] findITerm Y] getNet]
-  incr line_buffers
-}
-if {$line_buffers != $ref_tree_delay_buffers} {
-  error "tree: found $line_buffers buffers in the reference tree's delay line, not $ref_tree_delay_buffers"
-}
-puts "tree: reference tree delayed by $ref_tree_delay_buffers [string map {_ASAP7_75t_R {}} $ref_tree_delay_cell] behind its multiplexer"
 
 # Carry each north port between the band and its pin buffer on one wire over the row.
 # The wire is driven by a strong buffer at either end and kept out of repair, which would split it into the

@@ -100,3 +100,23 @@ proc bank_insertion {view_path pin} {
   }
   return [expr {([lindex $times 2] + [lindex $times 5]) / 2.0}]
 }
+
+# The delay line behind a clock multiplexer: the line's buffers that follow its output one by one, each its net's only
+# load, as far as the net that fans out or the tree builder's first buffer. Each line net is marked as a clock net.
+proc delay_line {mux} {
+  set line {}
+  set net [[$mux findITerm Y] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$load eq "" || [[$load getMaster] getName] ne $::shift_delay_cell} break
+    $net setSigType CLOCK
+    lappend line $load
+    set net [[$load findITerm Y] getNet]
+  }
+  return $line
+}
