@@ -619,6 +619,36 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 1 marker (router)
      - 85,390 um2; 418 pins over the slew limit
      - top-signoff-4.rst
+   * - top-groute-15
+     - brodick_rmc
+     - global route with M7 counted on 70 nm tracks, ref_clk buffered, clock leaves split
+     - -383.9 (-537.9 before repair)
+     - -1,681 (-159,220 before repair)
+     - -3.0
+     - 0
+     - n/a
+     - 85,321 um2; registers 721 to 810 ps after the balancing; 212 of 922 north wires below M7
+     - top-groute-15.rst
+   * - top-groute-16
+     - brodick_rmc
+     - as top-groute-15, trunk columns without the retiming flops; stopped in repair
+     - -374.0 before repair
+     - -124,299 before repair
+     - -84.1 before repair
+     - 0
+     - n/a
+     - registers 737 to 832 ps after the balancing
+     - top-groute-16.rst
+   * - top-groute-17
+     - brodick_rmc
+     - as top-groute-16, north pins spread
+     - -378.3 (-600.4 before repair)
+     - -1,188 (-325,288 before repair)
+     - +10.1
+     - 0
+     - n/a
+     - 85,391 um2; registers 771 to 813 ps after the balancing; 182 of 922 north wires below M7
+     - top-groute-17.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database
