@@ -3,12 +3,12 @@
 # A level's own steps for a stage (flow/LEVEL_STAGE_*.tcl, called through flow/LEVEL_hooks.tcl) count among the
 # inputs of that stage alone.
 
-backend_common = flow/corners.tcl flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard flow/$(1)_hooks.tcl)
+backend_common = flow/corners.tcl flow/$(1).tcl flow/$(1)_backend.tcl $(wildcard flow/$(1)_hooks.tcl) $(wildcard flow/$(1)_lib_*.tcl)
 tree_inputs = $(backend_common) $(wildcard flow/$(1)_tree_*.tcl) flow/pins_$(1).tcl flow/tree.tcl constraints/$(1)_func.sdc $(sdc_library)
 cts_inputs = $(backend_common) $(wildcard flow/$(1)_cts_*.tcl) flow/cts.tcl constraints/$(1)_func.sdc $(sdc_library)
 groute_inputs = $(backend_common) $(wildcard flow/$(1)_groute_*.tcl) flow/groute.tcl constraints/$(1)_func.sdc $(sdc_library)
 route_inputs = $(backend_common) $(wildcard flow/$(1)_route_*.tcl) flow/route.tcl
-eco_inputs = $(backend_common) flow/eco.tcl constraints/$(1)_func.sdc $(sdc_library)
+eco_inputs = $(backend_common) $(wildcard flow/$(1)_eco_*.tcl) flow/eco.tcl constraints/$(1)_func.sdc $(sdc_library)
 final_inputs = $(backend_common) flow/finish.tcl constraints/$(1)_func.sdc $(sdc_library)
 gds_inputs = scripts/merge_gds.py
 picture_inputs = scripts/layout_picture.py

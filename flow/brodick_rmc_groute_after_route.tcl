@@ -12,16 +12,7 @@
 
 
 # Put M7's own tracks back, which the groute_before_global_route hook widened for the global router's capacities
-set m7 [[ord::get_db_tech] findLayer M7]
-odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m7]
-set m7_grid [odb::dbTrackGrid_create [ord::get_db_block] $m7]
-foreach pattern $::m7_patterns_x {
-  $m7_grid addGridPatternX {*}$pattern
-}
-foreach pattern $::m7_patterns_y {
-  $m7_grid addGridPatternY {*}$pattern
-}
-puts "groute: M7 tracks [lindex $::m7_patterns_x 0 2] nm apart again"
+m7_tracks_restore
 source [file dirname [info script]]/brodick_rmc_tree_trunk.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

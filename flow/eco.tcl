@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
 # Repair slew, setup and hold. New nets have no extracted wires yet and are estimated from wire-load models
 # (EST-0027). The sign-off extraction read about 4% more slew on long nets than this one, so slew is repaired
 # with a margin.
+run_hook eco_before_global_route
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -92,6 +93,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed instances new, resized or moved"
 global_route -end_incremental
+run_hook eco_after_global_route
 global_connect
 
 # Route every net again on its global guides. Routing only the touched nets and their neighbours, with the other
