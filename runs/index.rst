@@ -649,6 +649,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 85,391 um2; registers 771 to 813 ps after the balancing; 182 of 922 north wires below M7
      - top-groute-17.rst
+   * - top-groute-18
+     - brodick_rmc
+     - as top-groute-17, scan-out cells at their pins, AXI and reference delay lines
+     - -104.8 (-737.5 before repair)
+     - -256 (-216,322 before repair)
+     - +10.1
+     - 0
+     - n/a
+     - 85,498 um2; registers 823 to 905 ps; in shift the three trees within 18 ps
+     - top-groute-18.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database
