@@ -19,7 +19,9 @@ set groute_setup_margin 10
 set groute_repair_rounds 2
 
 # Close most of M2 to M6 in the channels between banks and in the side margins, north of the row's south edge, so
-# that the north ports' wires cross the row on M7.
+# that the north ports' wires cross the row on M7. The vertical layers close wholly: with a tenth left, each gcell
+# column kept one M3 and one M5 track, and 182 of the 922 north wires, those whose pins stand over the middle channel
+# and the east margin, ran 170 um down them on M3 or M5 with up to 558 ps of slew at their band buffers (top-route-4).
 set block [ord::get_db_block]
 set bank_boxes {}
 foreach inst [$block getInsts] {
@@ -36,10 +38,10 @@ foreach box $bank_boxes {
 }
 lappend edges [[$block getDieArea] xMax]
 foreach {left right} $edges {
-  foreach layer {M2 M3 M4 M5 M6} {
+  foreach {layer adjustment} {M2 0.9 M3 1.0 M4 0.9 M5 1.0 M6 0.9} {
     set_global_routing_region_adjustment [list [ord::dbu_to_microns $left] $strip_bottom [ord::dbu_to_microns $right] $strip_top] \
-      -layer $layer -adjustment 0.9
+      -layer $layer -adjustment $adjustment
   }
 }
-puts "groute: M2 to M6 closed to 10% in the channels and side margins north of the row"
+puts "groute: M3 and M5 closed, M2, M4 and M6 to 10%, in the channels and side margins north of the row"
 

@@ -66,17 +66,27 @@ What has changed since top-signoff-3:
   marker (top-route-3). The worst paths are the scan inputs into banks 2 and 3, the pass-through's
   inputs and the north outputs, whose wires run round the banks on M2 to M5 instead of crossing them
   on M7 (250 of 435 on the global routes).
-- Committed since, and judged only in the stopped run top-groute-14: the scan-out retiming flops
-  stand at their pins, and every pin, the banks' inputs among them, takes the 320 ps slew limit.
-  That run also spread the north pins, which did not reduce the detours (278 of 435) and was taken
-  back, and on its global routes two trunk nets went 180 um round on M5, so the registers came at
-  997 to 1,049 ps. That detour's cause is open.
-- Global routing converges with no overflow (top-groute-9 to top-groute-14). After the stage's two
-  repair rounds, setup reads -179.9 ps (TNS -5,324 ps) and hold -38.3 ps on the global routes
-  (top-groute-12), against -289.0 ps (TNS -69,502 ps) and -8.6 ps before these changes
-  (top-groute-9). The worst paths now are a scan output and scan inputs timed in functional mode,
-  the crossbar's FIFOs into the DDR header registers (-62 ps), and the pass-through's inputs
-  (-56 ps setup, -29 ps hold).
+- The north wires ran round the banks below M7 because the global router took M7 for a transition
+  layer (V7 covers 54 nm of its 64 nm tracks) and halved its capacity over the banks' M6
+  obstruction, to 4 of 9 tracks a gcell. The global routing stage and the ECO's global route now
+  count M7 on 70 nm tracks while the router sets its capacities, and put the 64 nm tracks back at
+  once (top-groute-15). With the north pins spread over their ranges again, the TNS after repair on
+  the global routes fell to -1,188 ps with hold met (top-groute-17).
+- `ref_clk` meets a buffer at its pin; clock leaves whose registers stand in groups far apart give
+  each far group a buffer of its own; the cells between each scan-out retiming flop and its port
+  stand at the pin with the flop (the inverter after it had stayed near its bank, -402 ps).
+- In shift the scan clock reaches all three trees through their multiplexers. The AXI and reference
+  trees now start with BUFx2 delay lines, sized on the global routes to the core tree's insertion,
+  and on the global routes of top-groute-18 the core, AXI and reference registers take the scan
+  clock within 18 ps (the reference registers were 545 ps from the mean in top-signoff-4).
+- On the global routes of top-groute-18 setup reads -104.8 ps (TNS -256 ps) with hold met, from
+  -292.4 ps (TNS -1,671 ps) in top-groute-13. The trunk's level-0 branches go round the gap between
+  the staging SRAMs, since the band's horizontal layers are full along the trunk's row between
+  x = 180 and 340 um, and the registers' mean has risen to 871 ps; that is not fixed.
+- The crossings check passes on the layout of top-route-3 with the held functional inputs listed
+  for shift (row removed). The pin plan now counts among the floorplan and placement stages'
+  inputs, which had stood when it changed.
+- Global routing converges with no overflow (top-groute-9 to top-groute-18).
 
 ## Targets
 
