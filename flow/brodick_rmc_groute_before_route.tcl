@@ -37,7 +37,14 @@ foreach box $bank_boxes {
   lappend edges [$box xMin] [$box xMax]
 }
 lappend edges [[$block getDieArea] xMax]
+# Each strip reaches 2 um into the banks beside it: a bank's obstruction stops 0.72 um inside its west edge and 1.08 um
+# inside its east edge, and the column left open there carried 174 north wires down M3 and M5 at x = 244 um, bank 1's
+# east edge, when only the channels were closed.
+set reach [ord::microns_to_dbu 2.0]
+set die [$block getDieArea]
 foreach {left right} $edges {
+  set left [expr {max([$die xMin], $left - $reach)}]
+  set right [expr {min([$die xMax], $right + $reach)}]
   foreach {layer adjustment} {M2 0.9 M3 1.0 M4 0.9 M5 1.0 M6 0.9} {
     set_global_routing_region_adjustment [list [ord::dbu_to_microns $left] $strip_bottom [ord::dbu_to_microns $right] $strip_top] \
       -layer $layer -adjustment $adjustment

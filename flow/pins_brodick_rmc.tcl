@@ -25,7 +25,9 @@ set die_north [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set keep_out_east [expr {[ord::dbu_to_microns [$pll_box xMax]] + $pll_keep_out}]
 set keep_out_north [expr {[ord::dbu_to_microns [$pll_box yMax]] + $pll_keep_out}]
 
-# DDR ports over their banks, migration ports over the middle channel, fabric input over bank 3 and the east margin
+# DDR ports over their banks, migration ports over the middle channel, fabric input over bank 3's east half. The
+# fabric input's range reached the east margin at first, where its wires could not cross the row on M7 over a bank
+# and 21 of them ran down the margin's edge column on M3 and M5 once the margin was closed to them.
 set middle [expr {($bank1_east + $bank2_west) / 2}]
 set pin_plan [list \
   top:$bank0_west-$bank0_east {ddr0_*} \
@@ -33,7 +35,7 @@ set pin_plan [list \
   top:[expr {$middle - 25}]-[expr {$middle + 25}] {mig_*} \
   top:[expr {$middle + 25}]-$bank2_east {ddr2_*} \
   top:$bank3_west-$bank3_middle {ddr3_*} \
-  top:$bank3_middle-$die_east {fab_in_*} \
+  top:$bank3_middle-$bank3_east {fab_in_*} \
   bottom:$bank1_west-$bank2_east {host_rd_* host_wr_*} \
   bottom:$bank3_middle-$die_east {fab_out_*} \
   bottom:$keep_out_east-[expr {$keep_out_east + 10}] {core_clk_out} \
