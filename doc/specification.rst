@@ -542,12 +542,16 @@ placement keep-out, a routing blockage on every layer over it and a hole in the 
 Each port meets the logic through a buffer at its pin. The DDR and migration ports have their
 registers in the band, so each of their wires crosses the bank row on M7 between two strong
 buffers, one in the rows north of the banks under its pin and one in the band at its register or
-loads. The wire between them is kept out of repair, and global routing takes most of M2 to M6 out
-of the channels and the side margins north of the band. The channels between banks then carry only
-the clock and supply that the floorplan gives them.
+loads. The wire between them is kept out of repair, and global routing takes all of M3 and M5 and
+most of M2, M4 and M6 out of the channels and the side margins north of the band, up to 2 um into
+the banks beside them, whose obstructions stop short of their edges. The channels between banks
+then carry only the clock and supply that the floorplan gives them, and the north wires cross the
+row on M7 even where their pins stand over a channel. With a tenth of M3 and M5 left there, 182 of
+the 922 north wires ran down a channel or a bank's edge on M3 or M5 with up to 558 ps of slew
+(top-route-4).
 
 Each pass-through flop stands under its own pin, placed by script after scan stitching and locked:
-the first stage in the channel under bank 3 and the east margin, below the ``fab_in`` pins, and the
+the first stage in the channel under bank 3, below the ``fab_in`` pins over the bank's east half, and the
 second in the bottom rows at the ``fab_out`` pins. The ``fab_in`` wires cross bank 3 straight down
 on M7 between a pin buffer and a band buffer, as the other north ports do, and the full cycle
 between the stages runs down the band. Over a bank no horizontal layer is free below M8, which
