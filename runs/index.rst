@@ -659,6 +659,26 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 85,498 um2; registers 823 to 905 ps; in shift the three trees within 18 ps
      - top-groute-18.rst
+   * - top-route-4
+     - brodick_rmc
+     - detailed route, ECO and finishing of top-groute-17
+     - -287.3 (finishing extraction; -291.2 router's)
+     - -5,349
+     - -1.4
+     - n/a
+     - 0 markers
+     - 161 pins over the slew limit at sign-off
+     - top-route-4.rst
+   * - top-signoff-5
+     - brodick_rmc
+     - whole sign-off run on the finished layout of top-route-4
+     - -128.6 (SS), output -288.1
+     - -4,282
+     - -2.3 (functional, FF), -13.0 (shift, FF)
+     - n/a
+     - 0 (routing passes but for its stale pending row)
+     - IR 1.63% VDD, 1.55% VSS, 0.55% VDDA; SIGNOFF FAIL, 25 passed
+     - top-signoff-5.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database

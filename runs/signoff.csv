@@ -2,19 +2,19 @@ name,figure,value
 brodick_rmc,bench_hit_latency_cycles,8
 brodick_rmc,bench_hit_requests_per_cycle,1.998
 brodick_rmc,bench_passthrough_cycles,2
-brodick_rmc,cell_area_um2,6104.21
+brodick_rmc,cell_area_um2,5670.09
 brodick_rmc,core_area_um2,144140
 brodick_rmc,die_area_um2,145989
-brodick_rmc,excepted_endpoints,6243
-brodick_rmc,exceptions,24
-brodick_rmc,hold_slack_ns,-0.283562
+brodick_rmc,excepted_endpoints,9281
+brodick_rmc,exceptions,27
+brodick_rmc,hold_slack_ns,-0.012954
 brodick_rmc,max_delays_ns,1
 brodick_rmc,period_ns,10
-brodick_rmc,power_mw,219.481
-brodick_rmc,setup_slack_ns,-0.249992
-brodick_rmc,synth_cells,25098
-brodick_rmc,timed_endpoints,36133
-brodick_rmc,wire_length_um,933473
+brodick_rmc,power_mw,219.2
+brodick_rmc,setup_slack_ns,-0.288108
+brodick_rmc,synth_cells,24453
+brodick_rmc,timed_endpoints,35040
+brodick_rmc,wire_length_um,925165
 remap_bank,bench_hit_latency_cycles,8
 remap_bank,bench_hit_requests_per_cycle,1.998
 remap_bank,bench_passthrough_cycles,2
