@@ -22,11 +22,14 @@ the review findings in [doc/design_review.rst](doc/design_review.rst), the proto
 
 The design is not signed off. The bank is signed off at its own level: rebuilt from synthesis with
 the current scripts, its views came out equal to those signed off before, and its whole sign-off
-run passed (bank-signoff-7). The top was routed, repaired by its ECO stage and finished again with
-the scripted trunk (top-route-3, scripts of commit 4950600) and judged by a whole sign-off run
-(top-signoff-4), which ended SIGNOFF FAIL on the crossings, levels and record checks and left slack,
-electrical, clocks and the routing marker open; its figures are in the table and in signoff/pending.
-`make signoff` has not yet run from a clean checkout to both levels' GDS.
+run passed (bank-signoff-7). The top was last routed, repaired by its ECO stage and finished with
+the scripts of commit 8e608fe (top-route-4, no router marker) and judged by a whole sign-off run
+(top-signoff-5), which passed 25 checks, crossings, levels, DRC, LVS and IR drop among them, failed
+routing only on a pending row with nothing under it (removed), and left slack, clocks and electrical
+open; its figures are in the table and in signoff/pending. The fixes made after those scripts (the
+scan-out cells at their pins, the scan clock's delay lines, the channels closed to the north wires)
+are judged on the global routes only (top-groute-18). `make signoff` has not yet run from a clean
+checkout to both levels' GDS.
 
 What has changed since top-signoff-3:
 
@@ -107,21 +110,21 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Bank IR drop (estimate) | at most 1% | 0.81% | bank-signoff-7 | 5ab9093 |
 | Bank die area | at most 18,810 um2 | 18,802.4 um2 | bank-signoff-7 | 5ab9093 |
 | Bank cells | at most 48,000 | 39,983 | bank-signoff-7 | 5ab9093 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 passed: crossings failed; slack, electrical, clocks and routing (one marker) open; constrained, exceptions and ir failed only on pending rows with nothing under them, now removed; levels failed, since the worktree held no bank run of its own, and record, since runs/signoff.csv still holds top-signoff-3's figures | top-signoff-4 | 4950600 |
-| Top setup, sign-off (estimate) | slack not negative | -163.3 ps at SS (24 endpoints), -47.7 ps at FF; output setup -86.6 ps (8 north outputs) | top-signoff-4 | 4950600 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
+| Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
-| Top global routing | no overflow | 0 | top-groute-13 | 4950600 |
-| Top setup and hold on the global routes (estimate) | slack not negative | -292.4 ps (TNS -1,671 ps) and +10.0 ps after two repair rounds | top-groute-13 | 4950600 |
-| Top registers' core clock on the global routes (estimate) | reported | 659 to 709 ps after the stage's balancing, tree locked for repair | top-groute-13 | 4950600 |
-| Top hold, sign-off (estimate) | slack not negative | -9.1 ps at SS (functional, 1 endpoint), -6.1 ps at FF (shift, 6 endpoints) | top-signoff-4 | 4950600 |
-| Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 545 ps against 500 in shift | top-signoff-4 | 4950600 |
+| Top global routing | no overflow | 0 | top-groute-18 | af0bc55 |
+| Top setup and hold on the global routes (estimate) | slack not negative | -104.8 ps (TNS -256 ps) and +10.1 ps after two repair rounds | top-groute-18 | af0bc55 |
+| Top registers' core clock on the global routes (estimate) | reported | 823 to 905 ps after the stage's balancing; the trunk's level-0 branches go round the staging SRAMs' gap | top-groute-18 | af0bc55 |
+| Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
+| Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 18 ps on the global routes of top-groute-18) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
-| Top slew, sign-off | at most 320 ps | 418 pins over, worst 1,025 ps; one port (`ref_clk`) unbuffered | top-signoff-4 | 4950600 |
-| Top IR drop, sign-off (estimate) | at most 2% | 1.54% VDD, 1.39% VSS, 0.55% VDDA | top-signoff-4 | 4950600 |
+| Top slew, sign-off | at most 320 ps | 161 pins over, worst 558 ps (north wires down the channels, closed to them since); every port buffered | top-signoff-5 | 8e608fe |
+| Top IR drop, sign-off (estimate) | at most 2% | 1.63% VDD, 1.55% VSS, 0.55% VDDA | top-signoff-5 | 8e608fe |
 | Top IR drop at the grid stage, derived grid (estimate) | at most 2% | 1.63% VDD, 1.54% VSS, 0.55% VDDA | top-grid-1 | f5e8e05 |
 | Top die area | at most 148,000 um2 | 145,989 um2 | top-signoff-3 | b02111a |
 | Top cells | at most 36,000 | 24,461 after synthesis | top-cts-6 | 6d74f75 |
-| Top power at the workload (estimate) | reported | 219.5 mW | top-signoff-3 | b02111a |
+| Top power at the workload (estimate) | reported | 219.2 mW | top-signoff-5 | 8e608fe |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI | 8db3448 |
 
@@ -129,24 +132,24 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 
 Each check that the sign-off command fails stands on signoff/pending with its figure. In plain words:
 
-- Slack at the top: functional setup missed by 163 ps at SS on 24 endpoints, led by the scan
-  inputs into banks 2 and 3 and the pass-through's inputs; output setup by 87 ps on 8 north outputs;
-  functional hold by 9 ps on one pass-through input and shift hold by 6 ps from `scan_en`
-  (top-signoff-4, from -250 ps over 1,312 endpoints and -284 ps of shift hold in top-signoff-3).
-- Clocks at the top: 6 register clock pins see up to 84 ps of clock slew at TT (at most 60), and in
-  shift the scan clock reaches the PLL's divider and enable registers on the reference tree 545 ps
-  from the port registers' mean (at most 500). The functional port registers now lie within 50 ps
-  of their mean (top-signoff-4).
-- Electrical at the top: 418 pins over the 320 ps slew limit, led by north wires that run round the
-  banks on M2 to M5 instead of crossing them on M7, and `ref_clk` without a buffer at its pin
-  (top-signoff-4). The cause of the detours is open: spreading the pins did not change it
-  (top-groute-14), and removing the M7 reserve moved only part of them.
-- Crossings: the functional inputs that the tester holds in shift enter scan_clk registers with no
-  crossing entry, and one stale entry matched nothing (top-signoff-4). The configuration now lists
-  them with the reason; no run has checked it.
-- Routing: one router marker, a short on M6 at bank 0's east edge, after the ECO (top-route-3).
-- IR drop at the top now passes at sign-off on the derived grid: 1.54% on VDD, 1.39% on VSS and
-  0.55% on VDDA against 2% (top-signoff-4, from 7.7%, 7.7% and 10.9% in top-signoff-3).
+- Slack at the top: functional setup missed by 129 ps at SS on 132 endpoints (the migration write
+  data, the offer-to-pair path, north outputs and the crossbar FIFOs into the DDR header registers),
+  output setup by 288 ps on 7 scan outputs, functional hold by 2 ps and shift hold by 13 ps at FF
+  (top-signoff-5). The scan outputs are fixed on the global routes of top-groute-18 (-104.8 ps, TNS
+  -256 ps there); no layout with the fix is routed yet.
+- Clocks at the top: in shift the scan clock reached 167 port registers more than 500 ps from their
+  mean (top-signoff-5, 573 ps). The AXI and reference delay lines bring the trees within 18 ps on the
+  global routes of top-groute-18; not yet routed and signed off. The functional items pass.
+- Electrical at the top: 161 pins over the 320 ps slew limit (from 418), the worst 558 ps on north
+  wires that ran down a channel or a bank's edge on M3 or M5 (top-signoff-5). The channels and those
+  columns are closed to M3 and M5 since, which leaves 21 of 922 north wires below M7 on a global
+  route of top-groute-18's clock database; not yet routed. Every port meets a buffer.
+- The core clock trunk's level-0 branches go round the gap between the staging SRAMs on the global
+  routes, since the band's horizontal layers are full along the trunk's row between x = 180 and
+  340 um; the registers see the clock at about 870 ps on average (top-groute-18), against 681 ps in
+  top-groute-13. Not fixed.
+- IR drop at the top passes at sign-off: 1.63% on VDD, 1.55% on VSS and 0.55% on VDDA against 2%
+  (top-signoff-5). Crossings, levels, DRC, LVS and routing (no marker) pass as well.
 
 Listed misses and weaknesses that no sign-off check reports:
 
