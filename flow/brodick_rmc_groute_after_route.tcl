@@ -193,7 +193,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # Size the AXI and reference trees' delay lines on the global routes, so that each tree's registers sit as far
 # behind its multiplexer as the core registers sit behind theirs: in shift all three take the scan clock at their
-# multiplexers. Buffers join or leave a line at its end, beside the multiplexer.
+# multiplexers. Buffers join a line at its end, beside the multiplexer.
 set core_mux [$block findInst [lindex $clock_root_pin 0]]
 proc tree_insertion {mux} {
   set registers [registers_below [[[lindex [delay_line $mux] end] findITerm Y] getNet]]
@@ -217,7 +217,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set line [delay_line $mux]
     set step [expr {([arrival [[lindex $line end] getName]/Y] - [arrival $mux_cell/Y]) / [llength $line]}]
     set delta [expr {int(round(([core_insertion] - [tree_insertion $mux]) / $step))}]
-    set delta [expr {max($delta, 1 - [llength $line])}]
+    # Buffers only join a line here, and the tree stage lays short lines. In top-groute-19, whose core tree came
+    # about 160 ps earlier than top-groute-18's, so that both lines had to shorten, the stage stopped with a
+    # segmentation fault in this step right after legalizing. The cause is not found; top-groute-18 had taken five
+    # buffers off a line without harm.
+    set delta [expr {max($delta, 0)}]
     lassign [$mux getLocation] line_x line_y
     for {set k 0} {$k < $delta} {incr k} {
       set output [[[lindex [delay_line $mux] end] findITerm Y] getNet]
@@ -233,18 +237,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
       $cell setLocation $line_x $line_y
       $cell setPlacementStatus PLACED
-    }
-    for {set k 0} {$k > $delta} {incr k -1} {
-      set last [lindex [delay_line $mux] end]
-      set input [[$last findITerm A] getNet]
-      set output [[$last findITerm Y] getNet]
-      set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-      odb::dbInst_destroy $last
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-      }
-      odb::dbNet_destroy $output
     }
     lappend changes [format "%s %+d (%.1f ps a buffer)" $line_name $delta $step]
   }

@@ -679,6 +679,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0 (routing passes but for its stale pending row)
      - IR 1.63% VDD, 1.55% VSS, 0.55% VDDA; SIGNOFF FAIL, 25 passed
      - top-signoff-5.rst
+   * - top-groute-19
+     - brodick_rmc
+     - as top-groute-18, channels closed to M3 and M5; stopped by a crash in the delay lines' sizing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - registers 669 to 736 ps after the balancing
+     - top-groute-19.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database

@@ -148,6 +148,9 @@ Each check that the sign-off command fails stands on signoff/pending with its fi
   routes, since the band's horizontal layers are full along the trunk's row between x = 180 and
   340 um; the registers see the clock at about 870 ps on average (top-groute-18), against 681 ps in
   top-groute-13. Not fixed.
+- The first global route with the channels closed to M3 and M5 (top-groute-19) stopped with a
+  segmentation fault in the step that sizes the delay lines, where both lines had to shorten; the
+  stage now only lengthens them from shorter lines, and no run has tried that yet.
 - IR drop at the top passes at sign-off: 1.63% on VDD, 1.55% on VSS and 0.55% on VDDA against 2%
   (top-signoff-5). Crossings, levels, DRC, LVS and routing (no marker) pass as well.
 
