@@ -211,5 +211,5 @@ data input with scan enable high (`make scan-data-proof`) with its bad case, and
 --early` on the placed bank and the synthesized top. Stages are redone when the content of their
 inputs changes. Outputs go to `build/`. It also runs every bench run at seeds 1 to 8 from a random
 start and seed 1 from all ones, and the bench's bad cases (`ci-seeds`). In a clean clone of commit
-6988f8c, `.ci/run` passed in 14.6 minutes, against an aim of 20: 29 of 30 and 17 of 20 mutants
+21fa05b, `.ci/run` passed in 15.2 minutes, against an aim of 20: 29 of 30 and 17 of 20 mutants
 caught, coverage passed, and 108 of 108 seeded bench runs passed. The top ends SIGNOFF PARTIAL in CI, with bench, mutants and coverage passed.
