@@ -24,7 +24,7 @@ module bank_dispatch
 
   // miss entries
   input  logic                    open_hit,
-  input  logic                    open_full,
+  input  logic                    open_closed,
   input  logic                    free_available,
   input  logic                    drain_valid,
   input  logic                    drain_write,
@@ -85,6 +85,7 @@ module bank_dispatch
   logic [1:0]  drain_match;
   logic        drain_watched;
   logic        drain_watch_slot;
+  logic        drain_released;
   logic        drain_to_hold;
   logic        drain_out_go;
   logic        drain_hold_go;
@@ -97,6 +98,7 @@ module bank_dispatch
   logic [1:0]  pipe_match;
   logic        pipe_watched;
   logic        pipe_watch_slot;
+  logic        pipe_released;
   logic        pipe_to_hold;
   logic        pipe_out_watched;
   logic        pipe_out_hit;
@@ -134,7 +136,7 @@ module bank_dispatch
     end
   end
 
-  // A drained header to a watched block follows the watch, since the fill knew nothing of it.
+  // A drained header to a watched block follows the watch, since the fill knew nothing of it. While the slot releases, a header to its block waits instead of joining the hold buffer, so that the release ends under steady traffic to the block.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       drain_match[s] = slot_active[s] && drain_slot_match[s];
@@ -144,11 +146,12 @@ module bank_dispatch
 
   assign drain_watched = |drain_match;
   assign drain_watch_slot = drain_match[1];
-  assign drain_to_hold = drain_watched && (slot_release[drain_watch_slot] || slot_holding[drain_watch_slot] || drain_write);
+  assign drain_released = drain_watched && slot_release[drain_watch_slot];
+  assign drain_to_hold = drain_watched && !drain_released && (slot_holding[drain_watch_slot] || drain_write);
   assign drain_out_frame = drain_watched ? slot_old_location[drain_watch_slot].frame : drain_frame;
   assign drain_out_chan = drain_watched ? slot_old_location[drain_watch_slot].chan : drain_chan;
 
-  assign drain_out_go = drain_valid && !drain_to_hold && credit_ok && !release_go;
+  assign drain_out_go = drain_valid && !drain_released && !drain_to_hold && credit_ok && !release_go;
   assign drain_hold_go = drain_valid && drain_to_hold && !hold_full;
   assign drain_cancel = drain_valid && drain_to_hold && hold_full && cancel_allowed[drain_watch_slot];
   assign drain_pop = drain_out_go || drain_hold_go;
@@ -157,14 +160,15 @@ module bank_dispatch
   assign live = result_valid && !result_stale;
   assign pipe_watched = |pipe_match;
   assign pipe_watch_slot = pipe_match[1];
-  assign pipe_to_hold = !open_hit && pipe_watched && (slot_release[pipe_watch_slot] || slot_holding[pipe_watch_slot] || result_header[OP_WRITE_BIT]);
-  assign pipe_out_watched = !open_hit && pipe_watched && !pipe_to_hold;
+  assign pipe_released = !open_hit && pipe_watched && slot_release[pipe_watch_slot];
+  assign pipe_to_hold = !open_hit && pipe_watched && !pipe_released && (slot_holding[pipe_watch_slot] || result_header[OP_WRITE_BIT]);
+  assign pipe_out_watched = !open_hit && pipe_watched && !pipe_released && !pipe_to_hold;
   assign pipe_out_hit = !open_hit && !pipe_watched && result_hit;
   assign pipe_allocate = !open_hit && !pipe_watched && !result_hit;
   assign pipe_out_frame = pipe_watched ? slot_old_location[pipe_watch_slot].frame : result_location.frame;
   assign pipe_out_chan = pipe_watched ? slot_old_location[pipe_watch_slot].chan : result_location.chan;
 
-  assign merge = live && open_hit && !open_full;
+  assign merge = live && open_hit && !open_closed;
   assign allocate = live && pipe_allocate && free_available;
   assign pipe_out_go = live && (pipe_out_watched || pipe_out_hit) && credit_ok && !release_go && !drain_out_go;
   assign pipe_hold_go = live && pipe_to_hold && !hold_full && !drain_hold_go;

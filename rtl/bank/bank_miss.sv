@@ -11,7 +11,7 @@ module bank_miss
   input  logic [BLOCK_W-1:0]      stage_block,
   input  logic [BLOCK_W-1:0]      lookup_block,
   output logic                    open_hit,
-  output logic                    open_full,
+  output logic                    open_closed,
   output logic                    free_available,
 
   // stage 5 actions
@@ -88,11 +88,13 @@ module bank_miss
   logic [MISS_ID_W-1:0]     candidate_entry;
   logic                     drain_load;
   logic [MISS_ID_W-1:0]     drain_entry;
+  logic [MISS_ID_W-1:0]     drain_last;
 
   // install pick
   logic                     install_candidate;
   logic [MISS_ID_W-1:0]     install_candidate_entry;
   logic                     install_pick_valid;
+  logic [MISS_ID_W-1:0]     install_last;
 
   // An entry stays open until its headers have left the drain register and its install is written, so that later headers to the block queue behind them.
   always_comb begin
@@ -110,15 +112,15 @@ module bank_miss
     end
   end
 
-  // match the stage 5 block
+  // Match the stage 5 block. An entry that drains takes no more headers: a later header to its block replays until the entry has closed and then looks up the cache, so that a block with steady traffic still hits and reaches the hot list.
   always_comb begin
     open_hit = 1'b0;
-    open_full = 1'b0;
+    open_closed = 1'b0;
     open_entry = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       if (entry_open[e] && lookup_match[e]) begin
         open_hit = 1'b1;
-        open_full = entry_count[e] == 3'(MISS_WAIT);
+        open_closed = entry_count[e] == 3'(MISS_WAIT) || entry_draining[e];
         open_entry = MISS_ID_W'(e);
       end
     end
@@ -136,13 +138,18 @@ module bank_miss
     end
   end
 
-  // pick an entry to drain
+  // Pick the next entry to drain round-robin, one header a pick, so that entries that fill again under steady misses cannot keep a higher entry waiting.
   always_comb begin
     candidate_valid = 1'b0;
     candidate_entry = '0;
     for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
       if (entry_drainable[e]) begin
         candidate_valid = 1'b1;
+        candidate_entry = MISS_ID_W'(e);
+      end
+    end
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_drainable[e] && MISS_ID_W'(e) > drain_last) begin
         candidate_entry = MISS_ID_W'(e);
       end
     end
@@ -156,6 +163,14 @@ module bank_miss
       drain_valid <= 1'b0;
     end else begin
       drain_valid <= drain_load || (drain_valid && !drain_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_last <= '0;
+    end else if (drain_load) begin
+      drain_last <= candidate_entry;
     end
   end
 
@@ -175,7 +190,7 @@ module bank_miss
   assign drain_frame = entry_location[drain_entry].frame;
   assign drain_chan = entry_location[drain_entry].chan;
 
-  // pick an entry to install
+  // Pick an entry to install round-robin after the last one written
   always_comb begin
     install_candidate = 1'b0;
     install_candidate_entry = '0;
@@ -184,6 +199,19 @@ module bank_miss
         install_candidate = 1'b1;
         install_candidate_entry = MISS_ID_W'(e);
       end
+    end
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_install[e] && MISS_ID_W'(e) > install_last) begin
+        install_candidate_entry = MISS_ID_W'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      install_last <= '0;
+    end else if (install_written) begin
+      install_last <= install_written_entry;
     end
   end
 

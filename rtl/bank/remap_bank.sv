@@ -144,7 +144,7 @@ module remap_bank
 
   // miss entries
   logic                    open_hit;
-  logic                    open_full;
+  logic                    open_closed;
   logic                    free_available;
   logic                    drain_valid;
   logic [SLOT_W-1:0]       drain_slot;
@@ -391,7 +391,7 @@ module remap_bank
     .stage_block           (stage_block),
     .lookup_block          (result_block),
     .open_hit              (open_hit),
-    .open_full             (open_full),
+    .open_closed             (open_closed),
     .free_available        (free_available),
     .merge                 (merge),
     .allocate              (allocate),
@@ -505,7 +505,7 @@ module remap_bank
     .result_count       (result_count),
     .est_count          (est_count),
     .open_hit           (open_hit),
-    .open_full          (open_full),
+    .open_closed          (open_closed),
     .free_available     (free_available),
     .drain_valid        (drain_valid),
     .drain_write        (drain_write),
