@@ -126,12 +126,9 @@ module brodick_rmc
   logic [BLOCK_W-1:0] free_push_frame;
   logic free_push_done;
   logic free_push_error;
-  logic [19:0] free_count;
-  logic [3:0] free_room;
+  logic [27:0] free_count;
   logic alloc_valid;
   logic [1:0] alloc_chan;
-  logic alloc_reserve_valid;
-  logic [1:0] alloc_reserve_chan;
   logic alloc_grant;
   logic alloc_refuse;
   logic alloc_frame_valid;
@@ -140,7 +137,6 @@ module brodick_rmc
   logic return_write;
   logic [1:0] return_chan;
   logic [BLOCK_W-1:0] return_frame;
-  logic [3:0] return_release;
   logic return_grant;
 
   // load monitor
@@ -190,9 +186,9 @@ module brodick_rmc
   logic [3:0] offer_valid;
   logic [4*BLOCK_W-1:0] offer_block;
   logic [4*8-1:0] offer_count;
-  logic [3:0] offer_remapped;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4*BLOCK_W-1:0] offer_frame;
+  logic [3:0] offer_remapped;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] watch_arm;
   logic watch_slot;
@@ -701,29 +697,25 @@ module brodick_rmc
 
   // Free frame queues
   rmc_free_list u_free_list (
-    .clk                 (core_clk),
-    .rst_n               (core_rst_n),
-    .free_push_valid     (free_push_valid),
-    .free_push_chan      (free_push_chan),
-    .free_push_frame     (free_push_frame),
-    .free_push_done      (free_push_done),
-    .free_push_error     (free_push_error),
-    .alloc_valid         (alloc_valid),
-    .alloc_chan          (alloc_chan),
-    .alloc_reserve_valid (alloc_reserve_valid),
-    .alloc_reserve_chan  (alloc_reserve_chan),
-    .alloc_grant         (alloc_grant),
-    .alloc_refuse        (alloc_refuse),
-    .alloc_frame_valid   (alloc_frame_valid),
-    .alloc_frame         (alloc_frame),
-    .return_valid        (return_valid),
-    .return_write        (return_write),
-    .return_chan         (return_chan),
-    .return_frame        (return_frame),
-    .return_release      (return_release),
-    .return_grant        (return_grant),
-    .free_count          (free_count),
-    .free_room           (free_room)
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .free_push_valid   (free_push_valid),
+    .free_push_chan    (free_push_chan),
+    .free_push_frame   (free_push_frame),
+    .free_push_done    (free_push_done),
+    .free_push_error   (free_push_error),
+    .alloc_valid       (alloc_valid),
+    .alloc_chan        (alloc_chan),
+    .alloc_grant       (alloc_grant),
+    .alloc_refuse      (alloc_refuse),
+    .alloc_frame_valid (alloc_frame_valid),
+    .alloc_frame       (alloc_frame),
+    .return_valid      (return_valid),
+    .return_write      (return_write),
+    .return_chan       (return_chan),
+    .return_frame      (return_frame),
+    .return_grant      (return_grant),
+    .free_count        (free_count)
   );
 
   // Migration controller
@@ -741,8 +733,6 @@ module brodick_rmc
     .target_chan         (target_chan),
     .alloc_valid         (alloc_valid),
     .alloc_chan          (alloc_chan),
-    .alloc_reserve_valid (alloc_reserve_valid),
-    .alloc_reserve_chan  (alloc_reserve_chan),
     .alloc_grant         (alloc_grant),
     .alloc_refuse        (alloc_refuse),
     .alloc_frame_valid   (alloc_frame_valid),
@@ -751,15 +741,12 @@ module brodick_rmc
     .return_write        (return_write),
     .return_chan         (return_chan),
     .return_frame        (return_frame),
-    .return_release      (return_release),
     .return_grant        (return_grant),
-    .free_room           (free_room),
     .offer_chan_valid    (offer_chan_valid),
     .offer_chan          (offer_chan),
     .offer_valid         (offer_valid),
     .offer_block         (offer_block),
     .offer_count         (offer_count),
-    .offer_remapped      (offer_remapped),
     .watch_arm           (watch_arm),
     .watch_slot          (watch_slot),
     .watch_block         (watch_block),

@@ -48,7 +48,7 @@ module rmc_csr (
   input  logic        free_push_error,
 
   // status and events
-  input  logic [19:0] free_count,
+  input  logic [27:0] free_count,
   input  logic        mig_done_pulse,
   input  logic        mig_cancel_pulse,
   input  logic [3:0]  ecc_corrected,

@@ -35,7 +35,7 @@ module rmc_csr_core (
   input  logic        free_push_error,
 
   // status and events
-  input  logic [19:0] free_count,
+  input  logic [27:0] free_count,
   input  logic        mig_done_pulse,
   input  logic        mig_cancel_pulse,
   input  logic [3:0]  ecc_corrected,
@@ -103,7 +103,7 @@ module rmc_csr_core (
       INDEX_HOT_THRESHOLD: read_data = {24'd0, cfg_hot_threshold};
       INDEX_EPOCH: read_data = {8'd0, cfg_epoch_cycles};
       INDEX_LOAD_THRESHOLD: read_data = {16'd0, cfg_load_high, cfg_load_low};
-      INDEX_FREE_COUNT: read_data = {3'd0, free_count[19:15], 3'd0, free_count[14:10], 3'd0, free_count[9:5], 3'd0, free_count[4:0]};
+      INDEX_FREE_COUNT: read_data = {1'b0, free_count[27:21], 1'b0, free_count[20:14], 1'b0, free_count[13:7], 1'b0, free_count[6:0]};
       INDEX_MIG_COUNT: read_data = mig_count;
       INDEX_CANCEL_COUNT: read_data = cancel_count;
       INDEX_ECC_INJECT: read_data = {14'd0, inject_bank, 1'b0, inject_enable1, inject_index1, 1'b0, inject_enable0, inject_index0};

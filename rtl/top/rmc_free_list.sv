@@ -16,32 +16,27 @@ module rmc_free_list
   // allocation
   input  logic               alloc_valid,
   input  logic [1:0]         alloc_chan,
-  input  logic               alloc_reserve_valid,
-  input  logic [1:0]         alloc_reserve_chan,
   output logic               alloc_grant,
   output logic               alloc_refuse,
   output logic               alloc_frame_valid,
   output logic [BLOCK_W-1:0] alloc_frame,
 
-  // returns from the migration controller
+  // end of a migration that holds a popped frame
   input  logic               return_valid,
   input  logic               return_write,
   input  logic [1:0]         return_chan,
   input  logic [BLOCK_W-1:0] return_frame,
-  input  logic [3:0]         return_release,
   output logic               return_grant,
 
   // status
-  output logic [19:0]        free_count,
-  output logic [3:0]         free_room
+  output logic [27:0]        free_count
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int ENTRIES = 64;
 
-  logic [3:0]         head_q [4];
-  logic [3:0]         tail_q [4];
-  logic [4:0]         count_q [4];
-  logic [2:0]         reserved_q [4];
+  // Grant stage
+  logic [6:0]         count_q [4];
+  logic [6:0]         used_q;
 
   logic               push_pending_q;
   logic [1:0]         push_chan_q;
@@ -49,40 +44,49 @@ module rmc_free_list
   logic               push_checked_q;
   logic               push_home_ok_q;
 
-  logic               sram_ce_q;
-  logic               sram_we_q;
-  logic [5:0]         sram_addr_q;
-  logic [BLOCK_W-1:0] sram_wdata_q;
-  logic [BLOCK_W-1:0] sram_rdata;
-
-  logic               read_issued_q;
-  logic               read_captured_q;
-
-  logic               alloc_room;
-  logic               return_fits;
   logic               return_writes;
+  logic               return_drops;
   logic               alloc_take;
   logic               push_room;
   logic               push_take;
   logic               push_reject;
-  logic [3:0]         alloc_reserve_mask;
-  logic [3:0]         alloc_chan_mask;
+  logic               op_take;
+  logic [1:0]         op_chan;
+  logic [3:0]         queue_empty;
 
-  // Decode the channel masks
-  assign alloc_chan_mask = 4'b0001 << alloc_chan;
-  assign alloc_reserve_mask = alloc_reserve_valid ? (4'b0001 << alloc_reserve_chan) : 4'b0000;
+  // List stage
+  logic               op_valid_q;
+  logic               op_pop_q;
+  logic               op_first_q;
+  logic [1:0]         op_chan_q;
+  logic [BLOCK_W-1:0] op_frame_q;
+
+  logic [5:0]         head_q [4];
+  logic [5:0]         tail_q [4];
+  logic [5:0]         next_q [ENTRIES];
+  logic [5:0]         spare_q;
+
+  logic [5:0]         entry;
+  logic [5:0]         entry_next;
+  logic               link_write;
+  logic [5:0]         link_index;
+  logic [5:0]         link_value;
+
+  logic [BLOCK_W-1:0] sram_rdata;
+  logic               read_done_q;
 
   // Serve returns first, then allocations, then firmware pushes
   assign return_grant = return_valid;
-  assign return_fits = count_q[return_chan] != 5'(QUEUE_DEPTH);
-  assign return_writes = return_valid && return_write && return_fits;
+  assign return_writes = return_valid && return_write;
+  assign return_drops = return_valid && !return_write;
 
-  assign alloc_room = !alloc_reserve_valid || ({1'b0, count_q[alloc_reserve_chan]} + {3'b000, reserved_q[alloc_reserve_chan]} < 6'(QUEUE_DEPTH));
-  assign alloc_take = alloc_valid && !return_valid && count_q[alloc_chan] != 5'd0 && alloc_room;
+  assign alloc_take = alloc_valid && !return_valid && count_q[alloc_chan] != 7'd0;
   assign alloc_grant = alloc_take;
   assign alloc_refuse = alloc_valid && !return_valid && !alloc_take;
 
-  assign push_room = {1'b0, count_q[push_chan_q]} + {3'b000, reserved_q[push_chan_q]} < 6'(QUEUE_DEPTH);
+  // Count a migration's popped frame as used until the migration ends, so that the frame it hands
+  // back always finds an entry
+  assign push_room = used_q != 7'(ENTRIES);
   assign push_take = push_checked_q && push_home_ok_q && push_room && !return_valid && !alloc_valid;
   assign push_reject = push_checked_q && !(push_home_ok_q && push_room) && !return_valid && !alloc_valid;
 
@@ -124,104 +128,131 @@ module rmc_free_list
     end
   end
 
-  // Update the queue pointers, counts and reservations
-  for (genvar c = 0; c < 4; c++) begin : g_queue
+  // Count the frames in each queue and the pool entries in use
+  for (genvar c = 0; c < 4; c++) begin : g_count
     logic pop_here;
     logic push_here;
-    logic reserve_here;
-    logic release_here;
 
-    assign pop_here = alloc_take && alloc_chan_mask[c];
+    assign pop_here = alloc_take && alloc_chan == 2'(c);
     assign push_here = (return_writes && return_chan == 2'(c)) || (push_take && push_chan_q == 2'(c));
-    assign reserve_here = alloc_take && alloc_reserve_mask[c];
-    assign release_here = return_valid && return_release[c];
+    assign queue_empty[c] = count_q[c] == 7'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q[c] <= '0;
+      end else if (pop_here) begin
+        count_q[c] <= count_q[c] - 7'd1;
+      end else if (push_here) begin
+        count_q[c] <= count_q[c] + 7'd1;
+      end
+    end
+
+    assign free_count[7*c +: 7] = count_q[c];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q <= '0;
+    end else if (push_take) begin
+      used_q <= used_q + 7'd1;
+    end else if (return_drops) begin
+      used_q <= used_q - 7'd1;
+    end
+  end
+
+  // Pass the granted operation to the list stage
+  assign op_take = return_writes || alloc_take || push_take;
+  assign op_chan = return_valid ? return_chan : alloc_valid ? alloc_chan : push_chan_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid_q <= 1'b0;
+    end else begin
+      op_valid_q <= op_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_take) begin
+      op_pop_q <= alloc_take;
+      op_first_q <= queue_empty[op_chan];
+      op_chan_q <= op_chan;
+      op_frame_q <= return_valid ? return_frame : push_frame_q;
+    end
+  end
+
+  // Pick the entry: the head of the queue for a pop, the top of the spare stack for a push. The
+  // list stage runs a cycle after the grant, in grant order, so that it starts from flops only.
+  assign entry = op_pop_q ? head_q[op_chan_q] : spare_q;
+  assign entry_next = next_q[entry];
+
+  // Link a popped entry onto the spare stack, or a pushed one behind the tail
+  assign link_write = op_valid_q && (op_pop_q || !op_first_q);
+  assign link_index = op_pop_q ? entry : tail_q[op_chan_q];
+  assign link_value = op_pop_q ? spare_q : entry;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_link
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_q[i] <= 6'(i + 1);
+      end else if (link_write && link_index == 6'(i)) begin
+        next_q[i] <= link_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_q <= '0;
+    end else if (op_valid_q) begin
+      spare_q <= op_pop_q ? entry : entry_next;
+    end
+  end
+
+  // Move the heads and tails
+  for (genvar c = 0; c < 4; c++) begin : g_queue
+    logic here;
+
+    assign here = op_valid_q && op_chan_q == 2'(c);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_q[c] <= '0;
         tail_q[c] <= '0;
-        count_q[c] <= '0;
-      end else begin
-        if (pop_here) begin
-          head_q[c] <= head_q[c] + 4'd1;
-          count_q[c] <= count_q[c] - 5'd1;
+      end else if (here && op_pop_q) begin
+        head_q[c] <= entry_next;
+      end else if (here) begin
+        if (op_first_q) begin
+          head_q[c] <= entry;
         end
-        if (push_here) begin
-          tail_q[c] <= tail_q[c] + 4'd1;
-          count_q[c] <= count_q[c] + 5'd1;
-        end
+        tail_q[c] <= entry;
       end
-    end
-
-    // Count the frames that migrations in flight may still hand back
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        reserved_q[c] <= '0;
-      end else if (pop_here || reserve_here) begin
-        reserved_q[c] <= reserved_q[c] + 3'd1;
-      end else if (release_here && reserved_q[c] != 3'd0) begin
-        reserved_q[c] <= reserved_q[c] - 3'd1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        free_room[c] <= 1'b0;
-      end else begin
-        free_room[c] <= {1'b0, count_q[c]} + {3'b000, reserved_q[c]} < 6'(QUEUE_DEPTH);
-      end
-    end
-
-    assign free_count[5*c +: 5] = count_q[c];
-  end
-
-  // Register the SRAM request
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sram_ce_q <= 1'b0;
-      sram_we_q <= 1'b0;
-    end else begin
-      sram_ce_q <= return_writes || alloc_take || push_take;
-      sram_we_q <= return_writes || push_take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_writes) begin
-      sram_addr_q <= {return_chan, tail_q[return_chan]};
-      sram_wdata_q <= return_frame;
-    end else if (alloc_take) begin
-      sram_addr_q <= {alloc_chan, head_q[alloc_chan]};
-    end else if (push_take) begin
-      sram_addr_q <= {push_chan_q, tail_q[push_chan_q]};
-      sram_wdata_q <= push_frame_q;
-    end
-  end
-
+  // Read or write the frame in the list stage
   sram_64x28 u_free_ram (
     .clk   (clk),
-    .ce    (sram_ce_q),
-    .we    (sram_we_q),
-    .addr  (sram_addr_q),
-    .wdata (sram_wdata_q),
+    .ce    (op_valid_q),
+    .we    (!op_pop_q),
+    .addr  (entry),
+    .wdata (op_frame_q),
     .rdata (sram_rdata)
   );
 
   // Deliver the popped frame three cycles after the grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_issued_q <= 1'b0;
-      read_captured_q <= 1'b0;
+      read_done_q <= 1'b0;
       alloc_frame_valid <= 1'b0;
     end else begin
-      read_issued_q <= alloc_take;
-      read_captured_q <= read_issued_q;
-      alloc_frame_valid <= read_captured_q;
+      read_done_q <= op_valid_q && op_pop_q;
+      alloc_frame_valid <= read_done_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_captured_q) begin
+    if (read_done_q) begin
       alloc_frame <= sram_rdata;
     end
   end

@@ -6,7 +6,7 @@ module rmc_load_monitor (
   input  logic [15:0] credits_in_use,
   input  logic [7:0]  cfg_load_low,
   input  logic [7:0]  cfg_load_high,
-  input  logic [19:0] free_count,
+  input  logic [27:0] free_count,
   output logic [31:0] load_level,
   output logic [3:0]  loaded_mask,
   output logic        source_valid,
@@ -77,7 +77,7 @@ module rmc_load_monitor (
     end
 
     // Mark channels that can take a block
-    assign has_frame[c] = free_count[5*c +: 5] != 5'd0;
+    assign has_frame[c] = free_count[7*c +: 7] != 7'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

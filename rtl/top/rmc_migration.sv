@@ -22,8 +22,6 @@ module rmc_migration
   // free list
   output logic                 alloc_valid,
   output logic [1:0]           alloc_chan,
-  output logic                 alloc_reserve_valid,
-  output logic [1:0]           alloc_reserve_chan,
   input  logic                 alloc_grant,
   input  logic                 alloc_refuse,
   input  logic                 alloc_frame_valid,
@@ -32,9 +30,7 @@ module rmc_migration
   output logic                 return_write,
   output logic [1:0]           return_chan,
   output logic [BLOCK_W-1:0]   return_frame,
-  output logic [3:0]           return_release,
   input  logic                 return_grant,
-  input  logic [3:0]           free_room,
 
   // banks
   output logic                 offer_chan_valid,
@@ -42,7 +38,6 @@ module rmc_migration
   input  logic [3:0]           offer_valid,
   input  logic [4*BLOCK_W-1:0] offer_block,
   input  logic [4*8-1:0]       offer_count,
-  input  logic [3:0]           offer_remapped,
 
   output logic [3:0]           watch_arm,
   output logic                 watch_slot,
@@ -108,7 +103,6 @@ module rmc_migration
   logic [3:0]           offer_valid_q;
   logic [4*BLOCK_W-1:0] offer_block_q;
   logic [4*8-1:0]       offer_count_q;
-  logic [3:0]           offer_remapped_q;
   logic                 table_turn_done_q;
 
   // Offer choice
@@ -118,11 +112,9 @@ module rmc_migration
   logic [1:0]           pair_bank_q [2];
   logic [BLOCK_W-1:0]   pair_block_q [2];
   logic [7:0]           pair_count_q [2];
-  logic                 pair_remapped_q [2];
   logic                 pick_valid_q;
   logic [1:0]           pick_bank_q;
   logic [BLOCK_W-1:0]   pick_block_q;
-  logic                 pick_remapped_q;
   logic                 start_ready;
   logic                 start_any;
   logic [1:0]           start;
@@ -141,14 +133,11 @@ module rmc_migration
   logic [1:0]           slot_return_write;
   logic [1:0]           slot_return_chan [2];
   logic [BLOCK_W-1:0]   slot_return_frame [2];
-  logic [3:0]           slot_return_release [2];
   logic [1:0]           slot_busy;
   logic [1:0]           slot_done;
   logic [1:0]           slot_cancelled;
   logic [1:0]           slot_bank [2];
   logic [BLOCK_W-1:0]   slot_block [2];
-  logic [1:0]           slot_source [2];
-  logic [1:0]           slot_reserve;
   logic [1:0]           slot_target [2];
   logic [BLOCK_W-1:0]   slot_frame [2];
   logic [1:0]           slot_old_chan [2];
@@ -239,7 +228,6 @@ module rmc_migration
   always_ff @(posedge clk) begin
     offer_block_q <= offer_block;
     offer_count_q <= offer_count;
-    offer_remapped_q <= offer_remapped;
   end
 
   // Name the loaded channel to the banks
@@ -296,7 +284,6 @@ module rmc_migration
       pair_bank_q[p] <= upper ? 2'(2*p+1) : 2'(2*p);
       pair_block_q[p] <= offer_block_q[BLOCK_W*(2*p+(upper ? 1 : 0)) +: BLOCK_W];
       pair_count_q[p] <= upper ? count_upper : count_lower;
-      pair_remapped_q[p] <= offer_remapped_q[2*p+(upper ? 1 : 0)];
     end
   end
 
@@ -313,17 +300,16 @@ module rmc_migration
     if (pair_valid_q[1] && (!pair_valid_q[0] || pair_count_q[1] > pair_count_q[0])) begin
       pick_bank_q <= pair_bank_q[1];
       pick_block_q <= pair_block_q[1];
-      pick_remapped_q <= pair_remapped_q[1];
     end else begin
       pick_bank_q <= pair_bank_q[0];
       pick_block_q <= pair_block_q[0];
-      pick_remapped_q <= pair_remapped_q[0];
     end
   end
 
-  // Start a migration in the lowest idle slot
+  // Start a migration in the lowest idle slot. The fill of the source channel's free queue sets no
+  // condition, because the free list keeps a place for every frame that a migration may hand back.
   assign start_ready = cfg_mig_enable && source_valid && target_valid && offer_chan_valid && settle_q == 4'd0 &&
-                       pick_valid_q && (!pick_remapped_q || free_room[source_chan]);
+                       pick_valid_q;
   assign start_any = start_ready && slot_busy != 2'b11;
   assign start[0] = start_any && !slot_busy[0];
   assign start[1] = start_any && slot_busy[0];
@@ -332,8 +318,6 @@ module rmc_migration
   assign alloc_slot = !slot_alloc_request[0];
   assign alloc_valid = slot_alloc_request != 2'b00 && !alloc_outstanding_q;
   assign alloc_chan = slot_target[alloc_slot];
-  assign alloc_reserve_valid = slot_reserve[alloc_slot];
-  assign alloc_reserve_chan = slot_source[alloc_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -359,7 +343,6 @@ module rmc_migration
   assign return_write = slot_return_write[return_slot];
   assign return_chan = slot_return_chan[return_slot];
   assign return_frame = slot_return_frame[return_slot];
-  assign return_release = slot_return_release[return_slot];
   assign slot_return_granted[0] = return_grant && !return_slot;
   assign slot_return_granted[1] = return_grant && return_slot;
 
@@ -568,9 +551,7 @@ module rmc_migration
       .start             (start[j]),
       .start_bank        (pick_bank_q),
       .start_block       (pick_block_q),
-      .start_source      (source_chan),
       .start_target      (target_chan),
-      .start_reserve     (pick_remapped_q),
       .alloc_request     (slot_alloc_request[j]),
       .alloc_grant       (slot_alloc_grant[j]),
       .alloc_refuse      (slot_alloc_refuse[j]),
@@ -610,15 +591,12 @@ module rmc_migration
       .return_write      (slot_return_write[j]),
       .return_chan       (slot_return_chan[j]),
       .return_frame      (slot_return_frame[j]),
-      .return_release    (slot_return_release[j]),
       .return_granted    (slot_return_granted[j]),
       .busy              (slot_busy[j]),
       .done_pulse        (slot_done[j]),
       .cancel_pulse      (slot_cancelled[j]),
       .bank              (slot_bank[j]),
       .block             (slot_block[j]),
-      .source            (slot_source[j]),
-      .reserve           (slot_reserve[j]),
       .target            (slot_target[j]),
       .frame             (slot_frame[j]),
       .old_chan          (slot_old_chan[j]),

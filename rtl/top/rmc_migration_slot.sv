@@ -11,9 +11,7 @@ module rmc_migration_slot
   input  logic               start,
   input  logic [1:0]         start_bank,
   input  logic [BLOCK_W-1:0] start_block,
-  input  logic [1:0]         start_source,
   input  logic [1:0]         start_target,
-  input  logic               start_reserve,
 
   // free list
   output logic               alloc_request,
@@ -67,7 +65,6 @@ module rmc_migration_slot
   output logic               return_write,
   output logic [1:0]         return_chan,
   output logic [BLOCK_W-1:0] return_frame,
-  output logic [3:0]         return_release,
   input  logic               return_granted,
 
   // state
@@ -76,8 +73,6 @@ module rmc_migration_slot
   output logic               cancel_pulse,
   output logic [1:0]         bank,
   output logic [BLOCK_W-1:0] block,
-  output logic [1:0]         source,
-  output logic               reserve,
   output logic [1:0]         target,
   output logic [BLOCK_W-1:0] frame,
   output logic [1:0]         old_chan,
@@ -125,7 +120,6 @@ module rmc_migration_slot
 
   logic       reads_settled;
   logic       writes_settled;
-  logic [3:0] release_mask;
 
   // Decode the state
   assign busy = state_q != S_IDLE;
@@ -265,9 +259,7 @@ module rmc_migration_slot
     if (state_q == S_IDLE && start) begin
       bank <= start_bank;
       block <= start_block;
-      source <= start_source;
       target <= start_target;
-      reserve <= start_reserve;
     end
   end
 
@@ -339,11 +331,8 @@ module rmc_migration_slot
     end
   end
 
-  // Hand the frames back to the free list
-  assign release_mask = (4'b0001 << target) | (reserve ? (4'b0001 << source) : 4'b0000);
-
+  // Hand back the old frame after a completion, the new one otherwise
   always_comb begin
-    return_release = release_mask;
     if (outcome_q == END_DONE) begin
       return_write = old_remapped_q;
       return_chan = old_chan;
