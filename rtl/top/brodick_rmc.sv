@@ -140,7 +140,7 @@ module brodick_rmc
   logic return_grant;
 
   // load monitor
-  logic [15:0] credits_in_use;
+  logic [15:0] host_in_use;
   logic source_valid;
   logic [1:0] source_chan;
   logic target_valid;
@@ -606,7 +606,7 @@ module brodick_rmc
     .ddr_req_valid   (ddr_req_valid),
     .ddr_req_hdr     (ddr_req_hdr),
     .ddr_req_credit  (ddr_req_credit),
-    .credits_in_use  (credits_in_use)
+    .host_in_use     (host_in_use)
   );
 
   assign ddr_req_credit = {ddr3_req_credit, ddr2_req_credit, ddr1_req_credit, ddr0_req_credit};
@@ -683,7 +683,7 @@ module brodick_rmc
   rmc_load_monitor u_load_monitor (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .credits_in_use (credits_in_use),
+    .host_in_use    (host_in_use),
     .cfg_load_low   (cfg_load_low),
     .cfg_load_high  (cfg_load_high),
     .free_count     (free_count),

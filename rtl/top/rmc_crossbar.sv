@@ -33,7 +33,7 @@ module rmc_crossbar
   output logic [3:0]            ddr_req_valid,
   output logic [3:0][HDR_W-1:0] ddr_req_hdr,
   input  logic [3:0]            ddr_req_credit,
-  output logic [15:0]           credits_in_use
+  output logic [15:0]           host_in_use
 );
 
   logic [3:0][3:0]       head_request;
@@ -96,7 +96,7 @@ module rmc_crossbar
       .req_valid      (ddr_req_valid[n]),
       .req_hdr        (ddr_req_hdr[n]),
       .req_credit     (ddr_req_credit[n]),
-      .credits_in_use (credits_in_use[4*n +: 4])
+      .host_in_use    (host_in_use[4*n +: 4])
     );
   end
 

@@ -3,7 +3,7 @@
 module rmc_load_monitor (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [15:0] credits_in_use,
+  input  logic [15:0] host_in_use,
   input  logic [7:0]  cfg_load_low,
   input  logic [7:0]  cfg_load_high,
   input  logic [27:0] free_count,
@@ -15,7 +15,7 @@ module rmc_load_monitor (
   output logic [1:0]  target_chan
 );
 
-  logic [15:0] credits_q;
+  logic [15:0] host_q;
   logic [7:0]  load_q [4];
   logic [3:0]  loaded_q;
   logic [3:0]  eligible_q;
@@ -37,23 +37,24 @@ module rmc_load_monitor (
   logic [7:0]  target_high_load;
   logic        target_pick_high;
 
-  // Register the crossbar credit counts
+  // Register the crossbar's host request counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_q <= '0;
+      host_q <= '0;
     end else begin
-      credits_q <= credits_in_use;
+      host_q <= host_in_use;
     end
   end
 
-  // Average credits in use per channel
+  // Average the host requests in use per channel. Copy reads, copy writes and table writes are
+  // left out, so that a copy never loads its own channels and starts another migration.
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic [7:0] scaled;
     logic [7:0] load_eighth;
     logic [7:0] step;
 
-    // Step by (credits * 16 - load) / 8, rounded down, so that the average falls all the way to zero
-    assign scaled = {3'b000, credits_q[4*c +: 4], 1'b0};
+    // Step by (requests * 16 - load) / 8, rounded down, so that the average falls all the way to zero
+    assign scaled = {3'b000, host_q[4*c +: 4], 1'b0};
     assign load_eighth = {3'b000, load_q[c][7:3]} + {7'd0, |load_q[c][2:0]};
     assign step = scaled - load_eighth;
 

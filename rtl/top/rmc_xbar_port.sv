@@ -28,8 +28,10 @@ module rmc_xbar_port
   output logic                  req_valid,
   output logic [HDR_W-1:0]      req_hdr,
   input  logic                  req_credit,
-  output logic [3:0]            credits_in_use
+  output logic [3:0]            host_in_use
 );
+
+  localparam int SLOT_W = $clog2(DDR_CREDITS);
 
   logic       credit_in_q;
   logic [3:0] credit_q;
@@ -45,6 +47,12 @@ module rmc_xbar_port
   logic       send;
   logic [HDR_W-1:0] bank_pick_hdr;
   logic [HDR_W-1:0] send_hdr;
+  logic       send_migration;
+  logic [DDR_CREDITS-1:0] migration_q;
+  logic [SLOT_W-1:0] write_q;
+  logic [SLOT_W-1:0] read_q;
+  logic       host_sent;
+  logic       host_freed;
 
   // Register controller credit pulses
   always_ff @(posedge clk) begin
@@ -126,7 +134,41 @@ module rmc_xbar_port
     end
   end
 
-  assign credits_in_use = 4'(DDR_CREDITS) - credit_q;
+  // Mark the migration controller's requests in send order. A credit names no request, so each
+  // one is taken as freeing the oldest request in use.
+  assign send_migration = mig_grant || read_grant;
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      migration_q[write_q] <= send_migration;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      read_q <= '0;
+    end else begin
+      if (send) begin
+        write_q <= write_q + 1'b1;
+      end
+      if (credit_in_q) begin
+        read_q <= read_q + 1'b1;
+      end
+    end
+  end
+
+  // Count the requests in use that are not the migration controller's
+  assign host_sent = send && !send_migration;
+  assign host_freed = credit_in_q && !migration_q[read_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_in_use <= '0;
+    end else begin
+      host_in_use <= host_in_use + {3'b000, host_sent} - {3'b000, host_freed};
+    end
+  end
 
   // Load the port register
   always_comb begin
