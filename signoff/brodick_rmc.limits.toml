@@ -49,29 +49,36 @@ uncertainty_ns = [0.010, 0.030]
 name = "*"
 uncertainty_ns = [0.010, 0.030]
 
+# The host link, DDR, migration and fabric neighbours run on the forwarded core clock, so their budgets count
+# from that clock at core_clk_out, not from the port registers' mean arrival
 [[timing.port]]
 name = "host_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+against = "pin"
 
 [[timing.port]]
 name = ["ddr0_*", "ddr1_*", "ddr2_*", "ddr3_*", "mig_*"]
 modes = ["func"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
+against = "pin"
 
 [[timing.port]]
 name = "fab_*"
 modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
+against = "pin"
 
+# No AXI clock leaves the block, so the AXI master sees axi_aclk at its pin
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_*"
