@@ -46,12 +46,18 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */rmc_pll}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */rmc_pll}]
 
-# Find each clock's mean arrival once. Each search times the whole design again, which took minutes a clock in
-# flat timing of both levels.
+# Find the mean arrival once for each clock whose budgets count from it. Each search times the whole design again,
+# which took minutes a clock in flat timing of both levels.
 set outside [dict create]
-foreach clock {core_clk axi_clk ref_clk} {
+foreach clock {core_clk ref_clk} {
   dict set outside $clock [at_mean_arrival $clock]
 }
+
+# Count the neighbours' budgets from the clock at its pin. The host link, DDR, migration and fabric neighbours run on
+# core_clk_out, and the AXI master on axi_aclk, so the tree's insertion delay up to core_clk_out and the AXI tree's
+# whole insertion delay are timed inside the block.
+dict set outside core_clk_out [list -clock core_clk_out]
+dict set outside axi_clk [list -clock axi_clk]
 
 # Budget inputs against a clock
 proc budget_inputs {clock budget ports} {
@@ -68,20 +74,20 @@ proc budget_outputs {clock budget ports} {
 }
 
 # Host link
-budget_inputs core_clk 450 [get_ports {host_rd_valid host_rd_hdr[*] host_wr_valid host_wr_hdr[*]}]
-budget_outputs core_clk 450 [get_ports {host_rd_ready host_wr_ready}]
+budget_inputs core_clk_out 450 [get_ports {host_rd_valid host_rd_hdr[*] host_wr_valid host_wr_hdr[*]}]
+budget_outputs core_clk_out 450 [get_ports {host_rd_ready host_wr_ready}]
 
 # DDR controller request ports
-budget_inputs core_clk 400 [get_ports {ddr*_req_credit}]
-budget_outputs core_clk 400 [get_ports {ddr*_req_valid ddr*_req_hdr[*] ddr*_rst_n}]
+budget_inputs core_clk_out 400 [get_ports {ddr*_req_credit}]
+budget_outputs core_clk_out 400 [get_ports {ddr*_req_valid ddr*_req_hdr[*] ddr*_rst_n}]
 
 # Migration return and write ports
-budget_inputs core_clk 400 [get_ports {mig_ret_* mig_wr_ready}]
-budget_outputs core_clk 400 [get_ports {mig_wr_valid mig_wr_chan[*] mig_wr_tag[*] mig_wr_beat[*] mig_wr_strb[*] mig_wr_data[*]}]
+budget_inputs core_clk_out 400 [get_ports {mig_ret_* mig_wr_ready}]
+budget_outputs core_clk_out 400 [get_ports {mig_wr_valid mig_wr_chan[*] mig_wr_tag[*] mig_wr_beat[*] mig_wr_strb[*] mig_wr_data[*]}]
 
 # Channel fabric pass-through
-budget_inputs core_clk 500 [get_ports {fab_in_valid fab_in_data[*]}]
-budget_outputs core_clk 500 [get_ports {fab_out_valid fab_out_data[*]}]
+budget_inputs core_clk_out 500 [get_ports {fab_in_valid fab_in_data[*]}]
+budget_outputs core_clk_out 500 [get_ports {fab_out_valid fab_out_data[*]}]
 
 # Scan ports at functional speed. scan_clk reaches only the test side of the clock muxes, which functional mode
 # closes, so its budget covers no path.
@@ -92,7 +98,9 @@ budget_outputs core_clk 500 [get_ports {scan_out[*]}]
 budget_inputs axi_clk 1000 [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready axi_aresetn}]
 budget_outputs axi_clk 1000 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
-# Forwarded clock, timed as data leaving the clock root
+# Forwarded clock as data leaving the clock root. With the generated clock on the port, the timer finds no path to
+# this delay, and the port's offset from the port registers is timed on every core port path above instead. The delay
+# stays because check_setup, which the flow stops on, counts an output without one as unconstrained.
 set_output_delay 0 -clock core_clk [get_ports core_clk_out]
 
 # Resets of the core and reference domains

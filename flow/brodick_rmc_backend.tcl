@@ -48,6 +48,7 @@ set clock_unbuffered_nets {pll_clk_out}
 # Drive core_clk_out from the root through a buffer of its own rather than from a leaf of the register tree.
 # As a sink of the tree the port also loses its path from core_clk (STA-1062).
 set forward_clock_outputs 1
+set forwarded_clock core_clk_out
 
 # Bank clock pins are fed early by the insertion delay in the bank's slow view
 set early_clock_master remap_bank

@@ -1,5 +1,8 @@
 # Brodick-RMC top, clock stage (hook cts_balance)
 
+# Time the forwarded clock's budgets at each corner (flow/brodick_rmc_lib_forwarded_clock.tcl)
+restate_forwarded_budgets $forwarded_clock $clock_name
+
 # Report the trunk as the constraints time it
 #
 # The tree stage balanced the taps and fed the banks and core_clk_out with placement parasitics and the clocks

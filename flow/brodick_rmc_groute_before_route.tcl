@@ -1,5 +1,8 @@
 # Brodick-RMC top, global routing (hook groute_before_route)
 
+# Time the forwarded clock's budgets at each corner (flow/brodick_rmc_lib_forwarded_clock.tcl)
+restate_forwarded_budgets $forwarded_clock $clock_name
+
 # Take the tree builder's double-spacing rule off the clock nets. With it on the root net, the first global route of
 # the top (top-groute-2) ended 50 passes with overflow and converged only after the rule was taken off, 97 passes
 # and 2 h 34 min in all. The clock nets keep the upper layers that the stage gives them.
