@@ -71,15 +71,16 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R
 # Clock inputs that buffer_ports leaves alone and that meet more than a clock multiplexer at their pin
 set unbuffered_clock_ports {ref_clk}
 
-# Delay lines behind the AXI and reference clock multiplexers, so that in shift the scan clock reaches their registers
-# near the core registers' mean: multiplexer, buffer name and the tree stage's count. A BUFx2 on its neighbour's input
-# takes about 27 ps at SS. The global routing stage sizes the lines again on the global routes, where the core tree
-# sits 680 to 840 ps behind its multiplexer (top-groute-17 and 18), and the lines came to 23 to 29 buffers; the
-# global routing stage only adds buffers, so the tree stage lays 12.
+# Delay lines on the scan clock's way into the AXI and reference clock multiplexers (the input that test_mode selects),
+# so that in shift the scan clock reaches their registers near the core registers' mean: multiplexer, buffer name and
+# the tree stage's count. A BUFx2 on its neighbour's input takes about 27 ps at SS. The global routing stage sizes the
+# lines again on the global routes, where the core tree sits 680 to 840 ps behind its multiplexer (top-groute-17 and
+# 18), and the lines came to 23 to 29 buffers; the global routing stage only adds buffers, so the tree stage lays 12.
 set shift_delay_cell BUFx2_ASAP7_75t_R
+set shift_delay_pin A1
 set shift_delay_lines {
-  u_clock_reset.u_axi_clock_mux.u_mux axi_tree_delay 12
-  u_clock_reset.u_ref_clock_mux.u_mux ref_tree_delay 12
+  u_clock_reset.u_axi_clock_mux.u_mux axi_scan_delay 12
+  u_clock_reset.u_ref_clock_mux.u_mux ref_scan_delay 12
 }
 set long_wire_buffer_cell BUFx12f_ASAP7_75t_R
 

@@ -191,16 +191,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_balance "balance pass $pass"
 }
 
-# Size the AXI and reference trees' delay lines on the global routes, so that each tree's registers sit as far
-# behind its multiplexer as the core registers sit behind theirs: in shift all three take the scan clock at their
-# multiplexers. Buffers join a line at its end, beside the multiplexer.
+# Lengthen the scan clock's delay lines on the global routes, so that in shift each tree's registers take the scan
+# clock as late as the core registers. The scan clock reaches the three multiplexers' scan inputs from one port
+# buffer, and the functional constraints time it there as data, so its arrivals there compare directly. Behind each
+# multiplexer, the functional clock's delay from the multiplexer's output to its registers' mean stands for the scan
+# clock's. Buffers join a line at its end, beside the multiplexer.
 set core_mux [$block findInst [lindex $clock_root_pin 0]]
-proc tree_insertion {mux} {
-  set registers [registers_below [[[lindex [delay_line $mux] end] findITerm Y] getNet]]
-  return [expr {[mean_arrival $registers] - [arrival [$mux getName]/Y]}]
+proc shift_arrival {mux registers} {
+  set name [$mux getName]
+  return [expr {[arrival $name/$::shift_delay_pin] + [mean_arrival $registers] - [arrival $name/Y]}]
 }
-proc core_insertion {} {
-  return [expr {[mean_arrival $::all_registers] - [arrival [$::core_mux getName]/Y]}]
+proc tree_registers {mux} {
+  return [registers_below [[$mux findITerm Y] getNet]]
 }
 for {set pass 1} {$pass <= 2} {incr pass} {
   set held {}
@@ -211,34 +213,34 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   global_route -start_incremental
+  set core_shift [shift_arrival $core_mux $all_registers]
   set changes {}
   foreach {mux_cell line_name line_buffers} $shift_delay_lines {
     set mux [$block findInst $mux_cell]
     set line [delay_line $mux]
-    set step [expr {([arrival [[lindex $line end] getName]/Y] - [arrival $mux_cell/Y]) / [llength $line]}]
-    set delta [expr {int(round(([core_insertion] - [tree_insertion $mux]) / $step))}]
-    # Buffers only join a line here, and the tree stage lays short lines. In top-groute-19, whose core tree came
-    # about 160 ps earlier than top-groute-18's, so that both lines had to shorten, the stage stopped with a
-    # segmentation fault in this step right after legalizing. The cause is not found; top-groute-18 had taken five
-    # buffers off a line without harm.
-    set delta [expr {max($delta, 0)}]
+    set step [expr {([arrival $mux_cell/$shift_delay_pin] - [arrival [[lindex $line 0] getName]/A]) / [llength $line]}]
+    set delta [expr {int(round(($core_shift - [shift_arrival $mux [tree_registers $mux]]) / $step))}]
+    # Buffers only join a line here. In top-groute-19, whose core tree came about 160 ps earlier than
+    # top-groute-18's, so that both lines had to shorten, the stage stopped with a segmentation fault in this step
+    # right after legalizing; the cause is not found. A line that is too long stays as it is and is reported.
+    if {$delta < 0} {
+      puts [format "groute: %s is %d buffers too long, left as it is" $line_name [expr {-$delta}]]
+    }
     lassign [$mux getLocation] line_x line_y
+    set pin [$mux findITerm $shift_delay_pin]
     for {set k 0} {$k < $delta} {incr k} {
-      set output [[[lindex [delay_line $mux] end] findITerm Y] getNet]
-      set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      set input [$pin getNet]
       set cell [odb::dbInst_create $block [[ord::get_db] findMaster $shift_delay_cell] ${line_name}_g${pass}_$k]
       set net [odb::dbNet_create $block ${line_name}_g${pass}_${k}_out]
       $net setSigType CLOCK
-      [$cell findITerm A] connect $output
+      $pin disconnect
+      [$cell findITerm A] connect $input
       [$cell findITerm Y] connect $net
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-      }
+      $pin connect $net
       $cell setLocation $line_x $line_y
       $cell setPlacementStatus PLACED
     }
-    lappend changes [format "%s %+d (%.1f ps a buffer)" $line_name $delta $step]
+    lappend changes [format "%s %+d (%.1f ps a buffer)" $line_name [expr {max($delta, 0)}] $step]
   }
   detailed_placement
   check_placement -verbose
@@ -249,11 +251,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   estimate_parasitics -global_routing
-  set insertions [lmap {mux_cell line_name line_buffers} $shift_delay_lines {
-    format "%s %d buffers, %.1f ps" $line_name [llength [delay_line [$block findInst $mux_cell]]] [tree_insertion [$block findInst $mux_cell]]
+  set core_shift [shift_arrival $core_mux $all_registers]
+  set arrivals [lmap {mux_cell line_name line_buffers} $shift_delay_lines {
+    set mux [$block findInst $mux_cell]
+    format "%s %d buffers, %+.1f ps" $line_name [llength [delay_line $mux]] \
+      [expr {[shift_arrival $mux [tree_registers $mux]] - $core_shift}]
   }]
-  puts [format "groute: delay lines pass %d: %s; trees behind their multiplexers: core %.1f ps, %s" $pass \
-    [join $changes {, }] [core_insertion] [join $insertions {, }]]
+  puts [format "groute: delay lines pass %d: %s; scan clock at the trees' registers against the core's: %s" $pass \
+    [join $changes {, }] [join $arrivals {, }]]
 }
 
 # Lock the tree's cells for the rest of the flow. The repair rounds' legalizer moved unlocked tree buffers to make

@@ -313,31 +313,30 @@ foreach port $unbuffered_clock_ports {
   puts "tree: $port buffered at its pin"
 }
 
-# Delay the AXI and reference trees behind their clock multiplexers. In shift the scan clock reaches all three trees
-# through their multiplexers, and without a line it reached the PLL's divider and enable registers on the reference
-# tree 545 ps ahead of the port registers' mean on the core trunk (top-signoff-4, at most 500 ps); on the global
-# routes of top-groute-17 the AXI registers came 645 ps ahead. In functional mode the AXI and reference port budgets
-# are taken at their own trees' mean arrival, the domains meet only through synchronizers and handshakes bounded
-# without clock latency, and the PLL samples the divider and enable at its reference pin ahead of the line, where a
-# later launch only adds hold margin against a 10 ns period. The global routing stage sizes each line again on the
-# global routes.
+# Delay the scan clock on its way into the AXI and reference clock multiplexers. In shift the scan clock reaches all
+# three trees through their multiplexers, and without a line it reached the PLL's divider and enable registers on the
+# reference tree 545 ps ahead of the port registers' mean on the core trunk (top-signoff-4, at most 500 ps); on the
+# global routes of top-groute-17 the AXI registers came 645 ps ahead. The lines stand on the multiplexers' scan inputs,
+# which only shift selects. Behind the multiplexers they also delayed axi_aclk and ref_clk in functional mode, and the
+# AXI registers sat about 850 ps behind their multiplexer (top-groute-18), which the AXI master sees at the axi_aclk
+# pin. The global routing stage lengthens each line on the global routes.
 foreach {mux_cell line_name line_buffers} $shift_delay_lines {
   set mux [$block findInst $mux_cell]
   if {$mux eq "NULL"} {
     error "tree: no clock multiplexer $mux_cell"
   }
   lassign [$mux getLocation] line_x line_y
-  # insert_buffer keeps the loads on the net that it is given, so each buffer joins the line just ahead of them
-  set loads_net [get_nets [[[$mux findITerm Y] getNet] getName]]
+  # Each buffer joins the line between its last buffer and the multiplexer
   for {set k 0} {$k < $line_buffers} {incr k} {
-    insert_buffer -buffer_cell $shift_delay_cell -net $loads_net \
-      -location [list [ord::dbu_to_microns $line_x] [ord::dbu_to_microns $line_y]] -buffer_name ${line_name}_$k
+    insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $mux_cell/$shift_delay_pin] \
+      -location [list [ord::dbu_to_microns $line_x] [ord::dbu_to_microns $line_y]] -buffer_name ${line_name}_ \
+      -net_name ${line_name}_net_
   }
   set line [delay_line $mux]
   if {[llength $line] != $line_buffers} {
-    error "tree: found [llength $line] buffers behind $mux_cell, not $line_buffers"
+    error "tree: found [llength $line] buffers on the scan input of $mux_cell, not $line_buffers"
   }
-  puts "tree: $line_buffers [string map {_ASAP7_75t_R {}} $shift_delay_cell] behind $mux_cell"
+  puts "tree: $line_buffers [string map {_ASAP7_75t_R {}} $shift_delay_cell] on the scan input of $mux_cell"
 }
 
 # Carry each north port between the band and its pin buffer on one wire over the row.

@@ -101,22 +101,17 @@ proc bank_insertion {view_path pin} {
   return [expr {([lindex $times 2] + [lindex $times 5]) / 2.0}]
 }
 
-# The delay line behind a clock multiplexer: the line's buffers that follow its output one by one, each its net's only
-# load, as far as the net that fans out or the tree builder's first buffer. Each line net is marked as a clock net.
+# The delay line on a clock multiplexer's scan input: the line's buffers that drive it one by one, each its net's only
+# load, back to the net that fans out, in order from that net. Each line net is marked as a clock net.
 proc delay_line {mux} {
   set line {}
-  set net [[$mux findITerm Y] getNet]
-  while {[llength [$net getITerms]] == 2} {
-    set load ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set load [$iterm getInst]
-      }
-    }
-    if {$load eq "" || [[$load getMaster] getName] ne $::shift_delay_cell} break
+  set net [[$mux findITerm $::shift_delay_pin] getNet]
+  while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::shift_delay_cell} break
     $net setSigType CLOCK
-    lappend line $load
-    set net [[$load findITerm Y] getNet]
+    set line [linsert $line 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $line
 }
