@@ -60,17 +60,20 @@ Environment
      - Offers a read and a write header every cycle, or one header at a time. Blocks come from a
        pool and a list of hot blocks, each hot block with its share of traffic and of writes.
        Every header has its own tag and random attributes. A single header that a run sends is
-       offered ahead of the pool traffic on its port.
+       offered ahead of the pool traffic on its port. A run can also offer the pool's blocks in
+       order, one after another.
    * - DDR channels
      - ``rmc_ddr_channel.sv``
      - Four models with eight slots each. Requests finish in order after a random service time
        (20 to 60 cycles for most, with 10% outliers, set per run), and each finished request
        returns one ``ddrN_req_credit``. Host writes store a line that names the write, host reads
        check the line they find, internal reads return four ``mig_ret`` beats with their tag, and
-       internal writes wait for their four ``mig_wr`` beats. ``mig_wr_ready`` is 1 except in the
-       hot-order phases of the ``migration`` run, where it is 1 in 60% of the cycles. While
-       ``ddrN_rst_n`` is 0 the model finishes what it holds, drops returns and forgets its slots.
-       The bench can hold back the return of chosen table lines.
+       internal writes wait for their four ``mig_wr`` beats. A run can also let a model finish at
+       most one request every given number of cycles, which is the rate at which that controller
+       takes requests. ``mig_wr_ready`` is 1 except in the hot-order phases of the ``migration``
+       run, where it is 1 in 60% of the cycles. While ``ddrN_rst_n`` is 0 the model finishes
+       what it holds, drops returns and forgets its slots. The bench can hold back the return of
+       chosen table lines.
    * - Device memory
      - ``rmc_scoreboard.sv``
      - One line store for all four channels, keyed by channel and line address. The remap table

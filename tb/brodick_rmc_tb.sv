@@ -521,6 +521,16 @@ module brodick_rmc_tb;
     endcase
   endtask
 
+  // Finish at most one request every given number of cycles
+  task automatic pace(int chan, int cycles_per_request);
+    case (chan)
+      0: u_ddr0.pace = cycles_per_request;
+      1: u_ddr1.pace = cycles_per_request;
+      2: u_ddr2.pace = cycles_per_request;
+      default: u_ddr3.pace = cycles_per_request;
+    endcase
+  endtask
+
   task automatic service_all(int low, int high, int outliers = 10);
     for (int c = 0; c < CHANNELS; c++)
       service(c, low, high, outliers);

@@ -34,7 +34,9 @@ module rmc_ddr_channel
   int service_min = 20;
   int service_max = 60;
   int outlier_percent = 10;
+  int pace = 1;
   bit stalled = 1'b0;
+  longint unsigned last_finish = 0;
   int requests = 0;
   int max_in_use = 0;
 
@@ -209,10 +211,12 @@ module rmc_ddr_channel
       if (wr_valid && wr_ready && wr_chan == channel)
         take_beat();
 
-      // Finish the oldest request
-      if (!stalled && slots.size() > 0 && slots[0].ready_cycle <= cycle)
-        if (execute_head())
+      // Finish the oldest request, at most one every pace cycles
+      if (!stalled && slots.size() > 0 && slots[0].ready_cycle <= cycle && cycle >= last_finish + longint'(pace))
+        if (execute_head()) begin
           req_credit <= 1'b1;
+          last_finish = cycle;
+        end
     end
   end
 

@@ -22,6 +22,8 @@ module rmc_host_driver
   int hot_percent[$];
   int hot_write_percent[$];
   int line_span = 64;
+  bit pool_in_order = 1'b0;
+  int pool_next = 0;
 
   // One header a port from send_one, offered ahead of the pool traffic
   bit single_pending[2] = '{1'b0, 1'b0};
@@ -73,6 +75,10 @@ module rmc_host_driver
         end
         break;
       end
+    end
+    if (pool_in_order) begin
+      pool_next = pool_next % pool.size();
+      return pool[pool_next++];
     end
     return pool[$urandom_range(pool.size() - 1)];
   endfunction
