@@ -78,7 +78,9 @@ Environment
      - ``rmc_scoreboard.sv``
      - One line store for all four channels, keyed by channel and line address. The remap table
        lies at ``TABLE_BASE`` 0x0C00000 and starts cleared. Firmware can write table entries
-       directly, and then also copies the block's lines to the new frame.
+       directly, and then also copies the block's lines to the new frame. For blocks that are
+       written before they are read, such as the 10,000 blocks of the ``drain_order`` run, it
+       writes the entry alone.
    * - AXI4-Lite master
      - ``rmc_axi_master.sv``
      - One read or write at a time, with a time-out. A transfer that ``axi_aresetn`` cuts is
@@ -412,6 +414,19 @@ Runs
        still on their way to it. The new migration must pass the source write check (see Checks
        in every run), and every line of the block is read back.
      - C1, C2
+   * - ``drain_order``
+     - Firmware remaps 10,000 blocks of the three banks other than a random bank s to distinct
+       frames on channel s. The controller of channel s takes one request every 5 cycles and the
+       others one a cycle. For 20,000 cycles the write port offers a header to the next of these
+       blocks in every cycle, so every header misses and the miss entries of three banks fill and
+       drain all the time. Every header must reach port s within 2,880 cycles of the last beat
+       of its table line. Once the line has returned, the entry's last header is picked within 32
+       picks of the bank's drain, and a host header at the head of its bank FIFO leaves within 16
+       headers sent on its port, so 36 headers of its bank, the FIFO's four included, go ahead of
+       it in at most 36 x 16 = 576 headers on port s (specification, Misses and DDR port
+       arbitration). At one request every 5 cycles that is 2,880 cycles. The bench judges the
+       waiting headers every 16 cycles as well as each departure, and prints the longest wait.
+     - Miss entries
 
 Figures
 -------

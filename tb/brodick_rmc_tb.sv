@@ -393,6 +393,8 @@ module brodick_rmc_tb;
     end
     if (cycle % 256 == 0)
       check_oldest_header();
+    if (cycle % 16 == 0)
+      fill_wait_scan();
   end
 
   // A header older than the latency limit of a migrated block has stalled
@@ -3125,6 +3127,53 @@ module brodick_rmc_tb;
       error("the releases under paced traffic did not use both watch slots");
   endtask
 
+  // Misses of three banks drain to one slow port. Firmware remaps blocks of the three other banks to
+  // frames on the slow channel, and the write port offers a new block in every cycle, so every header
+  // misses and the miss entries of three banks fill and drain all the time.
+  task automatic run_drain_order();
+    localparam int BLOCKS = 10000;
+    localparam int TRAFFIC_CYCLES = 20000;
+    localparam int SLOW_PACE = 5;
+    localparam int DRAIN_LIMIT = 576 * SLOW_PACE;
+    localparam logic [27:0] FRAME_BASE = 28'h0D0_0000;
+    logic [27:0] blocks[$];
+    logic [27:0] frame;
+    int slow;
+    slow = $urandom_range(3);
+    service_all(2, 4, 0);
+    pace(slow, SLOW_PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+
+    // Remap blocks of the other banks to distinct frames on the slow channel
+    frame = FRAME_BASE;
+    while (blocks.size() < BLOCKS) begin
+      blocks.push_back(new_block((slow + 1 + blocks.size() % 3) % CHANNELS));
+      while (home_channel(frame) != 2'(slow))
+        frame++;
+      firmware_remap_entry(blocks[$], 2'(slow), frame);
+      frame++;
+    end
+    $display("cycle %0d: %0d blocks of banks other than %0d remapped to channel %0d, which takes one request every %0d cycles",
+             cycle, BLOCKS, slow, slow, SLOW_PACE);
+
+    // Write the next block in every cycle
+    fill_wait_limit = DRAIN_LIMIT;
+    u_host.pool_in_order = 1'b1;
+    traffic(blocks, 1'b0, 1'b1);
+    for (int waited = 0; waited < TRAFFIC_CYCLES; waited += 1000) begin
+      cycles(1000);
+      if (waited % 5000 == 0)
+        $display("cycle %0d: %0d writes accepted, %0d sent, longest wait from a table line to port %0d so far %0d cycles",
+                 cycle, accepted_writes, departed_host, slow, fill_wait_max);
+    end
+    drain();
+    $display("cycle %0d: longest wait from the last beat of a table line to port %0d: %0d cycles, %0d headers over the limit of %0d",
+             cycle, slow, fill_wait_max, fill_waits_over, DRAIN_LIMIT);
+    fill_wait_limit = 0;
+    u_host.pool_in_order = 1'b0;
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3139,7 +3188,8 @@ module brodick_rmc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("run %s", test_name);
-    if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples"})) begin
+    if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
+                         "drain_order"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3256,6 +3306,15 @@ module brodick_rmc_tb;
     if (test_name == "counterexamples") begin
       seed_run();
       run_counterexamples();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "drain_order") begin
+      seed_run();
+      run_drain_order();
       finish_run();
     end
   end

@@ -98,6 +98,13 @@ package rmc_scoreboard;
   longint unsigned last_move[logic [27:0]];
   int late_headers = 0;
 
+  // Wait of a header from the last beat of its table line to its DDR port, judged when a run sets
+  // a limit
+  int fill_wait_limit = 0;
+  longint unsigned fill_wait_max = 0;
+  int fill_waits_over = 0;
+  bit fill_wait_flagged[longint unsigned];
+
   // Block locations
   bit remapped_block[logic [27:0]];
   logic [1:0] remap_chan[logic [27:0]];
@@ -336,6 +343,18 @@ package rmc_scoreboard;
     set_location(block, chan, frame, 1'b1);
   endfunction
 
+  // Table entry written by firmware without moving the block's lines. Only for blocks that are
+  // written before they are read, since an unwritten line reads differently at another place.
+  function automatic void firmware_remap_entry(logic [27:0] block, logic [1:0] chan, logic [27:0] frame);
+    logic [33:0] line;
+    line_t data;
+    line = table_line(table_base, block);
+    data = memory_read(home_channel(line[33:6]), line);
+    data[block[2:0] * 64 +: 64] = table_entry(frame, chan, 1'b1);
+    memory[place(home_channel(line[33:6]), line)] = data;
+    set_location(block, chan, frame, 1'b1);
+  endfunction
+
   // Frames reserved for the free queues
   function automatic logic [27:0] next_free_frame(int chan);
     logic [27:0] frame;
@@ -549,6 +568,7 @@ package rmc_scoreboard;
     end
     if (int'(latency) > latency_by_bank[home_channel(block)])
       latency_by_bank[home_channel(block)] = int'(latency);
+    fill_wait_depart(rec, chan);
     for (int b = 0; b < 2; b++)
       if (mig[b].active && !mig[b].done && mig[b].src_chan == chan && mig[b].reads != '1 && mig[b].reads != '0)
         mig[b].host_on_source++;
@@ -566,6 +586,48 @@ package rmc_scoreboard;
     departing.push_back(rec);
     departed_host++;
     return rec;
+  endfunction
+
+  // Cycles since the table line of a header's block returned, or -1 if none returned after its
+  // acceptance
+  function automatic longint fill_wait(host_rec rec);
+    logic [27:0] block;
+    block = hdr_block(rec.hdr);
+    if (!fill_return_cycle.exists(block) || fill_return_cycle[block] < rec.accept_cycle)
+      return -1;
+    return longint'(cycle - fill_return_cycle[block]);
+  endfunction
+
+  function automatic void fill_wait_error(host_rec rec, longint wait_cycles, string where);
+    fill_waits_over++;
+    fill_wait_flagged[rec.serial] = 1;
+    error($sformatf("header %h to block %h of bank %0d %s %0d cycles after the last beat of its table line, limit %0d",
+                    rec.hdr, hdr_block(rec.hdr), home_channel(hdr_block(rec.hdr)), where, wait_cycles, fill_wait_limit));
+  endfunction
+
+  // Judge the wait of a departing header
+  function automatic void fill_wait_depart(host_rec rec, logic [1:0] chan);
+    longint wait_cycles;
+    wait_cycles = fill_wait(rec);
+    if (fill_wait_limit == 0 || wait_cycles < 0)
+      return;
+    if (longint'(fill_wait_max) < wait_cycles)
+      fill_wait_max = longint'(wait_cycles);
+    if (wait_cycles > fill_wait_limit && !fill_wait_flagged.exists(rec.serial))
+      fill_wait_error(rec, wait_cycles, $sformatf("left port %0d", chan));
+    fill_wait_flagged.delete(rec.serial);
+  endfunction
+
+  // Judge the headers still waiting, so that a header starved to the end of a run fails too
+  function automatic void fill_wait_scan();
+    longint wait_cycles;
+    if (fill_wait_limit == 0)
+      return;
+    foreach (outstanding[t]) begin
+      wait_cycles = fill_wait(outstanding[t]);
+      if (wait_cycles > fill_wait_limit && !fill_wait_flagged.exists(outstanding[t].serial))
+        fill_wait_error(outstanding[t], wait_cycles, "still waiting");
+    end
   endfunction
 
   // Order check over one cycle of departures
