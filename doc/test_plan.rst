@@ -427,6 +427,24 @@ Runs
        arbitration). At one request every 5 cycles that is 2,880 cycles. The bench judges the
        waiting headers every 16 cycles as well as each departure, and prints the longest wait.
      - Miss entries
+   * - ``open_miss``
+     - One block of each bank lies on a random channel s, the block of bank s at home and the
+       other three remapped there by firmware. With ``HOT_THRESHOLD`` at 16, ``EPOCH`` at 0,
+       four free frames on each other channel and migration enabled, the read port offers the four
+       blocks in turn in every cycle, and the controller of s takes one request every 7 cycles.
+       Each block's first read misses and its later reads reach the bank while the miss is open.
+       Once the table line has returned they must look up the cache and hit, so that every block
+       becomes hot and moves. Every block must complete a migration off s within 10,000 cycles of
+       the first read. The four copy read phases take their turns on port s, each with at least
+       three of every four headers at one request every 7 cycles, about 600 cycles, so the four
+       blocks need about 3,300 cycles with the last write phase. That is what the rounds that
+       moved all four blocks took on the RTL of commit 7e2879e, and the limit is three times it.
+       The run has up to six rounds, each after a core reset with new blocks and a new channel,
+       and stops after the first round that leaves a block on s, because whether a miss stays
+       open under this traffic depends on the phase of the arrivals. On that RTL 5 of the 14
+       rounds run at the nine seed points moved all four blocks, and each of the nine runs
+       failed in its first, second or third round.
+     - Miss entries, hot list
 
 Figures
 -------

@@ -3127,6 +3127,15 @@ module brodick_rmc_tb;
       error("the releases under paced traffic did not use both watch slots");
   endtask
 
+  // Migrations completed for a block
+  function automatic int completions(logic [27:0] block);
+    int count;
+    count = 0;
+    foreach (completed_blocks[i])
+      count += int'(completed_blocks[i] == block);
+    return count;
+  endfunction
+
   // Misses of three banks drain to one slow port. Firmware remaps blocks of the three other banks to
   // frames on the slow channel, and the write port offers a new block in every cycle, so every header
   // misses and the miss entries of three banks fill and drain all the time.
@@ -3174,6 +3183,79 @@ module brodick_rmc_tb;
     u_host.pool_in_order = 1'b0;
   endtask
 
+  // Blocks whose reads reach their banks as fast as the slow port drains them. One block of each
+  // bank lies on the slow channel, and the read port offers the four in turn in every cycle with
+  // migration enabled. Each block's first read misses and later reads reach the bank while the miss
+  // is open. Once the table line has returned they must hit and count, so that every block becomes
+  // hot and moves. Each round draws new blocks after a core reset, because an open miss that outlasts
+  // the traffic depends on the phase of the arrivals, and the run stops at the first round that
+  // leaves a block behind.
+  task automatic run_open_miss();
+    localparam int ROUNDS = 6;
+    power_up();
+    for (int round = 0; round < ROUNDS && errors == 0; round++) begin
+      if (round > 0)
+        restart_core();
+      open_miss_round(round);
+    end
+  endtask
+
+  task automatic open_miss_round(int round);
+    localparam int SLOW_PACE = 7;
+    localparam int MOVE_LIMIT = 10000;
+    logic [27:0] blocks[$];
+    logic [31:0] status;
+    logic [31:0] free_count;
+    int slow;
+    int moved;
+    longint unsigned start;
+    slow = $urandom_range(3);
+    service_all(2, 4, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      pace(c, c == slow ? SLOW_PACE : 1);
+    csr_write(CSR_HOT_THRESHOLD, 16);
+    csr_write(CSR_EPOCH, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != slow)
+        push_frames(c, 4);
+
+    // One block of each bank on the slow channel, three of them remapped there
+    for (int k = 0; k < CHANNELS; k++) begin
+      blocks.push_back(new_block(k));
+      if (k != slow)
+        firmware_remap(blocks[k], 2'(slow), far_frame(slow));
+    end
+    csr_write(CSR_CTRL, 32'h3);
+    u_host.pool_in_order = 1'b1;
+    traffic(blocks, 1'b1, 1'b0);
+    start = cycle;
+    $display("cycle %0d: round %0d: blocks %h %h %h %h read in turn on channel %0d, one request every %0d cycles", cycle,
+             round, blocks[0], blocks[1], blocks[2], blocks[3], slow, SLOW_PACE);
+
+    // Wait until every block has moved once
+    moved = 0;
+    while (moved < CHANNELS && cycle - start < MOVE_LIMIT) begin
+      cycles(100);
+      moved = 0;
+      foreach (blocks[k])
+        moved += int'(completions(blocks[k]) > 0);
+    end
+    csr_read(CSR_STATUS, status);
+    csr_read(CSR_FREE_COUNT, free_count);
+    $display("cycle %0d: round %0d: %0d of 4 blocks moved off channel %0d in %0d cycles, STATUS %h, FREE_COUNT %h", cycle,
+             round, moved, slow, cycle - start, status, free_count);
+    foreach (blocks[k])
+      if (completions(blocks[k]) == 0)
+        error($sformatf("block %h of bank %0d, read in every fourth cycle, still on loaded channel %0d %0d cycles after its reads began, with %0d table read (limit %0d)",
+                        blocks[k], k, slow, cycle - start, table_reads.exists(blocks[k]) ? table_reads[blocks[k]] : 0,
+                        MOVE_LIMIT));
+    traffic(blocks, 1'b0, 1'b0);
+    u_host.pool_in_order = 1'b0;
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3189,7 +3271,7 @@ module brodick_rmc_tb;
       test_name = "workload";
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
-                         "drain_order"})) begin
+                         "drain_order", "open_miss"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3315,6 +3397,15 @@ module brodick_rmc_tb;
     if (test_name == "drain_order") begin
       seed_run();
       run_drain_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "open_miss") begin
+      seed_run();
+      run_open_miss();
       finish_run();
     end
   end
