@@ -71,9 +71,10 @@ Environment
        internal writes wait for their four ``mig_wr`` beats. A run can also let a model finish at
        most one request every given number of cycles, which is the rate at which that controller
        takes requests. ``mig_wr_ready`` is 1 except in the hot-order phases of the ``migration``
-       run, where it is 1 in 60% of the cycles. While ``ddrN_rst_n`` is 0 the model finishes
-       what it holds, drops returns and forgets its slots. The bench can hold back the return of
-       chosen table lines.
+       run, where it is 1 in 60% of the cycles, and while the ``counterexamples`` and
+       ``open_release`` runs fill a hold buffer, where it is 1 in 20%. While ``ddrN_rst_n`` is 0
+       the model finishes what it holds, drops returns and forgets its slots. The bench can hold
+       back the return of chosen table lines.
    * - Device memory
      - ``rmc_scoreboard.sv``
      - One line store for all four channels, keyed by channel and line address. The remap table
@@ -399,9 +400,9 @@ Runs
        staging buffer. After its last copy beat each block's headers turn half writes, so that
        they wait in the hold buffer from the commit, and they keep coming for 300 cycles after the
        update, below the rate at which the release sends them to the fast new channel. A header
-       that arrives in the cycle in which the hold buffer runs empty must join the release. Both
-       watch slots must release, both migrations of every round must complete, and every header
-       must leave once, in order, for a place its block held.
+       that arrives in the cycle in which the hold buffer runs empty must leave after the held
+       headers. Both watch slots must release, both migrations of every round must complete, and
+       every header must leave once, in order, for a place its block held.
 
        A final phase, after a core reset, cancels a migration while the other staging buffer is
        free. A decoy block and the block, both read-only in bank 0, take 20% of traffic each and
@@ -445,6 +446,19 @@ Runs
        rounds run at the nine seed points moved all four blocks, and each of the nine runs
        failed in its first, second or third round.
      - Miss entries, hot list
+   * - ``open_release``
+     - Block B, homed on a random channel s, is read in about three cycles of ten while the
+       controller of s takes one request every 6 cycles and four frames wait on each other
+       channel. Once its copy has started, copy writes are slowed to 20% ready and the host
+       writes B 60 times, one every other cycle, which fills the hold buffer and must cancel the
+       migration. The reads go on at the same rate. The release must end, and B, still the hottest
+       block on the loaded channel, must be copied again and updated within 5,000 cycles of the
+       cancel. The release sends at most 32 held headers at one request every 6 cycles, and a copy
+       takes its 64 reads in at most 3 of every 4 headers on the port, about 500 cycles, then 256
+       write beats. With ``+retry_read_percent=10`` the reads drop to one cycle in ten after the
+       cancel, below the rate at which port s drains them, and B then moved within 1,435 to 1,886
+       cycles of the cancel at the nine seed points on the RTL of commit 7e2879e.
+     - Watch and hold, C5
 
 Figures
 -------

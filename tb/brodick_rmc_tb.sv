@@ -2991,9 +2991,8 @@ module brodick_rmc_tb;
     if (cancels == cancels_before)
       error($sformatf("retake: %0d writes during the copy of block %h cancelled no migration", WRITES, block));
 
-    // Stop the block's traffic, since every header that reaches it during the release joins the
-    // release and keeps the slot busy. Reads of 256 cold blocks keep channel 0 loaded instead, with
-    // a few reads each, far below the threshold.
+    // Stop the block's traffic. Reads of 256 cold blocks keep channel 0 loaded instead, with a few
+    // reads each, far below the threshold.
     cool(block);
     for (int i = 0; i < 256; i++)
       pool.push_back(new_block(0));
@@ -3256,6 +3255,94 @@ module brodick_rmc_tb;
     check_migration_counts();
   endtask
 
+  // A watch slot releasing after a cancel while its block is still read. Block B of the slow
+  // channel is read in about three cycles of ten. Once its copy has started, 60 writes, one every
+  // other cycle, fill the hold buffer and cancel the migration, and the reads go on. The release
+  // must end, and B, still the hottest, must be copied again and moved.
+  task automatic run_open_release();
+    localparam int SLOW_PACE = 6;
+    localparam int WRITES = 60;
+    localparam int RETRY_LIMIT = 5000;
+    logic [27:0] pool[$];
+    logic [27:0] block;
+    logic [31:0] cancels_before;
+    logic [31:0] cancels;
+    logic [31:0] status;
+    logic [31:0] free_count;
+    int slow;
+    int buffer;
+    int waited;
+    int retry_read_percent;
+    longint unsigned cancel_cycle;
+    retry_read_percent = 30;
+    void'($value$plusargs("retry_read_percent=%d", retry_read_percent));
+    slow = $urandom_range(3);
+    service_all(2, 4, 0);
+    pace(slow, SLOW_PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != slow)
+        push_frames(c, 4);
+    block = new_block(slow);
+    pool.push_back(block);
+    csr_read(CSR_CANCEL_COUNT, cancels_before);
+    csr_write(CSR_CTRL, 32'h3);
+    traffic(pool, 1'b1, 1'b0, 30);
+
+    // Fill the hold buffer once the copy has started. Slow the copy writes, so that the commit
+    // cannot come before the hold buffer is full.
+    wait_copy(block, 20000, buffer);
+    if (buffer < 0) begin
+      error($sformatf("block %h on loaded channel %0d was never copied", block, slow));
+      return;
+    end
+    write_ready_percent = 20;
+    cancels = cancels_before;
+    fork
+      for (int l = 0; l < WRITES; l++) begin
+        u_host.send_one(block, 6'(l), 1'b1);
+        cycles(1);
+      end
+      begin
+        waited = 0;
+        while (cancels == cancels_before && waited < 10000) begin
+          cycles(20);
+          waited += 20;
+          csr_read(CSR_CANCEL_COUNT, cancels);
+        end
+      end
+    join
+    write_ready_percent = 100;
+    traffic(pool, 1'b1, 1'b0, retry_read_percent);
+    cancel_cycle = cycle;
+    $display("cycle %0d: %0d writes to %h during its copy on buffer %0d, CANCEL_COUNT %0d to %0d, reads go on in %0d%% of cycles",
+             cycle, WRITES, block, buffer, cancels_before, cancels, retry_read_percent);
+    if (cancels == cancels_before) begin
+      error($sformatf("%0d writes during the copy of block %h cancelled no migration", WRITES, block));
+      return;
+    end
+
+    // Wait for the block to be copied again and moved
+    while (completions(block) == 0 && cycle - cancel_cycle < RETRY_LIMIT)
+      cycles(10);
+    csr_read(CSR_STATUS, status);
+    csr_read(CSR_FREE_COUNT, free_count);
+    $display("cycle %0d: block %h moved within %0d cycles of the cancel: %b, STATUS %h, FREE_COUNT %h", cycle, block,
+             cycle - cancel_cycle, completions(block) > 0, status, free_count);
+    if (completions(block) == 0)
+      error($sformatf("block %h, cancelled by a full hold buffer and still read, not moved off loaded channel %0d in the %0d cycles after the cancel",
+                      block, slow, RETRY_LIMIT));
+    traffic(pool, 1'b0, 1'b0);
+    csr_write(CSR_CTRL, 32'h1);
+    wait_migration_idle();
+    settle_migrations(32'h1);
+    drain();
+    read_block(block);
+    drain();
+    check_migration_counts();
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3271,7 +3358,7 @@ module brodick_rmc_tb;
       test_name = "workload";
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
-                         "drain_order", "open_miss"})) begin
+                         "drain_order", "open_miss", "open_release"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3406,6 +3493,15 @@ module brodick_rmc_tb;
     if (test_name == "open_miss") begin
       seed_run();
       run_open_miss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "open_release") begin
+      seed_run();
+      run_open_release();
       finish_run();
     end
   end
