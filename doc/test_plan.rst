@@ -459,6 +459,15 @@ Runs
        cancel, below the rate at which port s drains them, and B then moved within 1,435 to 1,886
        cycles of the cancel at the nine seed points on the RTL of commit 7e2879e.
      - Watch and hold, C5
+   * - ``full_queue``
+     - Block B of a random bank k is remapped by firmware to a frame on a random channel s other
+       than k, and read in every cycle while the controller of s takes one request every 6
+       cycles. Firmware pushes 16 frames to the queue of s and 4 to one other channel t, the only
+       quiet channel with frames. B must move to t within 5,000 cycles of ``CTRL`` 3. The fill of
+       the source channel's queue may not hold the migration back (interface, ``FREE_PUSH``). With
+       ``+slow_frames=15`` the run pushes 15 frames instead, and B then moved in about 950 cycles
+       on the RTL of commit 7e2879e.
+     - Free list
 
 Figures
 -------

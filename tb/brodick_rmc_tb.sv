@@ -3343,6 +3343,60 @@ module brodick_rmc_tb;
     check_migration_counts();
   endtask
 
+  // A remapped block on a loaded channel whose free queue holds 16 frames. Only one quiet channel
+  // has frames, and the block must move there.
+  task automatic run_full_queue();
+    localparam int SLOW_PACE = 6;
+    localparam int MOVE_LIMIT = 5000;
+    logic [27:0] pool[$];
+    logic [27:0] block;
+    logic [31:0] status;
+    logic [1:0] chan;
+    logic [27:0] frame;
+    bit remapped;
+    int slow;
+    int home;
+    int target;
+    int slow_frames;
+    longint unsigned start;
+    slow_frames = 16;
+    void'($value$plusargs("slow_frames=%d", slow_frames));
+    slow = $urandom_range(3);
+    home = (slow + 1 + $urandom_range(2)) % CHANNELS;
+    target = (slow + 1 + $urandom_range(2)) % CHANNELS;
+    service_all(2, 4, 0);
+    pace(slow, SLOW_PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    block = new_block(home);
+    firmware_remap(block, 2'(slow), far_frame(slow));
+    push_frames(slow, slow_frames);
+    push_frames(target, 4);
+    pool.push_back(block);
+    csr_write(CSR_CTRL, 32'h3);
+    traffic(pool, 1'b1, 1'b0);
+    start = cycle;
+    $display("cycle %0d: block %h of bank %0d remapped to channel %0d with %0d frames in its queue, read in every cycle, and 4 frames on channel %0d",
+             cycle, block, home, slow, slow_frames, target);
+
+    // Wait for the block to move
+    while (completions(block) == 0 && cycle - start < MOVE_LIMIT)
+      cycles(10);
+    location(block, chan, frame, remapped);
+    csr_read(CSR_STATUS, status);
+    $display("cycle %0d: block %h on channel %0d frame %h after %0d cycles, STATUS %h", cycle, block, chan, frame,
+             cycle - start, status);
+    if (completions(block) == 0)
+      error($sformatf("block %h not moved off loaded channel %0d, whose free queue holds %0d frames, in %0d cycles",
+                      block, slow, slow_frames, MOVE_LIMIT));
+    else if (chan != 2'(target))
+      error($sformatf("block %h moved to channel %0d, but only channel %0d had free frames", block, chan, target));
+    traffic(pool, 1'b0, 1'b0);
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3358,7 +3412,7 @@ module brodick_rmc_tb;
       test_name = "workload";
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
-                         "drain_order", "open_miss", "open_release"})) begin
+                         "drain_order", "open_miss", "open_release", "full_queue"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3502,6 +3556,15 @@ module brodick_rmc_tb;
     if (test_name == "open_release") begin
       seed_run();
       run_open_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "full_queue") begin
+      seed_run();
+      run_full_queue();
       finish_run();
     end
   end
