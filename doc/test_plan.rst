@@ -468,6 +468,18 @@ Runs
        ``+slow_frames=15`` the run pushes 15 frames instead, and B then moved in about 950 cycles
        on the RTL of commit 7e2879e.
      - Free list
+   * - ``quiet_copies``
+     - Every controller takes one request every 6 cycles and returns its credit 15 to 25 cycles
+       after it takes the request, and six frames wait on every channel. Two blocks of each bank
+       are read 30 times each, then the two blocks of a random channel s are read in every
+       cycle until s shows loaded, and migration is enabled. When the first copy read appears the
+       host stops. A copy's own reads and writes then fill the credits of its source and target.
+       The load leaves them out (specification, Load), so once the last host request has
+       finished no channel is loaded. No copy may start later than 400 cycles after that, the
+       time that the ``workload`` run also allows from a decision to its first copy read, and
+       after 3,000 more cycles ``STATUS`` must show no migration in progress and no loaded
+       channel.
+     - Load
 
 Figures
 -------

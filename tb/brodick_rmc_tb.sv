@@ -547,6 +547,20 @@ module brodick_rmc_tb;
     endcase
   endtask
 
+  function automatic int host_slots_busy();
+    int count;
+    count = 0;
+    foreach (u_ddr0.slots[i])
+      count += int'(u_ddr0.slots[i].rec != null);
+    foreach (u_ddr1.slots[i])
+      count += int'(u_ddr1.slots[i].rec != null);
+    foreach (u_ddr2.slots[i])
+      count += int'(u_ddr2.slots[i].rec != null);
+    foreach (u_ddr3.slots[i])
+      count += int'(u_ddr3.slots[i].rec != null);
+    return count;
+  endfunction
+
   function automatic int slots_busy();
     return u_ddr0.slots.size() + u_ddr1.slots.size() + u_ddr2.slots.size() + u_ddr3.slots.size();
   endfunction
@@ -3397,6 +3411,75 @@ module brodick_rmc_tb;
     check_migration_counts();
   endtask
 
+  // Copies alone must start no migration. Two hot blocks of every bank, then the two of the slow
+  // channel load it until a copy starts, and the host stops. Every controller takes one request
+  // every 6 cycles, so a copy's own reads and writes fill the credits of its source and target.
+  // Once the last host request has finished, no channel is loaded by host traffic, so no copy may
+  // start after the decisions still in flight, and STATUS must show no load and no migration.
+  task automatic run_quiet_copies();
+    localparam int PACE = 6;
+    localparam int QUIET_WINDOW = 3000;
+    logic [27:0] blocks[$];
+    logic [27:0] slow_blocks[$];
+    logic [31:0] status;
+    int slow;
+    int started_before;
+    int allowed;
+    longint unsigned stop_cycle;
+    longint unsigned quiet_cycle;
+    service_all(15, 25, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      pace(c, PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      push_frames(c, 6);
+
+    // Two blocks of each bank, read 30 times each
+    for (int k = 0; k < CHANNELS; k++)
+      for (int i = 0; i < 2; i++)
+        blocks.push_back(new_block(k));
+    for (int r = 0; r < 30; r++)
+      foreach (blocks[i])
+        u_host.send_one(blocks[i], 6'(r), 1'b0);
+    drain();
+
+    // Load one channel with its two blocks until a copy starts, then stop the host
+    slow = $urandom_range(3);
+    slow_blocks.push_back(blocks[2 * slow]);
+    slow_blocks.push_back(blocks[2 * slow + 1]);
+    traffic(slow_blocks, 1'b1, 1'b0);
+    wait_loaded(slow);
+    started_before = started_blocks.size();
+    csr_write(CSR_CTRL, 32'h3);
+    while (started_blocks.size() == started_before)
+      cycles(1);
+    traffic(slow_blocks, 1'b0, 1'b0);
+    stop_cycle = cycle;
+
+    // Wait for the last host request to finish, then for the decisions still in flight
+    while (host_rd_valid || host_wr_valid || outstanding_count() > 0 || host_slots_busy() > 0)
+      cycles(1);
+    quiet_cycle = cycle;
+    $display("cycle %0d: host stopped at cycle %0d, last host request finished", cycle, stop_cycle);
+    cycles(START_WINDOW);
+    allowed = started_blocks.size();
+    $display("cycle %0d: %0d migrations started since the host stopped", cycle, allowed - started_before);
+    cycles(QUIET_WINDOW);
+    csr_read(CSR_STATUS, status);
+    $display("cycle %0d: %0d more migrations in %0d cycles without host traffic, STATUS %h", cycle,
+             started_blocks.size() - allowed, QUIET_WINDOW, status);
+    for (int i = allowed; i < started_blocks.size(); i++)
+      error($sformatf("migration of block %h started with no host request in use since cycle %0d", started_blocks[i],
+                      quiet_cycle));
+    if (status[1] || status[7:4] != '0)
+      error($sformatf("STATUS %h %0d cycles after the last host request, expected no migration and no loaded channel",
+                      status, cycle - quiet_cycle));
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3412,7 +3495,7 @@ module brodick_rmc_tb;
       test_name = "workload";
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
-                         "drain_order", "open_miss", "open_release", "full_queue"})) begin
+                         "drain_order", "open_miss", "open_release", "full_queue", "quiet_copies"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3565,6 +3648,15 @@ module brodick_rmc_tb;
     if (test_name == "full_queue") begin
       seed_run();
       run_full_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "quiet_copies") begin
+      seed_run();
+      run_quiet_copies();
       finish_run();
     end
   end
