@@ -203,6 +203,11 @@ package rmc_ref_model;
     return load;
   endfunction
 
+  // Frames of one channel in FREE_COUNT
+  function automatic int free_count_field(logic [31:0] value, int chan);
+    return int'(value[chan * 8 +: 7]);
+  endfunction
+
   // Target channel choice
   function automatic int pick_target(int loads[CHANNELS], int free_count[CHANNELS], int low);
     int best;

@@ -728,9 +728,9 @@ module brodick_rmc_tb;
     logic [31:0] data;
     csr_read(CSR_FREE_COUNT, data);
     for (int c = 0; c < CHANNELS; c++) begin
-      $display("FREE_COUNT channel %0d: %0d, expected %0d", c, data[c * 8 +: 5], free_pool[c].size());
-      if (int'(data[c * 8 +: 5]) != free_pool[c].size())
-        error($sformatf("FREE_COUNT channel %0d reads %0d, expected %0d", c, data[c * 8 +: 5], free_pool[c].size()));
+      $display("FREE_COUNT channel %0d: %0d, expected %0d", c, free_count_field(data, c), free_pool[c].size());
+      if (free_count_field(data, c) != free_pool[c].size())
+        error($sformatf("FREE_COUNT channel %0d reads %0d, expected %0d", c, free_count_field(data, c), free_pool[c].size()));
     end
   endtask
 
