@@ -90,8 +90,8 @@ Environment
    * - Reference model
      - ``rmc_ref_model.sv``
      - Header fields, home channel, cache set and tag, sketch indices, table line and entry,
-       internal tags, SEC-DED encoding and decoding, the load average, the register file and the
-       per-block order of headers.
+       internal tags, SEC-DED encoding and decoding, the load average, the free-list refill rule,
+       the register file and the per-block order of headers.
 
 Checks in every run
 -------------------
@@ -383,8 +383,11 @@ Runs
        writes the read-only registers, checks DECERR on six unmapped addresses and SLVERR on core
        registers during a core reset. It offers a read and a write in the same cycle, and two
        reads in a row with ``axi_rready`` held at 0 for 12 cycles, which must give two answers in
-       order. It fills every free queue to 16 (one push with no strobes), and a 17th push and a
-       push with the wrong channel must answer SLVERR with no effect.
+       order. It pushes 20 frames to channel 0 and fills the free list to 64 frames, 16, 14 and 14
+       on the other channels with one push with no strobes. A push of a frame homed on another
+       channel, and a push to each channel once the list holds 64 frames, must answer SLVERR with
+       no effect, and ``FREE_COUNT`` must read each channel's frames in its 7-bit field (interface,
+       ``FREE_PUSH`` and ``FREE_COUNT``).
      - Register map
    * - ``counterexamples``
      - Case 1: one block with 40% of traffic on the loaded channel while both staging buffers

@@ -39,7 +39,7 @@ package rmc_ref_model;
   localparam int CHANNELS      = 4;
   localparam int DDR_SLOTS     = 8;
   localparam int BANK_QUEUE    = 14;
-  localparam int FREE_DEPTH    = 16;
+  localparam int FREE_FRAMES   = 64;
   localparam int LINES         = 64;
   localparam int HIT_LATENCY   = 8;
   localparam int HIT_LIMIT     = 9;
@@ -201,6 +201,12 @@ package rmc_ref_model;
     for (int i = 0; i < cycles; i++)
       load = load_step(load, credits_in_use);
     return load;
+  endfunction
+
+  // Free list refill. The four channel queues share one list of FREE_FRAMES, and each migration in
+  // progress keeps a place for the frame that it may give back.
+  function automatic bit free_push_refused(int queued, int migrating, logic [1:0] chan, logic [27:0] frame);
+    return queued + migrating >= FREE_FRAMES || home_channel(frame) != chan;
   endfunction
 
   // Frames of one channel in FREE_COUNT

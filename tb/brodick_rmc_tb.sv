@@ -513,6 +513,24 @@ module brodick_rmc_tb;
     end
   endtask
 
+  // Frames in all free queues, as the bench expects them
+  function automatic int queued_frames();
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      count += free_pool[c].size();
+    return count;
+  endfunction
+
+  // Push one frame, expecting the answer that the free-list rule gives with no migration in progress
+  task automatic free_push(logic [1:0] chan, logic [27:0] frame, logic [3:0] strb = 4'hF);
+    bit refused;
+    refused = free_push_refused(queued_frames(), 0, chan, frame);
+    csr_write(CSR_FREE_PUSH, {2'b0, chan, frame}, strb, refused ? RESP_SLVERR : RESP_OKAY);
+    if (!refused)
+      free_pool[chan][frame] = 1;
+  endtask
+
   // Channel service times
   task automatic service(int chan, int low, int high, int outliers = 10);
     case (chan)
@@ -2617,6 +2635,7 @@ module brodick_rmc_tb;
     logic [11:0] map[$];
     logic [11:0] holes[$];
     logic [31:0] data;
+    int fill[CHANNELS];
     service_all(10, 20);
 
     // Core register access while the core is in reset
@@ -2736,22 +2755,20 @@ module brodick_rmc_tb;
       csr_write(holes[i], 32'h1, 4'hF, RESP_DECERR);
     end
 
-    // Free queue refill and its errors
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [27:0] wrong;
-      push_frames(c, 15);
-      begin
-        logic [27:0] frame;
-        frame = next_free_frame(c);
-        csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), frame}, 4'h0);
-        free_pool[c][frame] = 1;
-      end
-      csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), next_free_frame(c)}, 4'hF, RESP_SLVERR);
-      wrong = next_free_frame((c + 1) % 4);
-      csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), wrong}, 4'hF, RESP_SLVERR);
-    end
+    // Free list refill and its refusals. Channel 0 takes more than a quarter of the list, a push
+    // without strobes still acts, and the list then fills to 64 frames.
+    for (int i = 0; i < 20; i++)
+      free_push(2'd0, next_free_frame(0));
+    for (int c = 0; c < CHANNELS; c++)
+      free_push(2'(c), next_free_frame((c + 1) % 4));
+    free_push(2'd1, next_free_frame(1), 4'h0);
+    fill = '{20, 36, 50, 64};
+    for (int c = 1; c < CHANNELS; c++)
+      while (queued_frames() < fill[c])
+        free_push(2'(c), next_free_frame(c));
     check_free_counts();
-    csr_write(CSR_FREE_PUSH, {2'b0, 2'd1, next_free_frame(0)}, 4'hF, RESP_SLVERR);
+    for (int c = 0; c < CHANNELS; c++)
+      free_push(2'(c), next_free_frame(c));
     check_free_counts();
   endtask
 
