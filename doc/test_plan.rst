@@ -429,7 +429,9 @@ Runs
        headers sent on its port, so 36 headers of its bank, the FIFO's four included, go ahead of
        it in at most 36 x 16 = 576 headers on port s (specification, Misses and DDR port
        arbitration). At one request every 5 cycles that is 2,880 cycles. The bench judges the
-       waiting headers every 16 cycles as well as each departure, and prints the longest wait.
+       waiting headers every 16 cycles as well as each departure, and prints the longest wait,
+       243 to 256 cycles at the nine seed points on the RTL of commit f47aba2, whose banks drain
+       their filled entries round-robin.
      - Miss entries
    * - ``open_miss``
      - One block of each bank lies on a random channel s, the block of bank s at home and the
@@ -447,7 +449,8 @@ Runs
        and stops after the first round that leaves a block on s, because whether a miss stays
        open under this traffic depends on the phase of the arrivals. On that RTL 5 of the 14
        rounds run at the nine seed points moved all four blocks, and each of the nine runs
-       failed in its first, second or third round.
+       failed in its first, second or third round. On the RTL of commit f47aba2 every round
+       moved all four blocks, in 3,434 to 3,634 cycles.
      - Miss entries, hot list
    * - ``open_release``
      - Block B, homed on a random channel s, is read in about three cycles of ten while the
@@ -460,7 +463,8 @@ Runs
        takes its 64 reads in at most 3 of every 4 headers on the port, about 500 cycles, then 256
        write beats. With ``+retry_read_percent=10`` the reads drop to one cycle in ten after the
        cancel, below the rate at which port s drains them, and B then moved within 1,435 to 1,886
-       cycles of the cancel at the nine seed points on the RTL of commit 7e2879e.
+       cycles of the cancel at the nine seed points on the RTL of commit 7e2879e. On the RTL of
+       commit f47aba2, at the default rate, B moved within 1,106 to 1,366 cycles of the cancel.
      - Watch and hold, C5
    * - ``full_queue``
      - Block B of a random bank k is remapped by firmware to a frame on a random channel s other
@@ -469,7 +473,8 @@ Runs
        quiet channel with frames. B must move to t within 5,000 cycles of ``CTRL`` 3. The fill of
        the source channel's queue may not hold the migration back (interface, ``FREE_PUSH``). With
        ``+slow_frames=15`` the run pushes 15 frames instead, and B then moved in about 950 cycles
-       on the RTL of commit 7e2879e.
+       on the RTL of commit 7e2879e. With 16 frames B moved in 948 to 958 cycles on the RTL of
+       commit f47aba2.
      - Free list
    * - ``quiet_copies``
      - Every controller takes one request every 6 cycles and returns its credit 15 to 25 cycles
@@ -481,7 +486,8 @@ Runs
        finished no channel is loaded. No copy may start later than 400 cycles after that, the
        time that the ``workload`` run also allows from a decision to its first copy read, and
        after 3,000 more cycles ``STATUS`` must show no migration in progress and no loaded
-       channel.
+       channel. On the RTL of commit 7e2879e 5 or 6 more migrations started in those 3,000
+       cycles, and on that of commit f47aba2 none did.
      - Load
 
 Figures

@@ -3481,7 +3481,7 @@ module brodick_rmc_tb;
     $display("cycle %0d: host stopped at cycle %0d, last host request finished", cycle, stop_cycle);
     cycles(START_WINDOW);
     allowed = started_blocks.size();
-    $display("cycle %0d: %0d migrations started since the host stopped", cycle, allowed - started_before);
+    $display("cycle %0d: %0d migrations started since migration was enabled", cycle, allowed - started_before);
     cycles(QUIET_WINDOW);
     csr_read(CSR_STATUS, status);
     $display("cycle %0d: %0d more migrations in %0d cycles without host traffic, STATUS %h", cycle,
