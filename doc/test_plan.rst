@@ -60,22 +60,28 @@ Environment
      - Offers a read and a write header every cycle, or one header at a time. Blocks come from a
        pool and a list of hot blocks, each hot block with its share of traffic and of writes.
        Every header has its own tag and random attributes. A single header that a run sends is
-       offered ahead of the pool traffic on its port.
+       offered ahead of the pool traffic on its port. A run can also offer the pool's blocks in
+       order, one after another.
    * - DDR channels
      - ``rmc_ddr_channel.sv``
      - Four models with eight slots each. Requests finish in order after a random service time
        (20 to 60 cycles for most, with 10% outliers, set per run), and each finished request
        returns one ``ddrN_req_credit``. Host writes store a line that names the write, host reads
        check the line they find, internal reads return four ``mig_ret`` beats with their tag, and
-       internal writes wait for their four ``mig_wr`` beats. ``mig_wr_ready`` is 1 except in the
-       hot-order phases of the ``migration`` run, where it is 1 in 60% of the cycles. While
-       ``ddrN_rst_n`` is 0 the model finishes what it holds, drops returns and forgets its slots.
-       The bench can hold back the return of chosen table lines.
+       internal writes wait for their four ``mig_wr`` beats. A run can also let a model finish at
+       most one request every given number of cycles, which is the rate at which that controller
+       takes requests. ``mig_wr_ready`` is 1 except in the hot-order phases of the ``migration``
+       run, where it is 1 in 60% of the cycles, and while the ``counterexamples`` and
+       ``open_release`` runs fill a hold buffer, where it is 1 in 20%. While ``ddrN_rst_n`` is 0
+       the model finishes what it holds, drops returns and forgets its slots. The bench can hold
+       back the return of chosen table lines.
    * - Device memory
      - ``rmc_scoreboard.sv``
      - One line store for all four channels, keyed by channel and line address. The remap table
        lies at ``TABLE_BASE`` 0x0C00000 and starts cleared. Firmware can write table entries
-       directly, and then also copies the block's lines to the new frame.
+       directly, and then also copies the block's lines to the new frame. For blocks that are
+       written before they are read, such as the 10,000 blocks of the ``drain_order`` run, it
+       writes the entry alone.
    * - AXI4-Lite master
      - ``rmc_axi_master.sv``
      - One read or write at a time, with a time-out. A transfer that ``axi_aresetn`` cuts is
@@ -84,8 +90,8 @@ Environment
    * - Reference model
      - ``rmc_ref_model.sv``
      - Header fields, home channel, cache set and tag, sketch indices, table line and entry,
-       internal tags, SEC-DED encoding and decoding, the load average, the register file and the
-       per-block order of headers.
+       internal tags, SEC-DED encoding and decoding, the load average, the free-list refill rule,
+       the register file and the per-block order of headers.
 
 Checks in every run
 -------------------
@@ -377,8 +383,11 @@ Runs
        writes the read-only registers, checks DECERR on six unmapped addresses and SLVERR on core
        registers during a core reset. It offers a read and a write in the same cycle, and two
        reads in a row with ``axi_rready`` held at 0 for 12 cycles, which must give two answers in
-       order. It fills every free queue to 16 (one push with no strobes), and a 17th push and a
-       push with the wrong channel must answer SLVERR with no effect.
+       order. It pushes 20 frames to channel 0 and fills the free list to 64 frames, 16, 14 and 14
+       on the other channels with one push with no strobes. A push of a frame homed on another
+       channel, and a push to each channel once the list holds 64 frames, must answer SLVERR with
+       no effect, and ``FREE_COUNT`` must read each channel's frames in its 7-bit field (interface,
+       ``FREE_PUSH`` and ``FREE_COUNT``).
      - Register map
    * - ``counterexamples``
      - Case 1: one block with 40% of traffic on the loaded channel while both staging buffers
@@ -394,9 +403,9 @@ Runs
        staging buffer. After its last copy beat each block's headers turn half writes, so that
        they wait in the hold buffer from the commit, and they keep coming for 300 cycles after the
        update, below the rate at which the release sends them to the fast new channel. A header
-       that arrives in the cycle in which the hold buffer runs empty must join the release. Both
-       watch slots must release, both migrations of every round must complete, and every header
-       must leave once, in order, for a place its block held.
+       that arrives in the cycle in which the hold buffer runs empty must leave after the held
+       headers. Both watch slots must release, both migrations of every round must complete, and
+       every header must leave once, in order, for a place its block held.
 
        A final phase, after a core reset, cancels a migration while the other staging buffer is
        free. A decoy block and the block, both read-only in bank 0, take 20% of traffic each and
@@ -409,6 +418,77 @@ Runs
        still on their way to it. The new migration must pass the source write check (see Checks
        in every run), and every line of the block is read back.
      - C1, C2
+   * - ``drain_order``
+     - Firmware remaps 10,000 blocks of the three banks other than a random bank s to distinct
+       frames on channel s. The controller of channel s takes one request every 5 cycles and the
+       others one a cycle. For 20,000 cycles the write port offers a header to the next of these
+       blocks in every cycle, so every header misses and the miss entries of three banks fill and
+       drain all the time. Every header must reach port s within 2,880 cycles of the last beat
+       of its table line. Once the line has returned, the entry's last header is picked within 32
+       picks of the bank's drain, and a host header at the head of its bank FIFO leaves within 16
+       headers sent on its port, so 36 headers of its bank, the FIFO's four included, go ahead of
+       it in at most 36 x 16 = 576 headers on port s (specification, Misses and DDR port
+       arbitration). At one request every 5 cycles that is 2,880 cycles. The bench judges the
+       waiting headers every 16 cycles as well as each departure, and prints the longest wait,
+       243 to 256 cycles at the nine seed points on the RTL of commit f47aba2, whose banks drain
+       their filled entries round-robin.
+     - Miss entries
+   * - ``open_miss``
+     - One block of each bank lies on a random channel s, the block of bank s at home and the
+       other three remapped there by firmware. With ``HOT_THRESHOLD`` at 16, ``EPOCH`` at 0,
+       four free frames on each other channel and migration enabled, the read port offers the four
+       blocks in turn in every cycle, and the controller of s takes one request every 7 cycles.
+       Each block's first read misses and its later reads reach the bank while the miss is open.
+       Once the table line has returned they must look up the cache and hit, so that every block
+       becomes hot and moves. Every block must complete a migration off s within 10,000 cycles of
+       the first read. The four copy read phases take their turns on port s, each with at least
+       three of every four headers at one request every 7 cycles, about 600 cycles, so the four
+       blocks need about 3,300 cycles with the last write phase. That is what the rounds that
+       moved all four blocks took on the RTL of commit 7e2879e, and the limit is three times it.
+       The run has up to six rounds, each after a core reset with new blocks and a new channel,
+       and stops after the first round that leaves a block on s, because whether a miss stays
+       open under this traffic depends on the phase of the arrivals. On that RTL 5 of the 14
+       rounds run at the nine seed points moved all four blocks, and each of the nine runs
+       failed in its first, second or third round. On the RTL of commit f47aba2 every round
+       moved all four blocks, in 3,434 to 3,634 cycles.
+     - Miss entries, hot list
+   * - ``open_release``
+     - Block B, homed on a random channel s, is read in about three cycles of ten while the
+       controller of s takes one request every 6 cycles and four frames wait on each other
+       channel. Once its copy has started, copy writes are slowed to 20% ready and the host
+       writes B 60 times, one every other cycle, which fills the hold buffer and must cancel the
+       migration. The reads go on at the same rate. The release must end, and B, still the hottest
+       block on the loaded channel, must be copied again and updated within 5,000 cycles of the
+       cancel. The release sends at most 32 held headers at one request every 6 cycles, and a copy
+       takes its 64 reads in at most 3 of every 4 headers on the port, about 500 cycles, then 256
+       write beats. With ``+retry_read_percent=10`` the reads drop to one cycle in ten after the
+       cancel, below the rate at which port s drains them, and B then moved within 1,435 to 1,886
+       cycles of the cancel at the nine seed points on the RTL of commit 7e2879e. On the RTL of
+       commit f47aba2, at the default rate, B moved within 1,106 to 1,366 cycles of the cancel.
+     - Watch and hold, C5
+   * - ``full_queue``
+     - Block B of a random bank k is remapped by firmware to a frame on a random channel s other
+       than k, and read in every cycle while the controller of s takes one request every 6
+       cycles. Firmware pushes 16 frames to the queue of s and 4 to one other channel t, the only
+       quiet channel with frames. B must move to t within 5,000 cycles of ``CTRL`` 3. The fill of
+       the source channel's queue may not hold the migration back (interface, ``FREE_PUSH``). With
+       ``+slow_frames=15`` the run pushes 15 frames instead, and B then moved in about 950 cycles
+       on the RTL of commit 7e2879e. With 16 frames B moved in 948 to 958 cycles on the RTL of
+       commit f47aba2.
+     - Free list
+   * - ``quiet_copies``
+     - Every controller takes one request every 6 cycles and returns its credit 15 to 25 cycles
+       after it takes the request, and six frames wait on every channel. Two blocks of each bank
+       are read 30 times each, then the two blocks of a random channel s are read in every
+       cycle until s shows loaded, and migration is enabled. When the first copy read appears the
+       host stops. A copy's own reads and writes then fill the credits of its source and target.
+       The load leaves them out (specification, Load), so once the last host request has
+       finished no channel is loaded. No copy may start later than 400 cycles after that, the
+       time that the ``workload`` run also allows from a decision to its first copy read, and
+       after 3,000 more cycles ``STATUS`` must show no migration in progress and no loaded
+       channel. On the RTL of commit 7e2879e 5 or 6 more migrations started in those 3,000
+       cycles, and on that of commit f47aba2 none did.
+     - Load
 
 Figures
 -------

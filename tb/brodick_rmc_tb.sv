@@ -393,6 +393,8 @@ module brodick_rmc_tb;
     end
     if (cycle % 256 == 0)
       check_oldest_header();
+    if (cycle % 16 == 0)
+      fill_wait_scan();
   end
 
   // A header older than the latency limit of a migrated block has stalled
@@ -511,6 +513,24 @@ module brodick_rmc_tb;
     end
   endtask
 
+  // Frames in all free queues, as the bench expects them
+  function automatic int queued_frames();
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      count += free_pool[c].size();
+    return count;
+  endfunction
+
+  // Push one frame, expecting the answer that the free-list rule gives with no migration in progress
+  task automatic free_push(logic [1:0] chan, logic [27:0] frame, logic [3:0] strb = 4'hF);
+    bit refused;
+    refused = free_push_refused(queued_frames(), 0, chan, frame);
+    csr_write(CSR_FREE_PUSH, {2'b0, chan, frame}, strb, refused ? RESP_SLVERR : RESP_OKAY);
+    if (!refused)
+      free_pool[chan][frame] = 1;
+  endtask
+
   // Channel service times
   task automatic service(int chan, int low, int high, int outliers = 10);
     case (chan)
@@ -518,6 +538,16 @@ module brodick_rmc_tb;
       1: begin u_ddr1.service_min = low; u_ddr1.service_max = high; u_ddr1.outlier_percent = outliers; end
       2: begin u_ddr2.service_min = low; u_ddr2.service_max = high; u_ddr2.outlier_percent = outliers; end
       default: begin u_ddr3.service_min = low; u_ddr3.service_max = high; u_ddr3.outlier_percent = outliers; end
+    endcase
+  endtask
+
+  // Finish at most one request every given number of cycles
+  task automatic pace(int chan, int cycles_per_request);
+    case (chan)
+      0: u_ddr0.pace = cycles_per_request;
+      1: u_ddr1.pace = cycles_per_request;
+      2: u_ddr2.pace = cycles_per_request;
+      default: u_ddr3.pace = cycles_per_request;
     endcase
   endtask
 
@@ -534,6 +564,20 @@ module brodick_rmc_tb;
       default: u_ddr3.stalled = on;
     endcase
   endtask
+
+  function automatic int host_slots_busy();
+    int count;
+    count = 0;
+    foreach (u_ddr0.slots[i])
+      count += int'(u_ddr0.slots[i].rec != null);
+    foreach (u_ddr1.slots[i])
+      count += int'(u_ddr1.slots[i].rec != null);
+    foreach (u_ddr2.slots[i])
+      count += int'(u_ddr2.slots[i].rec != null);
+    foreach (u_ddr3.slots[i])
+      count += int'(u_ddr3.slots[i].rec != null);
+    return count;
+  endfunction
 
   function automatic int slots_busy();
     return u_ddr0.slots.size() + u_ddr1.slots.size() + u_ddr2.slots.size() + u_ddr3.slots.size();
@@ -702,9 +746,9 @@ module brodick_rmc_tb;
     logic [31:0] data;
     csr_read(CSR_FREE_COUNT, data);
     for (int c = 0; c < CHANNELS; c++) begin
-      $display("FREE_COUNT channel %0d: %0d, expected %0d", c, data[c * 8 +: 5], free_pool[c].size());
-      if (int'(data[c * 8 +: 5]) != free_pool[c].size())
-        error($sformatf("FREE_COUNT channel %0d reads %0d, expected %0d", c, data[c * 8 +: 5], free_pool[c].size()));
+      $display("FREE_COUNT channel %0d: %0d, expected %0d", c, free_count_field(data, c), free_pool[c].size());
+      if (free_count_field(data, c) != free_pool[c].size())
+        error($sformatf("FREE_COUNT channel %0d reads %0d, expected %0d", c, free_count_field(data, c), free_pool[c].size()));
     end
   endtask
 
@@ -2591,6 +2635,7 @@ module brodick_rmc_tb;
     logic [11:0] map[$];
     logic [11:0] holes[$];
     logic [31:0] data;
+    int fill[CHANNELS];
     service_all(10, 20);
 
     // Core register access while the core is in reset
@@ -2710,22 +2755,20 @@ module brodick_rmc_tb;
       csr_write(holes[i], 32'h1, 4'hF, RESP_DECERR);
     end
 
-    // Free queue refill and its errors
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [27:0] wrong;
-      push_frames(c, 15);
-      begin
-        logic [27:0] frame;
-        frame = next_free_frame(c);
-        csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), frame}, 4'h0);
-        free_pool[c][frame] = 1;
-      end
-      csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), next_free_frame(c)}, 4'hF, RESP_SLVERR);
-      wrong = next_free_frame((c + 1) % 4);
-      csr_write(CSR_FREE_PUSH, {2'b0, 2'(c), wrong}, 4'hF, RESP_SLVERR);
-    end
+    // Free list refill and its refusals. Channel 0 takes more than a quarter of the list, a push
+    // without strobes still acts, and the list then fills to 64 frames.
+    for (int i = 0; i < 20; i++)
+      free_push(2'd0, next_free_frame(0));
+    for (int c = 0; c < CHANNELS; c++)
+      free_push(2'(c), next_free_frame((c + 1) % 4));
+    free_push(2'd1, next_free_frame(1), 4'h0);
+    fill = '{20, 36, 50, 64};
+    for (int c = 1; c < CHANNELS; c++)
+      while (queued_frames() < fill[c])
+        free_push(2'(c), next_free_frame(c));
     check_free_counts();
-    csr_write(CSR_FREE_PUSH, {2'b0, 2'd1, next_free_frame(0)}, 4'hF, RESP_SLVERR);
+    for (int c = 0; c < CHANNELS; c++)
+      free_push(2'(c), next_free_frame(c));
     check_free_counts();
   endtask
 
@@ -2979,9 +3022,8 @@ module brodick_rmc_tb;
     if (cancels == cancels_before)
       error($sformatf("retake: %0d writes during the copy of block %h cancelled no migration", WRITES, block));
 
-    // Stop the block's traffic, since every header that reaches it during the release joins the
-    // release and keeps the slot busy. Reads of 256 cold blocks keep channel 0 loaded instead, with
-    // a few reads each, far below the threshold.
+    // Stop the block's traffic. Reads of 256 cold blocks keep channel 0 loaded instead, with a few
+    // reads each, far below the threshold.
     cool(block);
     for (int i = 0; i < 256; i++)
       pool.push_back(new_block(0));
@@ -3115,6 +3157,346 @@ module brodick_rmc_tb;
       error("the releases under paced traffic did not use both watch slots");
   endtask
 
+  // Migrations completed for a block
+  function automatic int completions(logic [27:0] block);
+    int count;
+    count = 0;
+    foreach (completed_blocks[i])
+      count += int'(completed_blocks[i] == block);
+    return count;
+  endfunction
+
+  // Misses of three banks drain to one slow port. Firmware remaps blocks of the three other banks to
+  // frames on the slow channel, and the write port offers a new block in every cycle, so every header
+  // misses and the miss entries of three banks fill and drain all the time.
+  task automatic run_drain_order();
+    localparam int BLOCKS = 10000;
+    localparam int TRAFFIC_CYCLES = 20000;
+    localparam int SLOW_PACE = 5;
+    localparam int DRAIN_LIMIT = 576 * SLOW_PACE;
+    localparam logic [27:0] FRAME_BASE = 28'h0D0_0000;
+    logic [27:0] blocks[$];
+    logic [27:0] frame;
+    int slow;
+    slow = $urandom_range(3);
+    service_all(2, 4, 0);
+    pace(slow, SLOW_PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+
+    // Remap blocks of the other banks to distinct frames on the slow channel
+    frame = FRAME_BASE;
+    while (blocks.size() < BLOCKS) begin
+      blocks.push_back(new_block((slow + 1 + blocks.size() % 3) % CHANNELS));
+      while (home_channel(frame) != 2'(slow))
+        frame++;
+      firmware_remap_entry(blocks[$], 2'(slow), frame);
+      frame++;
+    end
+    $display("cycle %0d: %0d blocks of banks other than %0d remapped to channel %0d, which takes one request every %0d cycles",
+             cycle, BLOCKS, slow, slow, SLOW_PACE);
+
+    // Write the next block in every cycle
+    fill_wait_limit = DRAIN_LIMIT;
+    u_host.pool_in_order = 1'b1;
+    traffic(blocks, 1'b0, 1'b1);
+    for (int waited = 0; waited < TRAFFIC_CYCLES; waited += 1000) begin
+      cycles(1000);
+      if (waited % 5000 == 0)
+        $display("cycle %0d: %0d writes accepted, %0d sent, longest wait from a table line to port %0d so far %0d cycles",
+                 cycle, accepted_writes, departed_host, slow, fill_wait_max);
+    end
+    drain();
+    $display("cycle %0d: longest wait from the last beat of a table line to port %0d: %0d cycles, %0d headers over the limit of %0d",
+             cycle, slow, fill_wait_max, fill_waits_over, DRAIN_LIMIT);
+    fill_wait_limit = 0;
+    u_host.pool_in_order = 1'b0;
+  endtask
+
+  // Blocks whose reads reach their banks as fast as the slow port drains them. One block of each
+  // bank lies on the slow channel, and the read port offers the four in turn in every cycle with
+  // migration enabled. Each block's first read misses and later reads reach the bank while the miss
+  // is open. Once the table line has returned they must hit and count, so that every block becomes
+  // hot and moves. Each round draws new blocks after a core reset, because an open miss that outlasts
+  // the traffic depends on the phase of the arrivals, and the run stops at the first round that
+  // leaves a block behind.
+  task automatic run_open_miss();
+    localparam int ROUNDS = 6;
+    power_up();
+    for (int round = 0; round < ROUNDS && errors == 0; round++) begin
+      if (round > 0)
+        restart_core();
+      open_miss_round(round);
+    end
+  endtask
+
+  task automatic open_miss_round(int round);
+    localparam int SLOW_PACE = 7;
+    localparam int MOVE_LIMIT = 10000;
+    logic [27:0] blocks[$];
+    logic [31:0] status;
+    logic [31:0] free_count;
+    int slow;
+    int moved;
+    longint unsigned start;
+    slow = $urandom_range(3);
+    service_all(2, 4, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      pace(c, c == slow ? SLOW_PACE : 1);
+    csr_write(CSR_HOT_THRESHOLD, 16);
+    csr_write(CSR_EPOCH, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != slow)
+        push_frames(c, 4);
+
+    // One block of each bank on the slow channel, three of them remapped there
+    for (int k = 0; k < CHANNELS; k++) begin
+      blocks.push_back(new_block(k));
+      if (k != slow)
+        firmware_remap(blocks[k], 2'(slow), far_frame(slow));
+    end
+    csr_write(CSR_CTRL, 32'h3);
+    u_host.pool_in_order = 1'b1;
+    traffic(blocks, 1'b1, 1'b0);
+    start = cycle;
+    $display("cycle %0d: round %0d: blocks %h %h %h %h read in turn on channel %0d, one request every %0d cycles", cycle,
+             round, blocks[0], blocks[1], blocks[2], blocks[3], slow, SLOW_PACE);
+
+    // Wait until every block has moved once
+    moved = 0;
+    while (moved < CHANNELS && cycle - start < MOVE_LIMIT) begin
+      cycles(100);
+      moved = 0;
+      foreach (blocks[k])
+        moved += int'(completions(blocks[k]) > 0);
+    end
+    csr_read(CSR_STATUS, status);
+    csr_read(CSR_FREE_COUNT, free_count);
+    $display("cycle %0d: round %0d: %0d of 4 blocks moved off channel %0d in %0d cycles, STATUS %h, FREE_COUNT %h", cycle,
+             round, moved, slow, cycle - start, status, free_count);
+    foreach (blocks[k])
+      if (completions(blocks[k]) == 0)
+        error($sformatf("block %h of bank %0d, read in every fourth cycle, still on loaded channel %0d %0d cycles after its reads began, with %0d table read (limit %0d)",
+                        blocks[k], k, slow, cycle - start, table_reads.exists(blocks[k]) ? table_reads[blocks[k]] : 0,
+                        MOVE_LIMIT));
+    traffic(blocks, 1'b0, 1'b0);
+    u_host.pool_in_order = 1'b0;
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
+  // A watch slot releasing after a cancel while its block is still read. Block B of the slow
+  // channel is read in about three cycles of ten. Once its copy has started, 60 writes, one every
+  // other cycle, fill the hold buffer and cancel the migration, and the reads go on. The release
+  // must end, and B, still the hottest, must be copied again and moved.
+  task automatic run_open_release();
+    localparam int SLOW_PACE = 6;
+    localparam int WRITES = 60;
+    localparam int RETRY_LIMIT = 5000;
+    logic [27:0] pool[$];
+    logic [27:0] block;
+    logic [31:0] cancels_before;
+    logic [31:0] cancels;
+    logic [31:0] status;
+    logic [31:0] free_count;
+    int slow;
+    int buffer;
+    int waited;
+    int retry_read_percent;
+    longint unsigned cancel_cycle;
+    retry_read_percent = 30;
+    void'($value$plusargs("retry_read_percent=%d", retry_read_percent));
+    slow = $urandom_range(3);
+    service_all(2, 4, 0);
+    pace(slow, SLOW_PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != slow)
+        push_frames(c, 4);
+    block = new_block(slow);
+    pool.push_back(block);
+    csr_read(CSR_CANCEL_COUNT, cancels_before);
+    csr_write(CSR_CTRL, 32'h3);
+    traffic(pool, 1'b1, 1'b0, 30);
+
+    // Fill the hold buffer once the copy has started. Slow the copy writes, so that the commit
+    // cannot come before the hold buffer is full.
+    wait_copy(block, 20000, buffer);
+    if (buffer < 0) begin
+      error($sformatf("block %h on loaded channel %0d was never copied", block, slow));
+      return;
+    end
+    write_ready_percent = 20;
+    cancels = cancels_before;
+    fork
+      for (int l = 0; l < WRITES; l++) begin
+        u_host.send_one(block, 6'(l), 1'b1);
+        cycles(1);
+      end
+      begin
+        waited = 0;
+        while (cancels == cancels_before && waited < 10000) begin
+          cycles(20);
+          waited += 20;
+          csr_read(CSR_CANCEL_COUNT, cancels);
+        end
+      end
+    join
+    write_ready_percent = 100;
+    traffic(pool, 1'b1, 1'b0, retry_read_percent);
+    cancel_cycle = cycle;
+    $display("cycle %0d: %0d writes to %h during its copy on buffer %0d, CANCEL_COUNT %0d to %0d, reads go on in %0d%% of cycles",
+             cycle, WRITES, block, buffer, cancels_before, cancels, retry_read_percent);
+    if (cancels == cancels_before) begin
+      error($sformatf("%0d writes during the copy of block %h cancelled no migration", WRITES, block));
+      return;
+    end
+
+    // Wait for the block to be copied again and moved
+    while (completions(block) == 0 && cycle - cancel_cycle < RETRY_LIMIT)
+      cycles(10);
+    csr_read(CSR_STATUS, status);
+    csr_read(CSR_FREE_COUNT, free_count);
+    $display("cycle %0d: block %h moved within %0d cycles of the cancel: %b, STATUS %h, FREE_COUNT %h", cycle, block,
+             cycle - cancel_cycle, completions(block) > 0, status, free_count);
+    if (completions(block) == 0)
+      error($sformatf("block %h, cancelled by a full hold buffer and still read, not moved off loaded channel %0d in the %0d cycles after the cancel",
+                      block, slow, RETRY_LIMIT));
+    traffic(pool, 1'b0, 1'b0);
+    csr_write(CSR_CTRL, 32'h1);
+    wait_migration_idle();
+    settle_migrations(32'h1);
+    drain();
+    read_block(block);
+    drain();
+    check_migration_counts();
+  endtask
+
+  // A remapped block on a loaded channel whose free queue holds 16 frames. Only one quiet channel
+  // has frames, and the block must move there.
+  task automatic run_full_queue();
+    localparam int SLOW_PACE = 6;
+    localparam int MOVE_LIMIT = 5000;
+    logic [27:0] pool[$];
+    logic [27:0] block;
+    logic [31:0] status;
+    logic [1:0] chan;
+    logic [27:0] frame;
+    bit remapped;
+    int slow;
+    int home;
+    int target;
+    int slow_frames;
+    longint unsigned start;
+    slow_frames = 16;
+    void'($value$plusargs("slow_frames=%d", slow_frames));
+    slow = $urandom_range(3);
+    home = (slow + 1 + $urandom_range(2)) % CHANNELS;
+    target = (slow + 1 + $urandom_range(2)) % CHANNELS;
+    service_all(2, 4, 0);
+    pace(slow, SLOW_PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    block = new_block(home);
+    firmware_remap(block, 2'(slow), far_frame(slow));
+    push_frames(slow, slow_frames);
+    push_frames(target, 4);
+    pool.push_back(block);
+    csr_write(CSR_CTRL, 32'h3);
+    traffic(pool, 1'b1, 1'b0);
+    start = cycle;
+    $display("cycle %0d: block %h of bank %0d remapped to channel %0d with %0d frames in its queue, read in every cycle, and 4 frames on channel %0d",
+             cycle, block, home, slow, slow_frames, target);
+
+    // Wait for the block to move
+    while (completions(block) == 0 && cycle - start < MOVE_LIMIT)
+      cycles(10);
+    location(block, chan, frame, remapped);
+    csr_read(CSR_STATUS, status);
+    $display("cycle %0d: block %h on channel %0d frame %h after %0d cycles, STATUS %h", cycle, block, chan, frame,
+             cycle - start, status);
+    if (completions(block) == 0)
+      error($sformatf("block %h not moved off loaded channel %0d, whose free queue holds %0d frames, in %0d cycles",
+                      block, slow, slow_frames, MOVE_LIMIT));
+    else if (chan != 2'(target))
+      error($sformatf("block %h moved to channel %0d, but only channel %0d had free frames", block, chan, target));
+    traffic(pool, 1'b0, 1'b0);
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
+  // Copies alone must start no migration. Two hot blocks of every bank, then the two of the slow
+  // channel load it until a copy starts, and the host stops. Every controller takes one request
+  // every 6 cycles, so a copy's own reads and writes fill the credits of its source and target.
+  // Once the last host request has finished, no channel is loaded by host traffic, so no copy may
+  // start after the decisions still in flight, and STATUS must show no load and no migration.
+  task automatic run_quiet_copies();
+    localparam int PACE = 6;
+    localparam int QUIET_WINDOW = 3000;
+    logic [27:0] blocks[$];
+    logic [27:0] slow_blocks[$];
+    logic [31:0] status;
+    int slow;
+    int started_before;
+    int allowed;
+    longint unsigned stop_cycle;
+    longint unsigned quiet_cycle;
+    service_all(15, 25, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      pace(c, PACE);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    for (int c = 0; c < CHANNELS; c++)
+      push_frames(c, 6);
+
+    // Two blocks of each bank, read 30 times each
+    for (int k = 0; k < CHANNELS; k++)
+      for (int i = 0; i < 2; i++)
+        blocks.push_back(new_block(k));
+    for (int r = 0; r < 30; r++)
+      foreach (blocks[i])
+        u_host.send_one(blocks[i], 6'(r), 1'b0);
+    drain();
+
+    // Load one channel with its two blocks until a copy starts, then stop the host
+    slow = $urandom_range(3);
+    slow_blocks.push_back(blocks[2 * slow]);
+    slow_blocks.push_back(blocks[2 * slow + 1]);
+    traffic(slow_blocks, 1'b1, 1'b0);
+    wait_loaded(slow);
+    started_before = started_blocks.size();
+    csr_write(CSR_CTRL, 32'h3);
+    while (started_blocks.size() == started_before)
+      cycles(1);
+    traffic(slow_blocks, 1'b0, 1'b0);
+    stop_cycle = cycle;
+
+    // Wait for the last host request to finish, then for the decisions still in flight
+    while (host_rd_valid || host_wr_valid || outstanding_count() > 0 || host_slots_busy() > 0)
+      cycles(1);
+    quiet_cycle = cycle;
+    $display("cycle %0d: host stopped at cycle %0d, last host request finished", cycle, stop_cycle);
+    cycles(START_WINDOW);
+    allowed = started_blocks.size();
+    $display("cycle %0d: %0d migrations started since migration was enabled", cycle, allowed - started_before);
+    cycles(QUIET_WINDOW);
+    csr_read(CSR_STATUS, status);
+    $display("cycle %0d: %0d more migrations in %0d cycles without host traffic, STATUS %h", cycle,
+             started_blocks.size() - allowed, QUIET_WINDOW, status);
+    for (int i = allowed; i < started_blocks.size(); i++)
+      error($sformatf("migration of block %h started with no host request in use since cycle %0d", started_blocks[i],
+                      quiet_cycle));
+    if (status[1] || status[7:4] != '0)
+      error($sformatf("STATUS %h %0d cycles after the last host request, expected no migration and no loaded channel",
+                      status, cycle - quiet_cycle));
+    settle_migrations(32'h1);
+    drain();
+    check_migration_counts();
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3129,7 +3511,8 @@ module brodick_rmc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("run %s", test_name);
-    if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples"})) begin
+    if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
+                         "drain_order", "open_miss", "open_release", "full_queue", "quiet_copies"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3246,6 +3629,51 @@ module brodick_rmc_tb;
     if (test_name == "counterexamples") begin
       seed_run();
       run_counterexamples();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "drain_order") begin
+      seed_run();
+      run_drain_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "open_miss") begin
+      seed_run();
+      run_open_miss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "open_release") begin
+      seed_run();
+      run_open_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "full_queue") begin
+      seed_run();
+      run_full_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "quiet_copies") begin
+      seed_run();
+      run_quiet_copies();
       finish_run();
     end
   end
