@@ -188,7 +188,9 @@ You can assert each one alone. No port accepts a transfer while the logic behind
    * - ``ref_rst_n``
      - reference
      - 50 ns
-     - ``PLL_DIV`` and ``PLL_CTRL.en``, which return to 10 and 1, so the PLL keeps running.
+     - ``PLL_DIV`` and ``PLL_CTRL.en``, which return to 10 and 1. If either held another value,
+       the PLL drops lock and the core is reset with every effect of a core reset (``CTRL`` to 0,
+       free queues and migrations lost).
 
 The core is also held in reset until the PLL reports lock. The interface document (Resets) gives
 the full effect of each reset.

@@ -69,9 +69,11 @@ and can be asserted alone.
    * - ``ref_rst_n``
      - reference
      - 50 ns
-     - ``PLL_DIV`` and ``PLL_CTRL.en`` return to 10 and 1 at the next ``ref_clk`` edge, so the
-       PLL stays enabled at the same frequency. An AXI access to a PLL register during the reset
-       answers SLVERR.
+     - ``PLL_DIV`` and ``PLL_CTRL.en`` return to 10 and 1 at the next ``ref_clk`` edge. If they
+       already held 10 and 1, the PLL keeps lock and the core runs on. Otherwise the PLL's setting
+       changes and it drops lock, and the core is reset with every effect of a core reset
+       (``CTRL`` to 0, free queues and migrations lost) until the PLL locks again. An AXI access
+       to a PLL register during the reset answers SLVERR.
 
 The core is also held in reset until the PLL reports lock. The minimum lengths cover two edges of
 the slowest clock that each reset's synchronizer needs: 20 ns is ten ``axi_clk`` periods and twenty
@@ -256,8 +258,10 @@ reset, a PLL register while the reference domain is in reset, or a refused ``FRE
 Registers
 ~~~~~~~~~
 
-Core registers return to their reset values at every core reset. Byte strobes apply to the RW
-registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
+Core registers return to their reset values at every core reset. A write to ``CTRL``,
+``TABLE_BASE``, ``HOT_THRESHOLD``, ``EPOCH``, ``LOAD_THRESHOLD``, ``PLL_DIV`` or ``PLL_CTRL``
+changes only the bytes whose strobes are set. ``FREE_PUSH`` and ``ECC_INJECT`` ignore the strobes
+and take the whole word.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +335,12 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - Single-bit errors corrected in cache entries
+     - Lookups that found a single-bit error in their set
    * - 0x038
      - ``ECC_DETECTED``
      - RO
      - 0
-     - Double-bit errors detected
+     - Lookups that found a double-bit error in their set
    * - 0x03C
      - ``LOAD``
      - RO
@@ -353,15 +357,26 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
      - 1
      - [0] PLL enable (reference domain), [1] lock (read only)
 
-``FREE_PUSH`` answers SLVERR and has no effect when the channel's queue holds 16 frames or when the
-frame's home channel is not the channel named. Writing ``ECC_INJECT`` with bit 31 set arms an
-injection: the next cache entry that the named bank installs from a table fill has the enabled
-bits of its 64-bit code word inverted. Bit 31 is not held and reads 0. Registers answer DECERR to
-an address that is not a multiple of 4, ignore writes to read-only registers (OKAY), and read 0 at
-``FREE_PUSH``. Counters are 32 bits and wrap.
+Registers answer DECERR to an address that is not a multiple of 4, ignore writes to read-only
+registers (OKAY), and read 0 at ``FREE_PUSH``. Counters are 32 bits and wrap.
 
-Writing ``PLL_DIV`` or clearing ``PLL_CTRL.en`` makes the PLL drop lock, and a loss of lock resets
-the core until the PLL locks again, with the effects of a core reset.
+Clearing ``CTRL`` bit 1 stops new migrations. A migration already in progress runs on and
+completes, or is refused or cancelled, as it would with the bit set.
+
+``FREE_PUSH`` answers SLVERR and has no effect when the channel's queue holds 16 frames or when the
+frame's home channel is not the channel named.
+
+Writing ``ECC_INJECT`` with bit 31 set arms an injection: the next cache entry that the named bank
+installs from a table fill has the enabled bits of its 64-bit code word inverted. Bit 31 is not
+held and reads 0. A lookup adds one to ``ECC_CORRECTED`` when at least one way of its set holds a
+single-bit error, and one to ``ECC_DETECTED`` when at least one way holds a double-bit error,
+whatever block it looks up. A lookup that is replayed counts only at the pass that completes. The
+error is not written back, so an entry counts again at every such lookup until it is replaced.
+
+A write that changes ``PLL_DIV``, or one that clears ``PLL_CTRL.en``, makes the PLL drop lock, and a
+loss of lock resets the core until the PLL locks again, with the effects of a core reset. A write
+that leaves both fields as they were changes nothing at the PLL, which keeps lock, and the core is
+not reset.
 
 Test ports
 ----------
