@@ -84,7 +84,8 @@ Host link ports
 
 Both ports use valid and ready. A header moves in the cycle in which valid and ready are both 1.
 ``host_*_ready`` comes from a register and is 0 while the core is in reset, while the banks clear
-their memories, and while ``CTRL.enable`` is 0.
+their memories, and while ``CTRL.enable`` is 0. A source may withdraw or change a header that has
+not moved.
 
 .. list-table::
    :header-rows: 1
@@ -136,12 +137,14 @@ requests have opcode bit 39 set (``6'b100000`` read, ``6'b100001`` write) and a 
 
    * - Internal request
      - Tag fields
-   * - Table-line read or write
-     - [15] 0, [14] 1 for a write, [7:5] entry index in the line, [4:3] bank, [2:0] miss entry
+   * - Table-line read
+     - [15] 0, [14] 0, [7:5] entry index in the line, [4:3] bank, [2:0] miss entry
+   * - Table write
+     - [15] 0, [14] 1, [7:5] entry index in the line, [4:3] bank
    * - Copy read or write
      - [15] 1, [6] staging buffer, [5:0] line within the block
 
-Other tag bits of internal requests are 0.
+Other tag bits and the attributes (bits 79 to 56) of internal requests are 0.
 
 DDR controller ports
 --------------------
@@ -196,7 +199,7 @@ Migration ports
    * - ``mig_ret_beat``
      - in
      - 2
-     - Beat number, 0 to 3 (16 bytes each, in address order)
+     - Beat number, 0 to 3. Beat n carries bytes 16n to 16n + 15 of the line
    * - ``mig_ret_data``
      - in
      - 128
@@ -225,6 +228,10 @@ Migration ports
      - out
      - 128
      - Data
+
+The four beats of one read may arrive in any order and between the beats of other reads. Byte k of
+a beat, on either port, is data bits 8k + 7 to 8k, and on ``mig_wr`` it is written when strobe bit
+k is set.
 
 Every internal write header is matched by exactly four ``mig_wr`` beats with its channel and tag,
 sent in beat order. Beats may move before or after their header. Copy writes have all strobes set.
@@ -439,6 +446,10 @@ table before the first ``CTRL.enable``.
      - remapped
    * - 63:31
      - zero
+
+Entry i of a line (i = B[2:0]) is bytes 8i to 8i + 7 of the line. It travels in beat i / 2,
+rounded down, in data bits 64 (i mod 2) + 63 to 64 (i mod 2), so a table write sets strobe bits
+8 (i mod 2) + 7 to 8 (i mod 2) of that beat and none of the other beats.
 
 A block whose entry has remapped = 0 lives on channel h(B) at frame B. A remapped block lives on
 the entry's channel at the entry's frame, and its headers carry the line address {frame, line[5:0]}.
