@@ -322,7 +322,7 @@ and take the whole word.
      - ``FREE_COUNT``
      - RO
      - 0
-     - Entries in each channel's queue: [4:0], [12:8], [20:16], [28:24] for channels 0 to 3
+     - Frames in each channel's queue: [6:0], [14:8], [22:16], [30:24] for channels 0 to 3
    * - 0x028
      - ``MIG_COUNT``
      - RO
@@ -370,8 +370,13 @@ registers (OKAY), and read 0 at ``FREE_PUSH``. Counters are 32 bits and wrap.
 Clearing ``CTRL`` bit 1 stops new migrations. A migration already in progress runs on and
 completes, or is refused or cancelled, as it would with the bit set.
 
-``FREE_PUSH`` answers SLVERR and has no effect when the channel's queue holds 16 frames or when the
-frame's home channel is not the channel named.
+The four channel queues share one free list of 64 frames, so one channel's queue can hold any
+number of them. ``FREE_PUSH`` answers SLVERR and has no effect when the frames in all four queues,
+plus one frame for each migration in progress, reach 64, or when the frame's home channel is not the
+channel named. The extra frame is the one that a migration may still hand back: the old frame of a
+remapped block, or its popped frame after a refusal or cancel. At most two migrations run at a
+time, so a push to the right channel is always accepted while the four counts of ``FREE_COUNT``
+add up to 61 or less.
 
 Writing ``ECC_INJECT`` with bit 31 set arms an injection: the next cache entry that the named bank
 installs from a table fill has the enabled bits of its 64-bit code word inverted. Bit 31 is not
@@ -483,7 +488,8 @@ Order and outcome where requests meet
    * - Two ``FREE_PUSH`` writes
      - Applied in AXI order
    * - A ``FREE_PUSH`` and a migration returning a frame to the same queue
-     - Both are applied, in either order
+     - Both are applied, in either order, since the push is refused rather than taking the room
+       that a returning frame needs
    * - A firmware write to a threshold during a migration
      - Takes effect for the next decision; the migration in progress goes on
 

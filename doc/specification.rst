@@ -80,7 +80,7 @@ Units
    * - Free list
      - top
      - ``rmc_free_list``
-     - Four 16-entry frame queues in one 64x28 SRAM
+     - Four frame queues as linked lists in one 64-entry list, held in a 64x28 SRAM
    * - Registers
      - top
      - ``rmc_csr``
@@ -247,6 +247,15 @@ bank's watch slot.
 A fill for a watched block installs nothing, and its waiting headers are handled as new lookups
 under the watch. A fill that arrives after the update for a stale miss is dropped, and its headers
 replay against the new entry.
+
+Free list
+~~~~~~~~~
+
+The free list holds the frames that firmware pushes for each channel. The four channel queues are
+linked lists in one list of 64 entries. A migration pops its target frame in step 1, before it can
+hand a frame back, and firmware pushes leave one place for each migration in progress (interface
+document, Registers). A frame that a migration hands back therefore always finds room, and no
+migration waits for room in a queue.
 
 Table reads and copies
 ~~~~~~~~~~~~~~~~~~~~~~
