@@ -210,12 +210,22 @@ Migration
 Load
 ~~~~
 
-For each channel the controller keeps an average of the credits in use, in sixteenths of a credit:
-every cycle the average moves by one eighth of its distance to the current value. A channel is
-loaded when the average reaches the high threshold and stays loaded until it falls to the low one.
-A target must be below the low threshold and have a free frame. The lowest average wins, then the
-lowest channel number. Under uniform full load every channel is above the low threshold, so no
-migration starts.
+For each channel the controller keeps an average of the credits in use on its DDR port, in
+sixteenths of a credit (``LOAD``). The credits in use by the controller's own copy reads, copy
+writes and table writes are left out, and table-line reads and bank headers count. A credit return
+names no request, so each port takes a returned credit as freeing its oldest request in use. With
+no host traffic a migration's copy therefore starts no further migration.
+
+Each cycle the average L becomes L + floor((16 n - L) / 8), where n is the count of those credits
+in use in the cycle before. With n held, the average falls to exactly 16 n from above, and from
+below it stops at most 7 short of 16 n. An idle port therefore reads 0, and a port that keeps all
+eight credits in use settles between 121 and 128 (at 121 when it starts from 0).
+
+A channel is loaded when the average reaches the high threshold and stays loaded until it falls to
+the low one. When several channels are loaded, the one with the highest average is the source,
+then the lowest channel number. A target must be below the low threshold, must not be loaded and
+must have a free frame. The lowest average wins, then the lowest channel number. Under uniform full
+load every channel is above the low threshold, so no migration starts.
 
 Sequence
 ~~~~~~~~
@@ -224,8 +234,8 @@ A migration of block B, homed in bank k, from channel s to channel t, runs in th
 controller runs at most two at a time, one for each staging buffer, and the buffer number is the
 bank's watch slot.
 
-#. The controller names s to every bank, takes the hottest of the four offers, and pops a frame F
-   from t's free queue.
+#. The controller names s to every bank, takes the hottest of the four offers (the lowest bank
+   among equal offers), and pops a frame F from t's free queue.
 #. It arms the watch slot in bank k. The bank refuses if B has left its hot list or the other slot
    holds B. Otherwise it acknowledges once every header to B that passed its lookup before the arm
    has been granted at its DDR port, and gives B's current channel, frame and remapped flag. On a
