@@ -122,8 +122,9 @@ the README gives which runs pass on the current commit.
      - A block that takes a few percent of traffic with frequent writes fills the hold buffer in
        every attempt and is cancelled again and again.
      - medium
-     - None yet. Writes to the old frame with a dirty-line map and a recopy are not built. The
-       bank still cancels such a block, and the controller may pick it again.
+     - None. Writes to the old frame with a dirty-line map and a recopy are not built. The bank
+       still cancels such a block, which reports its hits to the hot list again once its release
+       has ended, so the controller may pick it again. This stands as a known limit.
      - ``counterexamples`` prints the outcome (open, listed in the README)
    * - C6
      - A copy read waits for credits on its loaded source channel for a whole read phase. With copy

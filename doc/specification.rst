@@ -182,11 +182,28 @@ replays any lookup of that set that read the ways before the write.
 Misses
 ~~~~~~
 
-A miss takes one of eight entries, which holds the block and up to four waiting headers. A header to
-a block that has an entry joins it. When no entry or place is free, the lookup stalls. The bank
-sends the block to the top's table unit, which forms the table-line read (interface document,
-Address mapping) and later returns the block's 8-byte entry as a fill. The fill installs the
-entry in the pseudo-LRU way and replays the waiting headers in order.
+A miss takes one of eight entries, which holds the block and up to four waiting headers. A header
+to a block whose entry still waits for its table entry joins it. When no entry or place is free,
+the lookup replays the header. The bank sends the block to the top's table unit, which forms the
+table-line read (interface document, Address mapping) and later returns the block's 8-byte entry
+as a fill.
+
+An entry drains once its table entry has returned or a watch has taken its block, and from then on
+it takes no more headers. A later header to the block waits in the bank queue, replayed by the
+lookup with the headers behind it, until the entry has sent its last header and written its
+install, and then looks up the cache. The bank drains its entries round-robin, one header a pick.
+Each pick goes to the next draining entry after the last one picked that still has a header
+waiting, and takes that entry's oldest header. The installs of returned entries into the
+pseudo-LRU way are picked round-robin in the same way.
+
+Once its table entry has returned, an entry's last header is picked within 32 picks of the drain
+(eight entries of at most four headers). Each picked header then needs one of the bank's four out
+credits, so at most 36 headers of the bank pass through its crossbar FIFO up to and including it.
+A host header at the head of that FIFO leaves within 16 headers sent on its port (DDR port
+arbitration). A host header whose table entry has returned therefore leaves its DDR port within
+36 x 16 = 576 headers sent on the ports of those 36 headers, which is 576 headers on its own port
+when they all go there. The bound holds while no watch slot of the bank is releasing, since a
+release puts its held headers, up to the hold buffer's 32, ahead of the drain.
 
 Sketch and hot list
 ~~~~~~~~~~~~~~~~~~~
@@ -257,6 +274,12 @@ bank's watch slot.
 A fill for a watched block installs nothing, and its waiting headers are handled as new lookups
 under the watch. A fill that arrives after the update for a stale miss is dropped, and its headers
 replay against the new entry.
+
+While a watch slot releases its held headers, after a cancel or after the update, a new header to
+its block does not join the hold buffer. It waits in the bank queue, replayed by the lookup, until
+the release has ended, and then looks up the cache. No state of a block thus waits for a pause in
+that block's traffic. A block cancelled for a full hold buffer reports its hits to the hot list
+again once its release has ended, and the controller can pick it again.
 
 Free list
 ~~~~~~~~~
