@@ -347,6 +347,138 @@ Decisions from the review cases
      - Not built: the hold buffer still fills for a block with more than about one write every
        16 cycles over a copy. This stands as a known limit in the review table
 
+Bank ports
+----------
+
+``remap_bank`` takes one parameter, ``HOT_ENTRIES``, from 8 to 32. The top builds its banks at 8,
+so a bank at any other value can only be verified at its own ports, which the table below gives.
+Every port is synchronous to ``clk`` and meets a register inside the bank. A pulse is one cycle at
+1 and carries the fields listed with it in that cycle. The bank's constraints budget every input
+at 550 ps and every output at 600 ps, counted from the mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Direction
+     - Width
+     - Use and handshake
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low. The bank registers it once and resets synchronously from that copy
+   * - ``test_mode``
+     - in
+     - 1
+     - Not used inside the bank
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable of the stitched chains and test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Chain ends, joined by the scan stage. The RTL drives ``scan_out`` to 0
+   * - ``req_rd_valid``, ``req_rd_hdr``, ``req_wr_valid``, ``req_wr_hdr``
+     - in
+     - 1, 80, 1, 80
+     - A header is a pulse of its valid. The sender holds 14 credits after reset, spends one for
+       each header and sends nothing before ``bank_ready`` is 1. A read and a write sent in one
+       cycle are queued read first
+   * - ``req_credit``
+     - out
+     - 1
+     - One pulse for each queue entry freed, which returns one credit. When two entries free in
+       one cycle, the second pulse follows in a later cycle
+   * - ``out_valid``, ``out_hdr``, ``out_chan``
+     - out
+     - 1, 80, 2
+     - A pulse carries a rewritten header for DDR port ``out_chan``. The bank holds four out
+       credits after reset and spends one for each header. The receiver takes every header
+   * - ``out_credit``
+     - in
+     - 1
+     - One pulse returns one out credit, sent when the header leaves the receiver's FIFO
+   * - ``miss_valid``, ``miss_id``, ``miss_block``
+     - out
+     - 1, 3, 28
+     - A pulse asks for the table entry of ``miss_block`` for miss entry ``miss_id``. An id is sent
+       again only after its fill
+   * - ``fill_valid``, ``fill_id``, ``fill_entry``
+     - in
+     - 1, 3, 64
+     - A pulse answers one miss with its table entry (interface document, Address mapping). Fills
+       may come in any order, and the bank ignores a fill for an id without a miss outstanding
+   * - ``cfg_hot_threshold``, ``cfg_epoch_cycles``
+     - in
+     - 8, 24
+     - Levels from ``HOT_THRESHOLD`` and ``EPOCH``
+   * - ``ecc_inject_arm``, ``ecc_inject_bits``
+     - in
+     - 1, 16
+     - A pulse arms one injection into the next install from a fill, with bits 15 to 0 of
+       ``ECC_INJECT`` taken in the same cycle
+   * - ``ecc_corrected``, ``ecc_detected``
+     - out
+     - 1 each
+     - One pulse for each lookup that ``ECC_CORRECTED`` or ``ECC_DETECTED`` counts
+   * - ``bank_ready``
+     - out
+     - 1
+     - 0 from reset until the ways and sketch rows are clear, then 1 until the next reset
+   * - ``offer_chan_valid``, ``offer_chan``
+     - in
+     - 1, 2
+     - Held by the top to name the loaded channel
+   * - ``offer_valid``, ``offer_block``, ``offer_count``, ``offer_frame``, ``offer_remapped``
+     - out
+     - 1, 28, 8, 28, 1
+     - The hottest hot-list entry on the named channel that no watch slot holds, with its count and
+       location, from the fifth cycle after the channel is named (the sixth when ``HOT_ENTRIES`` is
+       above 16) and while it is held. ``offer_valid`` is 0 when no entry qualifies, and an offer
+       never names a block on another channel or one that a slot holds
+   * - ``watch_arm``, ``watch_slot``, ``watch_block``
+     - in
+     - 1, 1, 28
+     - A pulse arms watch slot ``watch_slot`` for ``watch_block``. The top arms only a slot whose
+       ``slot_idle`` bit is 1
+   * - ``watch_refuse``, ``watch_ack``, ``watch_resp_slot``, ``watch_chan``, ``watch_frame``,
+       ``watch_remapped``
+     - out
+     - 1, 1, 1, 2, 28, 1
+     - An arm is answered by ``watch_refuse``, or later by ``watch_ack`` unless the slot cancels
+       first, with ``watch_resp_slot`` naming the slot. At most one of the two comes in a cycle.
+       ``watch_ack`` carries the block's current location (Sequence, step 2)
+   * - ``watch_cancel``, ``watch_cancel_slot``
+     - out
+     - 1, 1
+     - A pulse reports that the bank has cancelled the migration of an armed slot that had not
+       committed (Sequence, step 4). It can come before or after the slot's ``watch_ack``
+   * - ``commit_req``, ``commit_slot``, ``commit_chan``, ``commit_frame``
+     - in
+     - 1, 1, 2, 28
+     - A pulse asks an acknowledged slot to commit to the new channel and frame
+   * - ``commit_ack``, ``commit_ack_slot``
+     - out
+     - 1, 1
+     - A pulse answers the commit request, unless the slot has cancelled first, in which case
+       nothing answers it. After the acknowledgement the slot cannot cancel
+   * - ``update_valid``, ``update_slot``
+     - in
+     - 1, 1
+     - A pulse, sent only after ``commit_ack`` for the slot, makes the bank write the new entry and
+       release the held headers (Sequence, step 6)
+   * - ``slot_idle``
+     - out
+     - 2
+     - Bit s is 1 while watch slot s is idle. It falls two cycles after an arm and rises again
+       after a refusal, or after a cancel or an update once the slot's release has ended
+
 Clocks
 ------
 
