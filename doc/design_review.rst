@@ -219,9 +219,10 @@ the README gives which runs pass on the current commit.
      - ``core_clk_out`` left from the clock root, about 330 ps before the port registers' mean,
        while the neighbours time the port budgets against the clock that they receive.
      - high
-     - ``core_clk_out`` is fed from the trunk at the port registers' mean arrival. The
-       specification and the integration notes say so.
-     - The clock stage's report, sign-off clocks and constrained checks
+     - ``core_clk_out`` is fed from the trunk at the port registers' mean arrival, and the host
+       link, DDR, migration and fabric ports are budgeted against ``core_clk_out`` at its pin.
+     - The slack check of sign-off, and flat timing, on the host link, DDR, migration and fabric
+       ports, whose budgets count from ``core_clk_out`` at its pin
    * - K6
      - SRAM clock pins left as tree sinks get an early tree of their own.
      - medium

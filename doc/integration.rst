@@ -120,12 +120,11 @@ Clocks and port timing
 ----------------------
 
 The host link, DDR, migration and fabric neighbours run on the core clock that leaves the block
-on ``core_clk_out``. Port budgets are counted from the mean arrival of the core clock at the
-block's port registers, and ``core_clk_out`` is fed from the core clock trunk so that it leaves at
-that mean arrival. The global routing stage balances the trunk's taps and ways again on the global
-routes; there, at SS, the port registers' mean arrival is 783.8 ps and ``core_clk_out`` is fed to
-leave 11.3 ps after it (run top-groute-12, an estimate). The figure after detailed routing is given
-here once the top is routed with its trunk.
+on ``core_clk_out``. Their budgets below count from the rising edge of ``core_clk_out`` at its pin,
+and the AXI budgets from the rising edge of ``axi_aclk`` at its pin, each with 0 as the minimum
+delay. The block feeds ``core_clk_out`` from the core clock trunk to leave at the port registers'
+mean arrival, and the slack that sign-off reports on these ports includes the offset that remains
+between them, so you need no separate figure for it.
 
 .. list-table::
    :header-rows: 1
@@ -148,14 +147,6 @@ here once the top is routed with its trunk.
    * - Every port in scan shift
      - 2.0 ns (of ``scan_clk``)
      - 2.0 ns
-
-.. note::
-
-   Delay of ``core_clk_out`` at its pin against the mean arrival at the port registers, at SS:
-   **not yet measured, to be filled from the release run.**
-
-In run top-signoff-3 the core clock reached the port registers at a mean of 560 ps at SS, and the
-latest of them 115.8 ps after that mean (an estimate, see Not signed off).
 
 The Liberty views of ``brodick_rmc`` carry arcs only for the ports of ``axi_aclk`` and
 ``ref_clk``. The core clock is created inside the block at the PLL's output, so the host link,

@@ -485,8 +485,13 @@ Clocks
 The PLL multiplies ``ref_clk`` by ``PLL_DIV`` (10 at reset). ``core_clk`` is created on the PLL's
 ``clk_out`` pin and passes a clock mux just outside the PLL keep-out, which selects ``scan_clk``
 when ``test_mode`` is 1. ``axi_aclk`` and ``ref_clk`` pass muxes of their own. ``core_clk_out``
-leaves on the south edge as a forwarded copy of the core clock, timed to leave at the port
-registers' mean arrival.
+leaves on the south edge as a forwarded copy of the core clock, with a generated clock at its pin.
+
+The host link, DDR, migration and fabric ports are budgeted against that generated clock, so their
+data count from the ``core_clk_out`` pin, and the slack that sign-off reports on them includes the
+offset between ``core_clk_out`` and the port registers. The tree stage still feeds
+``core_clk_out`` to leave at the port registers' mean arrival (Core clock tree). The AXI ports are
+budgeted against ``axi_aclk`` at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -513,18 +518,15 @@ registers' mean arrival.
      - 30 ps, 10 ps
 
 ``ref_clk`` meets a buffer at its pin, which drives the PLL's reference input and the reference
-clock mux. Behind the AXI and reference muxes each tree starts with a line of BUFx2, about 27 ps
-each at SS. In shift the scan clock reaches all three trees through their muxes, and without the
-lines it reached the PLL's divider and enable registers 545 ps ahead of the port registers' mean on
-the core trunk (top-signoff-4), and the AXI registers about 645 ps ahead on the global routes of
-top-groute-17, against the 500 ps that the clocks check allows. The tree stage lays 28 and 24
-buffers, and the global routing stage sizes each line again on the global routes, so that each
-tree's registers sit as far behind their mux as the core registers sit behind theirs (about 765 ps
-in top-groute-17, which took 26 buffers on the reference line). In functional mode the AXI and
-reference port budgets are taken at their own trees' mean arrival, the domains meet only through
-synchronizers and handshakes bounded without clock latency, and the PLL samples the divider and
-enable at its reference pin ahead of the line, where a later launch only adds hold margin against
-a 10 ns period.
+clock mux. In shift the scan clock reaches all three trees through their muxes. On its way into the
+AXI and reference muxes it passes a line of BUFx2, about 27 ps each at SS, so functional
+``axi_aclk`` and ``ref_clk`` pass no line. Without the lines the scan clock reached the PLL's
+divider and enable registers 545 ps ahead of the port registers' mean on the core trunk
+(top-signoff-4), and the AXI registers about 645 ps ahead on the global routes of top-groute-17,
+against the 500 ps that the clocks check allows. The tree stage lays the lines, and the global
+routing stage sizes each again on the global routes, so that the AXI and reference registers take
+the scan clock as late as the core registers (about 765 ps on the global routes of top-groute-17).
+The domains meet only through synchronizers and handshakes bounded without clock latency.
 
 Crossings use two-flop synchronizers or a request and acknowledge handshake with held data, each
 bounded by a 1.0 ns maximum delay without clock latency and with no hold check. The PLL's divider
@@ -602,8 +604,8 @@ The clocks are propagated in every timing run, so the skew of each path is timed
 of the tree is carried by the setup uncertainty. Of the 30 ps, the PLL's period jitter takes 20 ps,
 and 10 ps cover the difference between the tree stage's estimate of the trunk's wires and their
 extraction. The tree's skew is taken from the period instead, and the sign-off limit on it is that
-every port register stays within 50 ps (5% of the period) of the mean, since the neighbours' budgets
-count from that mean. The budget below shares the 50 ps out and gives what a path between registers
+every port register stays within 50 ps (5% of the period) of the mean, to which ``core_clk_out`` is
+balanced. The budget below shares the 50 ps out and gives what a path between registers
 under different taps loses.
 
 .. list-table::
