@@ -13,10 +13,12 @@ figures that rest on the SRAMs' typical-only views are estimates.
 Ports
 -----
 
-Every signal pin is on the die edge. The die is 499.28 x 292.40 um. The span gives the pin centres
-along the edge in um, counted from the south-west corner, as they stand in the finished layout of
-run top-final-1. The pin plan that places them is ``flow/pins_brodick_rmc.tcl``, and ``make
-brodick_rmc-ports`` prints the table's figures from the finished layout.
+Every signal pin is on the die edge. The die is 499.28 x 292.40 um. The pin plan
+(``flow/pins_brodick_rmc.tcl``) gives each group a range along its edge, in um from the south-west
+corner, taken from the bank columns and the PLL keep-out of the floorplan. The pin placer puts the
+south and west pins within their ranges, and the tree stage then spreads each north group evenly
+over its range on the M7 tracks that the supply straps leave free. ``make brodick_rmc-ports``
+prints the pin positions of a finished layout.
 
 .. list-table::
    :header-rows: 1
@@ -26,85 +28,67 @@ brodick_rmc-ports`` prints the table's figures from the finished layout.
      - Pins
      - Edge
      - Layer
-     - Span (um)
+     - Range (um)
    * - Host link
      - ``host_rd_*``, ``host_wr_*``
      - 164
      - south
      - M7
-     - 270.29 to 366.93
+     - 132.32 to 366.96
    * - Forwarded clock
      - ``core_clk_out``
      - 1
      - south
      - M7
-     - 49.23
+     - 49.12 to 59.12
    * - Fabric output
      - ``fab_out_*``
      - 289
      - south
      - M7
-     - 433.23 to 470.10
+     - 433.12 to 499.28
    * - DDR controller 0
      - ``ddr0_*``
      - 83
      - north
      - M7
-     - 111.82 to 122.32
+     - 10.00 to 122.32
    * - DDR controller 1
      - ``ddr1_*``
      - 83
      - north
      - M7
-     - 209.49 to 224.59
+     - 132.32 to 224.64
    * - Migration
      - ``mig_ret_*``, ``mig_wr_*``
      - 313
      - north
      - M7
-     - 224.72 to 274.64
+     - 224.64 to 274.64
    * - DDR controller 2
      - ``ddr2_*``
      - 83
      - north
      - M7
-     - 274.77 to 351.57
+     - 274.64 to 366.96
    * - DDR controller 3
      - ``ddr3_*``
      - 83
      - north
      - M7
-     - 377.04 to 387.54
+     - 376.96 to 433.12
    * - Fabric input
      - ``fab_in_*``
      - 289
      - north
      - M7
-     - 433.23 to 470.10
-   * - PLL reference and its reset
-     - ``ref_clk``, ``ref_rst_n``
-     - 2
+     - 433.12 to 489.28
+   * - PLL reference, resets, AXI4-Lite, scan and test
+     - ``ref_clk``, ``ref_rst_n``, ``rst_n``, ``axi_*``, ``scan_*``, ``test_mode``
+     - 154
      - west
      - M6
-     - 82.51 to 93.01
-   * - Core reset
-     - ``rst_n``
-     - 1
-     - west
-     - M6
-     - 89.30
-   * - AXI4-Lite
-     - ``axi_*``
-     - 108
-     - west
-     - M6
-     - 85.58 to 287.31
-   * - Scan and test
-     - ``scan_*``, ``test_mode``
-     - 43
-     - west
-     - M6
-     - 41.17 to 287.18
+     - 41.08 to 287.40
    * - Supplies
      - ``VDD``, ``VSS``, ``VDDA``
      - 3
@@ -256,19 +240,15 @@ what their views and the sign-off configuration state.
      - Static drop
      - Share of the limit
    * - ``remap_bank``
-     - bank-signoff-3
+     - bank-signoff-7
      - 46.0 mW
-     - 0.70% on VDD, 0.81% on VSS (5.7 mV)
+     - 0.81% (5.7 mV)
      - 1%
    * - ``brodick_rmc``
-     - top-signoff-3
-     - 219.5 mW
-     - 7.7% on VDD (53.8 mV), 7.7% on VSS (53.7 mV), 10.9% on VDDA (76.2 mV)
+     - top-signoff-5
+     - 219.2 mW
+     - 1.63% on VDD, 1.55% on VSS, 0.55% on VDDA
      - 2%
-
-The top's drop is over its share (see Not signed off). The grid derived since, with 2 um M8 and M9
-straps at 6 um and these feed points, reads 1.63% on VDD, 1.54% on VSS and 0.55% on VDDA in the
-grid-stage estimate of run top-grid-1, which sign-off has not yet confirmed.
 
 PLL keep-out
 ------------
@@ -383,26 +363,12 @@ Note the following when you use the views:
 Not signed off
 --------------
 
-``remap_bank`` passed every sign-off check in run bank-signoff-6. The top ended SIGNOFF OPEN in
-run top-signoff-3 (on the layout of top-final-1), with 22 checks passed and these left open. The
-timing figures are estimates.
+``remap_bank`` passed every sign-off check in run bank-signoff-7. The top's last whole sign-off run
+is top-signoff-5, on the layout finished with the scripts of commit 8e608fe. It passed 25 checks,
+IR drop among them (see Power), and left these open:
 
-- Setup: functional setup misses by 250.0 ps at SS (1,312 of 14,112 endpoints, worst between the
-  crossbar FIFOs of banks 1 and 2 with 269 ps of clock skew between them), by 74.2 ps at TT and
-  25.3 ps at FF. The DDR reset outputs miss their output budget by 125.8 ps at SS.
-- Hold: functional hold misses by 14.3 ps at FF and 2.7 ps at TT on one scan input. In shift, the
-  AXI read outputs miss output hold by 283.6 ps at SS (42 endpoints), ``scan_en`` misses hold at
-  late core registers by 129.3 ps, ``rst_n`` misses hold into one crossbar count by 11.5 ps, and
-  the core reset synchronizer, which test mode bypasses, misses removal by 198.1 ps.
-- Slew and buffering: 243 pins exceed the 320 ps slew limit at SS (159 at FF), the worst on the DDR
-  header outputs of bank columns 1 and 2 (1,171 ps), and 71 ports meet logic with no buffer
-  between.
-- Clocks: the core clock reaches the port registers up to 115.8 ps from their mean arrival at SS,
-  against at most 50 ps, and two clock pins see 61.75 ps of clock slew at TT, against at most 60 ps.
-- Constraints: in functional mode the scan input of ``axi_rresp[1]_reg`` has no bound from
-  ``core_clk``, and 2 of the 24 timing exceptions match no path (those from ``core_clk`` to
-  ``ref_clk``).
-- Routing: one M4 spacing marker remains at bank 1 (net ``net17047``), left by the ECO's detailed
-  route.
-- IR drop: the top's drop is 7.7% on VDD and VSS and 10.9% on VDDA, against its 2% share. The grid
-  over the band and the banks and the VDDA feed need widening.
+- Functional setup misses by 128.6 ps at SS on 132 endpoints, and is met at TT and FF.
+- 161 pins exceed the 320 ps slew limit at SS.
+
+The README gives the other open items of that run, the fixes made since and the figures of every
+target. The timing figures are estimates.
