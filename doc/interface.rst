@@ -352,7 +352,8 @@ and take the whole word.
      - ``LOAD``
      - RO
      - 0
-     - Load of each channel, 8 bits a channel, channel 0 in [7:0]
+     - Average credits in use on each channel's port, in sixteenths of a credit (specification,
+       Load), 8 bits a channel, channel 0 in [7:0]
    * - 0x040
      - ``PLL_DIV``
      - RW
