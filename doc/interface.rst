@@ -69,9 +69,11 @@ and can be asserted alone.
    * - ``ref_rst_n``
      - reference
      - 50 ns
-     - ``PLL_DIV`` and ``PLL_CTRL.en`` return to 10 and 1 at the next ``ref_clk`` edge, so the
-       PLL stays enabled at the same frequency. An AXI access to a PLL register during the reset
-       answers SLVERR.
+     - ``PLL_DIV`` and ``PLL_CTRL.en`` return to 10 and 1 at the next ``ref_clk`` edge. If they
+       already held 10 and 1, the PLL keeps lock and the core runs on. Otherwise the PLL's setting
+       changes and it drops lock, and the core is reset with every effect of a core reset
+       (``CTRL`` to 0, free queues and migrations lost) until the PLL locks again. An AXI access
+       to a PLL register during the reset answers SLVERR.
 
 The core is also held in reset until the PLL reports lock. The minimum lengths cover two edges of
 the slowest clock that each reset's synchronizer needs: 20 ns is ten ``axi_clk`` periods and twenty
@@ -82,7 +84,8 @@ Host link ports
 
 Both ports use valid and ready. A header moves in the cycle in which valid and ready are both 1.
 ``host_*_ready`` comes from a register and is 0 while the core is in reset, while the banks clear
-their memories, and while ``CTRL.enable`` is 0.
+their memories, and while ``CTRL.enable`` is 0. A source may withdraw or change a header that has
+not moved.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +137,14 @@ requests have opcode bit 39 set (``6'b100000`` read, ``6'b100001`` write) and a 
 
    * - Internal request
      - Tag fields
-   * - Table-line read or write
-     - [15] 0, [14] 1 for a write, [7:5] entry index in the line, [4:3] bank, [2:0] miss entry
+   * - Table-line read
+     - [15] 0, [14] 0, [7:5] entry index in the line, [4:3] bank, [2:0] miss entry
+   * - Table write
+     - [15] 0, [14] 1, [7:5] entry index in the line, [4:3] bank
    * - Copy read or write
      - [15] 1, [6] staging buffer, [5:0] line within the block
 
-Other tag bits of internal requests are 0.
+Other tag bits and the attributes (bits 79 to 56) of internal requests are 0.
 
 DDR controller ports
 --------------------
@@ -194,7 +199,7 @@ Migration ports
    * - ``mig_ret_beat``
      - in
      - 2
-     - Beat number, 0 to 3 (16 bytes each, in address order)
+     - Beat number, 0 to 3. Beat n carries bytes 16n to 16n + 15 of the line
    * - ``mig_ret_data``
      - in
      - 128
@@ -223,6 +228,10 @@ Migration ports
      - out
      - 128
      - Data
+
+The four beats of one read may arrive in any order and between the beats of other reads. Byte k of
+a beat, on either port, is data bits 8k + 7 to 8k, and on ``mig_wr`` it is written when strobe bit
+k is set.
 
 Every internal write header is matched by exactly four ``mig_wr`` beats with its channel and tag,
 sent in beat order. Beats may move before or after their header. Copy writes have all strobes set.
@@ -256,8 +265,10 @@ reset, a PLL register while the reference domain is in reset, or a refused ``FRE
 Registers
 ~~~~~~~~~
 
-Core registers return to their reset values at every core reset. Byte strobes apply to the RW
-registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
+Core registers return to their reset values at every core reset. A write to ``CTRL``,
+``TABLE_BASE``, ``HOT_THRESHOLD``, ``EPOCH``, ``LOAD_THRESHOLD``, ``PLL_DIV`` or ``PLL_CTRL``
+changes only the bytes whose strobes are set. ``FREE_PUSH`` and ``ECC_INJECT`` ignore the strobes
+and take the whole word.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +322,7 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
      - ``FREE_COUNT``
      - RO
      - 0
-     - Entries in each channel's queue: [4:0], [12:8], [20:16], [28:24] for channels 0 to 3
+     - Frames in each channel's queue: [6:0], [14:8], [22:16], [30:24] for channels 0 to 3
    * - 0x028
      - ``MIG_COUNT``
      - RO
@@ -331,17 +342,18 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - Single-bit errors corrected in cache entries
+     - Lookups that found a single-bit error in their set
    * - 0x038
      - ``ECC_DETECTED``
      - RO
      - 0
-     - Double-bit errors detected
+     - Lookups that found a double-bit error in their set
    * - 0x03C
      - ``LOAD``
      - RO
      - 0
-     - Load of each channel, 8 bits a channel, channel 0 in [7:0]
+     - Average credits in use on each channel's port, in sixteenths of a credit (specification,
+       Load), 8 bits a channel, channel 0 in [7:0]
    * - 0x040
      - ``PLL_DIV``
      - RW
@@ -353,15 +365,31 @@ registers. ``FREE_PUSH`` and ``ECC_INJECT`` act on any write.
      - 1
      - [0] PLL enable (reference domain), [1] lock (read only)
 
-``FREE_PUSH`` answers SLVERR and has no effect when the channel's queue holds 16 frames or when the
-frame's home channel is not the channel named. Writing ``ECC_INJECT`` with bit 31 set arms an
-injection: the next cache entry that the named bank installs from a table fill has the enabled
-bits of its 64-bit code word inverted. Bit 31 is not held and reads 0. Registers answer DECERR to
-an address that is not a multiple of 4, ignore writes to read-only registers (OKAY), and read 0 at
-``FREE_PUSH``. Counters are 32 bits and wrap.
+Registers answer DECERR to an address that is not a multiple of 4, ignore writes to read-only
+registers (OKAY), and read 0 at ``FREE_PUSH``. Counters are 32 bits and wrap.
 
-Writing ``PLL_DIV`` or clearing ``PLL_CTRL.en`` makes the PLL drop lock, and a loss of lock resets
-the core until the PLL locks again, with the effects of a core reset.
+Clearing ``CTRL`` bit 1 stops new migrations. A migration already in progress runs on and
+completes, or is refused or cancelled, as it would with the bit set.
+
+The four channel queues share one free list of 64 frames, so one channel's queue can hold any
+number of them. ``FREE_PUSH`` answers SLVERR and has no effect when the frames in all four queues,
+plus one frame for each migration in progress, reach 64, or when the frame's home channel is not the
+channel named. The extra frame is the one that a migration may still hand back: the old frame of a
+remapped block, or its popped frame after a refusal or cancel. At most two migrations run at a
+time, so a push to the right channel is always accepted while the four counts of ``FREE_COUNT``
+add up to 61 or less.
+
+Writing ``ECC_INJECT`` with bit 31 set arms an injection: the next cache entry that the named bank
+installs from a table fill has the enabled bits of its 64-bit code word inverted. Bit 31 is not
+held and reads 0. A lookup adds one to ``ECC_CORRECTED`` when at least one way of its set holds a
+single-bit error, and one to ``ECC_DETECTED`` when at least one way holds a double-bit error,
+whatever block it looks up. A lookup that is replayed counts only at the pass that completes. The
+error is not written back, so an entry counts again at every such lookup until it is replaced.
+
+A write that changes ``PLL_DIV``, or one that clears ``PLL_CTRL.en``, makes the PLL drop lock, and a
+loss of lock resets the core until the PLL locks again, with the effects of a core reset. A write
+that leaves both fields as they were changes nothing at the PLL, which keeps lock, and the core is
+not reset.
 
 Test ports
 ----------
@@ -425,6 +453,10 @@ table before the first ``CTRL.enable``.
    * - 63:31
      - zero
 
+Entry i of a line (i = B[2:0]) is bytes 8i to 8i + 7 of the line. It travels in beat i / 2,
+rounded down, in data bits 64 (i mod 2) + 63 to 64 (i mod 2), so a table write sets strobe bits
+8 (i mod 2) + 7 to 8 (i mod 2) of that beat and none of the other beats.
+
 A block whose entry has remapped = 0 lives on channel h(B) at frame B. A remapped block lives on
 the entry's channel at the entry's frame, and its headers carry the line address {frame, line[5:0]}.
 A frame on channel t is a block number F with h(F) = t. Firmware fills the free queues only with
@@ -457,7 +489,8 @@ Order and outcome where requests meet
    * - Two ``FREE_PUSH`` writes
      - Applied in AXI order
    * - A ``FREE_PUSH`` and a migration returning a frame to the same queue
-     - Both are applied, in either order
+     - Both are applied, in either order, since the push is refused rather than taking the room
+       that a returning frame needs
    * - A firmware write to a threshold during a migration
      - Takes effect for the next decision; the migration in progress goes on
 

@@ -80,7 +80,7 @@ Units
    * - Free list
      - top
      - ``rmc_free_list``
-     - Four 16-entry frame queues in one 64x28 SRAM
+     - Four frame queues as linked lists in one 64-entry list, held in a 64x28 SRAM
    * - Registers
      - top
      - ``rmc_csr``
@@ -182,11 +182,28 @@ replays any lookup of that set that read the ways before the write.
 Misses
 ~~~~~~
 
-A miss takes one of eight entries, which holds the block and up to four waiting headers. A header to
-a block that has an entry joins it. When no entry or place is free, the lookup stalls. The bank
-sends the block to the top's table unit, which forms the table-line read (interface document,
-Address mapping) and later returns the block's 8-byte entry as a fill. The fill installs the
-entry in the pseudo-LRU way and replays the waiting headers in order.
+A miss takes one of eight entries, which holds the block and up to four waiting headers. A header
+to a block whose entry still waits for its table entry joins it. When no entry or place is free,
+the lookup replays the header. The bank sends the block to the top's table unit, which forms the
+table-line read (interface document, Address mapping) and later returns the block's 8-byte entry
+as a fill.
+
+An entry drains once its table entry has returned or a watch has taken its block, and from then on
+it takes no more headers. A later header to the block waits in the bank queue, replayed by the
+lookup with the headers behind it, until the entry has sent its last header and written its
+install, and then looks up the cache. The bank drains its entries round-robin, one header a pick.
+Each pick goes to the next draining entry after the last one picked that still has a header
+waiting, and takes that entry's oldest header. The installs of returned entries into the
+pseudo-LRU way are picked round-robin in the same way.
+
+Once its table entry has returned, an entry's last header is picked within 32 picks of the drain
+(eight entries of at most four headers). Each picked header then needs one of the bank's four out
+credits, so at most 36 headers of the bank pass through its crossbar FIFO up to and including it.
+A host header at the head of that FIFO leaves within 16 headers sent on its port (DDR port
+arbitration). A host header whose table entry has returned therefore leaves its DDR port within
+36 x 16 = 576 headers sent on the ports of those 36 headers, which is 576 headers on its own port
+when they all go there. The bound holds while no watch slot of the bank is releasing, since a
+release puts its held headers, up to the hold buffer's 32, ahead of the drain.
 
 Sketch and hot list
 ~~~~~~~~~~~~~~~~~~~
@@ -210,12 +227,22 @@ Migration
 Load
 ~~~~
 
-For each channel the controller keeps an average of the credits in use, in sixteenths of a credit:
-every cycle the average moves by one eighth of its distance to the current value. A channel is
-loaded when the average reaches the high threshold and stays loaded until it falls to the low one.
-A target must be below the low threshold and have a free frame. The lowest average wins, then the
-lowest channel number. Under uniform full load every channel is above the low threshold, so no
-migration starts.
+For each channel the controller keeps an average of the credits in use on its DDR port, in
+sixteenths of a credit (``LOAD``). The credits in use by the controller's own copy reads, copy
+writes and table writes are left out, and table-line reads and bank headers count. A credit return
+names no request, so each port takes a returned credit as freeing its oldest request in use. With
+no host traffic a migration's copy therefore starts no further migration.
+
+Each cycle the average L becomes L + floor((16 n - L) / 8), where n is the count of those credits
+in use in the cycle before. With n held, the average falls to exactly 16 n from above, and from
+below it stops at most 7 short of 16 n. An idle port therefore reads 0, and a port that keeps all
+eight credits in use settles between 121 and 128 (at 121 when it starts from 0).
+
+A channel is loaded when the average reaches the high threshold and stays loaded until it falls to
+the low one. When several channels are loaded, the one with the highest average is the source,
+then the lowest channel number. A target must be below the low threshold, must not be loaded and
+must have a free frame. The lowest average wins, then the lowest channel number. Under uniform full
+load every channel is above the low threshold, so no migration starts.
 
 Sequence
 ~~~~~~~~
@@ -224,8 +251,8 @@ A migration of block B, homed in bank k, from channel s to channel t, runs in th
 controller runs at most two at a time, one for each staging buffer, and the buffer number is the
 bank's watch slot.
 
-#. The controller names s to every bank, takes the hottest of the four offers, and pops a frame F
-   from t's free queue.
+#. The controller names s to every bank, takes the hottest of the four offers (the lowest bank
+   among equal offers), and pops a frame F from t's free queue.
 #. It arms the watch slot in bank k. The bank refuses if B has left its hot list or the other slot
    holds B. Otherwise it acknowledges once every header to B that passed its lookup before the arm
    has been granted at its DDR port, and gives B's current channel, frame and remapped flag. On a
@@ -247,6 +274,21 @@ bank's watch slot.
 A fill for a watched block installs nothing, and its waiting headers are handled as new lookups
 under the watch. A fill that arrives after the update for a stale miss is dropped, and its headers
 replay against the new entry.
+
+While a watch slot releases its held headers, after a cancel or after the update, a new header to
+its block does not join the hold buffer. It waits in the bank queue, replayed by the lookup, until
+the release has ended, and then looks up the cache. No state of a block thus waits for a pause in
+that block's traffic. A block cancelled for a full hold buffer reports its hits to the hot list
+again once its release has ended, and the controller can pick it again.
+
+Free list
+~~~~~~~~~
+
+The free list holds the frames that firmware pushes for each channel. The four channel queues are
+linked lists in one list of 64 entries. A migration pops its target frame in step 1, before it can
+hand a frame back, and firmware pushes leave one place for each migration in progress (interface
+document, Registers). A frame that a migration hands back therefore always finds room, and no
+migration waits for room in a queue.
 
 Table reads and copies
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -305,14 +347,151 @@ Decisions from the review cases
      - Not built: the hold buffer still fills for a block with more than about one write every
        16 cycles over a copy. This stands as a known limit in the review table
 
+Bank ports
+----------
+
+``remap_bank`` takes one parameter, ``HOT_ENTRIES``, from 8 to 32. The top builds its banks at 8,
+so a bank at any other value can only be verified at its own ports, which the table below gives.
+Every port is synchronous to ``clk`` and meets a register inside the bank. A pulse is one cycle at
+1 and carries the fields listed with it in that cycle. The bank's constraints budget every input
+at 550 ps and every output at 600 ps, counted from the mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Direction
+     - Width
+     - Use and handshake
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low. The bank registers it once and resets synchronously from that copy
+   * - ``test_mode``
+     - in
+     - 1
+     - Not used inside the bank
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable of the stitched chains and test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Chain ends, joined by the scan stage. The RTL drives ``scan_out`` to 0
+   * - ``req_rd_valid``, ``req_rd_hdr``, ``req_wr_valid``, ``req_wr_hdr``
+     - in
+     - 1, 80, 1, 80
+     - A header is a pulse of its valid. The sender holds 14 credits after reset, spends one for
+       each header and sends nothing before ``bank_ready`` is 1. A read and a write sent in one
+       cycle are queued read first
+   * - ``req_credit``
+     - out
+     - 1
+     - One pulse for each queue entry freed, which returns one credit. When two entries free in
+       one cycle, the second pulse follows in a later cycle
+   * - ``out_valid``, ``out_hdr``, ``out_chan``
+     - out
+     - 1, 80, 2
+     - A pulse carries a rewritten header for DDR port ``out_chan``. The bank holds four out
+       credits after reset and spends one for each header. The receiver takes every header
+   * - ``out_credit``
+     - in
+     - 1
+     - One pulse returns one out credit, sent when the header leaves the receiver's FIFO
+   * - ``miss_valid``, ``miss_id``, ``miss_block``
+     - out
+     - 1, 3, 28
+     - A pulse asks for the table entry of ``miss_block`` for miss entry ``miss_id``. An id is sent
+       again only after its fill
+   * - ``fill_valid``, ``fill_id``, ``fill_entry``
+     - in
+     - 1, 3, 64
+     - A pulse answers one miss with its table entry (interface document, Address mapping). Fills
+       may come in any order, and the bank ignores a fill for an id without a miss outstanding
+   * - ``cfg_hot_threshold``, ``cfg_epoch_cycles``
+     - in
+     - 8, 24
+     - Levels from ``HOT_THRESHOLD`` and ``EPOCH``
+   * - ``ecc_inject_arm``, ``ecc_inject_bits``
+     - in
+     - 1, 16
+     - A pulse arms one injection into the next install from a fill, with bits 15 to 0 of
+       ``ECC_INJECT`` taken in the same cycle
+   * - ``ecc_corrected``, ``ecc_detected``
+     - out
+     - 1 each
+     - One pulse for each lookup that ``ECC_CORRECTED`` or ``ECC_DETECTED`` counts
+   * - ``bank_ready``
+     - out
+     - 1
+     - 0 from reset until the ways and sketch rows are clear, then 1 until the next reset
+   * - ``offer_chan_valid``, ``offer_chan``
+     - in
+     - 1, 2
+     - Held by the top to name the loaded channel
+   * - ``offer_valid``, ``offer_block``, ``offer_count``, ``offer_frame``, ``offer_remapped``
+     - out
+     - 1, 28, 8, 28, 1
+     - The hottest hot-list entry on the named channel that no watch slot holds, with its count and
+       location, from the fifth cycle after the channel is named (the sixth when ``HOT_ENTRIES`` is
+       above 16) and while it is held. ``offer_valid`` is 0 when no entry qualifies, and an offer
+       never names a block on another channel or one that a slot holds
+   * - ``watch_arm``, ``watch_slot``, ``watch_block``
+     - in
+     - 1, 1, 28
+     - A pulse arms watch slot ``watch_slot`` for ``watch_block``. The top arms only a slot whose
+       ``slot_idle`` bit is 1
+   * - ``watch_refuse``, ``watch_ack``, ``watch_resp_slot``, ``watch_chan``, ``watch_frame``,
+       ``watch_remapped``
+     - out
+     - 1, 1, 1, 2, 28, 1
+     - An arm is answered by ``watch_refuse``, or later by ``watch_ack`` unless the slot cancels
+       first, with ``watch_resp_slot`` naming the slot. At most one of the two comes in a cycle.
+       ``watch_ack`` carries the block's current location (Sequence, step 2)
+   * - ``watch_cancel``, ``watch_cancel_slot``
+     - out
+     - 1, 1
+     - A pulse reports that the bank has cancelled the migration of an armed slot that had not
+       committed (Sequence, step 4). It can come before or after the slot's ``watch_ack``
+   * - ``commit_req``, ``commit_slot``, ``commit_chan``, ``commit_frame``
+     - in
+     - 1, 1, 2, 28
+     - A pulse asks an acknowledged slot to commit to the new channel and frame
+   * - ``commit_ack``, ``commit_ack_slot``
+     - out
+     - 1, 1
+     - A pulse answers the commit request, unless the slot has cancelled first, in which case
+       nothing answers it. After the acknowledgement the slot cannot cancel
+   * - ``update_valid``, ``update_slot``
+     - in
+     - 1, 1
+     - A pulse, sent only after ``commit_ack`` for the slot, makes the bank write the new entry and
+       release the held headers (Sequence, step 6)
+   * - ``slot_idle``
+     - out
+     - 2
+     - Bit s is 1 while watch slot s is idle. It falls two cycles after an arm and rises again
+       after a refusal, or after a cancel or an update once the slot's release has ended
+
 Clocks
 ------
 
 The PLL multiplies ``ref_clk`` by ``PLL_DIV`` (10 at reset). ``core_clk`` is created on the PLL's
 ``clk_out`` pin and passes a clock mux just outside the PLL keep-out, which selects ``scan_clk``
 when ``test_mode`` is 1. ``axi_aclk`` and ``ref_clk`` pass muxes of their own. ``core_clk_out``
-leaves on the south edge as a forwarded copy of the core clock, timed to leave at the port
-registers' mean arrival.
+leaves on the south edge as a forwarded copy of the core clock, with a generated clock at its pin.
+
+The host link, DDR, migration and fabric ports are budgeted against that generated clock, so their
+data count from the ``core_clk_out`` pin, and the slack that sign-off reports on them includes the
+offset between ``core_clk_out`` and the port registers. The tree stage still feeds
+``core_clk_out`` to leave at the port registers' mean arrival (Core clock tree). The AXI ports are
+budgeted against ``axi_aclk`` at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -339,18 +518,15 @@ registers' mean arrival.
      - 30 ps, 10 ps
 
 ``ref_clk`` meets a buffer at its pin, which drives the PLL's reference input and the reference
-clock mux. Behind the AXI and reference muxes each tree starts with a line of BUFx2, about 27 ps
-each at SS. In shift the scan clock reaches all three trees through their muxes, and without the
-lines it reached the PLL's divider and enable registers 545 ps ahead of the port registers' mean on
-the core trunk (top-signoff-4), and the AXI registers about 645 ps ahead on the global routes of
-top-groute-17, against the 500 ps that the clocks check allows. The tree stage lays 28 and 24
-buffers, and the global routing stage sizes each line again on the global routes, so that each
-tree's registers sit as far behind their mux as the core registers sit behind theirs (about 765 ps
-in top-groute-17, which took 26 buffers on the reference line). In functional mode the AXI and
-reference port budgets are taken at their own trees' mean arrival, the domains meet only through
-synchronizers and handshakes bounded without clock latency, and the PLL samples the divider and
-enable at its reference pin ahead of the line, where a later launch only adds hold margin against
-a 10 ns period.
+clock mux. In shift the scan clock reaches all three trees through their muxes. On its way into the
+AXI and reference muxes it passes a line of BUFx2, about 27 ps each at SS, so functional
+``axi_aclk`` and ``ref_clk`` pass no line. Without the lines the scan clock reached the PLL's
+divider and enable registers 545 ps ahead of the port registers' mean on the core trunk
+(top-signoff-4), and the AXI registers about 645 ps ahead on the global routes of top-groute-17,
+against the 500 ps that the clocks check allows. The tree stage lays the lines, and the global
+routing stage sizes each again on the global routes, so that the AXI and reference registers take
+the scan clock as late as the core registers (about 765 ps on the global routes of top-groute-17).
+The domains meet only through synchronizers and handshakes bounded without clock latency.
 
 Crossings use two-flop synchronizers or a request and acknowledge handshake with held data, each
 bounded by a 1.0 ns maximum delay without clock latency and with no hold check. The PLL's divider
@@ -428,8 +604,8 @@ The clocks are propagated in every timing run, so the skew of each path is timed
 of the tree is carried by the setup uncertainty. Of the 30 ps, the PLL's period jitter takes 20 ps,
 and 10 ps cover the difference between the tree stage's estimate of the trunk's wires and their
 extraction. The tree's skew is taken from the period instead, and the sign-off limit on it is that
-every port register stays within 50 ps (5% of the period) of the mean, since the neighbours' budgets
-count from that mean. The budget below shares the 50 ps out and gives what a path between registers
+every port register stays within 50 ps (5% of the period) of the mean, to which ``core_clk_out`` is
+balanced. The budget below shares the 50 ps out and gives what a path between registers
 under different taps loses.
 
 .. list-table::
