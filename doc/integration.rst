@@ -356,7 +356,8 @@ Note the following when you use the views:
   drivers removed, since the tool would otherwise count a driver into every arc. They list the
   supplies as plain input pins.
 - Each SDC sources the sign-off library's ``sdc.tcl``, which measures the mean clock arrival for
-  the port budgets. Your timer must run Tcl and have that library at the same path.
+  the budgets that count from it: the scan ports at functional speed, the resets and every port in
+  scan shift. Your timer must run Tcl and have that library at the same path.
 - The SPEF of each level holds that level's own nets. For flat timing, read the bank's SPEF once for
   each of the four instances.
 
