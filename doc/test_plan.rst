@@ -545,7 +545,9 @@ caught 29 of 30 mutants over all modules (the bar is 26) and 17 of 20 in control
 14). Every crossbar mutant was caught. The four survivors are all in the bank's RTL: number 17, the
 syndrome's bit 2 inverted in the data correction of way 0 in bank 3, number 96, the sketch clear
 done held at 1 in bank 2, number 98, the pseudo-LRU reset held on in bank 2, and number 104, the
-watch acknowledge state in bank 3. The table gives each survivor of this and the earlier checks.
+watch acknowledge state in bank 3. The same check on the mended miss drain, watch release, free
+list and load average (commit 894db14) drew the same four as numbers 16, 95, 97 and 103 and again
+caught 29 of 30 and 17 of 20. The table gives each survivor of this and the earlier checks.
 
 .. list-table::
    :header-rows: 1

@@ -826,3 +826,64 @@ configuration and constraints of commit a1b6be1 (top-signoff-1, top-flat-1). Mai
 the PLL lock commits, whose effect on that layout the trial in top-signoff-1 gives. The whole run
 top-signoff-3 judged the same layout with the constraints, bench and configuration of commit b02111a.
 Figures that rest on the SRAMs' typical-only views are estimates.
+
+Changes between top-signoff-3 and top-signoff-5
+-----------------------------------------------
+
+- The crossbar's arbiters start from a head request register in each bank FIFO, each DDR reset
+  leaves its own synchronizer with no gate after it, and host ready is gated by a synchronizer of
+  its own (review rows X1 to X7 in the design review). The testbench passes every run at seeds 1 to
+  8 from a random start and seed 1 from all ones (`make bench-seeds`, 108 of 108), with hit rate,
+  latency and pass-through unchanged.
+- The core clock runs from the clock multiplexer through a scripted trunk of 32 buffers to eight
+  taps along the band, with the tree builder run only below them (top-trunk-1, review rows K1 to
+  K7). The trunk's row keeps 6 um from the band's macros: along the staging SRAMs' edge its spans
+  went round them (top-groute-11). At the clock stage the registers see the core clock from 546 to
+  591 ps and the port registers lie within -14.6 and +29.8 ps of their mean (top-groute-11).
+- The tree stage balances on placement parasitics, which model every clock wire on M5. On the
+  global routes the registers then spread from 610 to 793 ps and bank 3's clock came 110 ps after
+  the others (top-groute-11), so the global routing stage pads the taps and the clock ways again on
+  the global routes before repair. The registers then see it from 764 to 834 ps with the taps'
+  means within 23.3 ps and each bank within 7 ps of its aim; the repair rounds that follow moved it
+  again, to 689 to 834 ps, by rerouting tree nets (top-groute-12).
+- Every port meets the logic through a buffer at its pin. The north ports cross the bank row on M7
+  between a pin buffer and a band buffer that stands straight below the pin, and the pass-through's
+  stages stand at their own pins. With the band buffer at the port's loads or driver, a long wire
+  took 346 um of M3 up a channel and 656 ps (top-groute-9).
+- The grid is derived in the specification: 2 um M8 and M9 straps at 6 um, M7 at 9 um over the
+  banks, M5 straps over the SRAMs, and VDDA and the PLL's VSS in stacks of their own. The estimate
+  at the grid stage gives 1.63% on VDD, 1.54% on VSS and 0.55% on VDDA against 2% (top-grid-1),
+  from 7.7%, 7.7% and 10.9% at sign-off.
+- The shift constraints state what the tester holds (the resets and functional inputs) and reads
+  (the scan outputs), as the interface document does, and the functional constraints drop the two
+  exceptions that matched nothing.
+- The global routing stage locks every cell that drives a clock net once it has balanced the taps
+  again, so that the repair rounds leave the tree as balanced: registers 659 to 709 ps on the global
+  routes (top-groute-13). The scan script ends each of the top's loop-ordered chains on the branch
+  that holds its last flop, by its pin. Setup reads -292.4 ps with a TNS of -1,671 ps on the global
+  routes, with hold met; routed and extracted by the router, -159.9 ps and -4,742 ps; after the ECO,
+  at the finishing stage's extraction, -163.5 ps, TNS -1,183 ps and hold -10.3 ps, with one router
+  marker (top-route-3). The worst paths are the scan inputs into banks 2 and 3, the pass-through's
+  inputs and the north outputs, whose wires run round the banks on M2 to M5 instead of crossing them
+  on M7 (250 of 435 on the global routes).
+- The north wires ran round the banks below M7 because the global router took M7 for a transition
+  layer (V7 covers 54 nm of its 64 nm tracks) and halved its capacity over the banks' M6
+  obstruction, to 4 of 9 tracks a gcell. The global routing stage and the ECO's global route now
+  count M7 on 70 nm tracks while the router sets its capacities, and put the 64 nm tracks back at
+  once (top-groute-15). With the north pins spread over their ranges again, the TNS after repair on
+  the global routes fell to -1,188 ps with hold met (top-groute-17).
+- `ref_clk` meets a buffer at its pin; clock leaves whose registers stand in groups far apart give
+  each far group a buffer of its own; the cells between each scan-out retiming flop and its port
+  stand at the pin with the flop (the inverter after it had stayed near its bank, -402 ps).
+- In shift the scan clock reaches all three trees through their multiplexers. The AXI and reference
+  trees now start with BUFx2 delay lines, sized on the global routes to the core tree's insertion,
+  and on the global routes of top-groute-18 the core, AXI and reference registers take the scan
+  clock within 18 ps (the reference registers were 545 ps from the mean in top-signoff-4).
+- On the global routes of top-groute-18 setup reads -104.8 ps (TNS -256 ps) with hold met, from
+  -292.4 ps (TNS -1,671 ps) in top-groute-13. The trunk's level-0 branches go round the gap between
+  the staging SRAMs, since the band's horizontal layers are full along the trunk's row between
+  x = 180 and 340 um, and the registers' mean has risen to 871 ps; that is not fixed.
+- The crossings check passes on the layout of top-route-3 with the held functional inputs listed
+  for shift (row removed). The pin plan now counts among the floorplan and placement stages'
+  inputs, which had stood when it changed.
+- Global routing converges with no overflow (top-groute-9 to top-groute-18).
