@@ -371,5 +371,7 @@ IR drop among them (see Power), and left these open:
 - Functional setup misses by 128.6 ps at SS on 132 endpoints, and is met at TT and FF.
 - 161 pins exceed the 320 ps slew limit at SS.
 
-The README gives the other open items of that run, the fixes made since and the figures of every
-target. The timing figures are estimates.
+Both runs judged the RTL and constraints as they stood before the current miss drain, watch
+release, free list, load average and port budgets, and no layout of the current design has been
+signed off. The README gives the other open items of that run, the fixes made since and the figures
+of every target. The timing figures are estimates.

@@ -689,6 +689,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - registers 669 to 736 ps after the balancing
      - top-groute-19.rst
+   * - top-groute-20
+     - brodick_rmc
+     - groute, mended RTL and port budgets against the pins, on the bank's clock-stage views
+     - -67.1
+     - -679
+     - +10.0
+     - 0
+     - n/a
+     - 26,580 cells after synthesis, 85,651 um2; registers 716 to 769 ps
+     - top-groute-20.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database

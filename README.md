@@ -20,17 +20,22 @@ the review findings in [doc/design_review.rst](doc/design_review.rst), the proto
 
 ## Status
 
-The design is not signed off. The bank is signed off at its own level: rebuilt from synthesis with
-the current scripts, its views came out equal to those signed off before, and its whole sign-off
-run passed (bank-signoff-7). The top was last routed, repaired by its ECO stage and finished with
-the scripts of commit 8e608fe (top-route-4, no router marker) and judged by a whole sign-off run
-(top-signoff-5), which passed 25 checks, crossings, levels, DRC, LVS and IR drop among them, failed
-routing only on a pending row with nothing under it (removed), and left slack, clocks and electrical
-open; its figures are in the table and in signoff/pending. The fixes made after those scripts (the
-scan-out cells at their pins, the scan clock's delay lines, the channels closed to the north wires)
-are judged on the global routes only (top-groute-18). `make signoff` has not yet run from a clean
-checkout to both levels' GDS.
+The design is not signed off. The RTL now drains a bank's filled miss entries round-robin, closes a
+miss entry to new headers once it drains, keeps a block's headers out of the hold buffer while its
+watch slot releases, keeps the free frames as four linked lists in one list of 64, and leaves the
+migration controller's own requests out of the channel load. The functional constraints budget the
+host link, DDR, migration and fabric ports against `core_clk_out` at its pin and the AXI ports
+against `axi_aclk` at its pin, and the scan clock's delay lines stand ahead of the AXI and reference
+clock multiplexers, so that functional clocks pass none. The bench passes every run, the five runs
+added for the mended faults among them, at every seed point (`make bench-seeds`, 153 of 153).
 
+Neither level has yet been laid out and signed off with these changes. The bank was rebuilt from
+synthesis with the mended RTL and reached detailed routing (bank-route-6); the top reached global
+routing on the bank's clock-stage views (top-groute-20). The last signed-off bank (bank-signoff-7)
+and the last whole sign-off run of the top (top-signoff-5, on the layout of top-route-4) are of the
+RTL and constraints before these changes, and the layout figures in the table below come from
+them. Flat timing last ran on top-final-1 and failed (top-flat-1, top-flat-2); it stands as a
+pending row. `make signoff` has not yet run from a clean checkout to both levels' GDS.
 
 ## Targets
 
@@ -39,13 +44,13 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | d17f8c8 |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | d17f8c8 |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | d17f8c8 |
-| Every bench run at seeds 1 to 8 and from all ones | every run | 108 of 108 | `make bench-seeds`, CI in a clean clone | d17f8c8 |
-| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | d17f8c8 |
-| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | d17f8c8 |
-| Line and branch coverage | at least 90% each | 98.5% and 97.7% | `signoff run --only coverage`, CI in a clean clone | d17f8c8 |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | e10e0fc |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | e10e0fc |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | e10e0fc |
+| Every bench run at seeds 1 to 8 and from all ones | every run | 153 of 153 (17 runs) | `make bench-seeds`, CI in a clean clone | e10e0fc |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
+| Line and branch coverage | at least 90% each | 98.9% and 98.1% | `signoff run --only coverage`, CI in a clean clone | e10e0fc |
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | bank-signoff-7 | 5ab9093 |
 | Bank setup and hold, sign-off extraction (estimate) | slack not negative | +4.7 ps at SS, +9.2 ps at FF | bank-signoff-7 | 5ab9093 |
 | Bank IR drop (estimate) | at most 1% | 0.81% | bank-signoff-7 | 5ab9093 |
@@ -71,7 +76,16 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 
 ## Open items
 
-Each check that the sign-off command fails stands on signoff/pending with its figure. In plain words:
+Each check that the sign-off command fails stands on signoff/pending with its figure. The rows
+describe the last whole sign-off run of the top (top-signoff-5), which is of the RTL and
+constraints before the mends above. In plain words:
+
+- Layout of the mended design: the bank reached detailed routing (bank-route-6); its ECO, finish,
+  views and whole sign-off run, then the top from synthesis on the routed bank's views, a whole
+  sign-off run at each level and flat timing in both modes are still to run.
+- Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
+  -261.0 ps at SS, mostly on paths across a bank's edge, functional hold -19.2 ps and shift hold
+  -242.7 ps), under the pending row `flat-timing`. It has not run on a later layout.
 
 - Slack at the top: functional setup missed by 129 ps at SS on 132 endpoints (the migration write
   data, the offer-to-pair path, north outputs and the crossbar FIFOs into the DDR header registers),
@@ -90,8 +104,9 @@ Each check that the sign-off command fails stands on signoff/pending with its fi
   340 um; the registers see the clock at about 870 ps on average (top-groute-18), against 681 ps in
   top-groute-13. Not fixed.
 - The first global route with the channels closed to M3 and M5 (top-groute-19) stopped with a
-  segmentation fault in the step that sizes the delay lines, where both lines had to shorten; the
-  stage now only lengthens them from shorter lines, and no run has tried that yet.
+  segmentation fault in the step that sizes the delay lines, where both lines had to shorten. The
+  stage now only lengthens the lines, which stand ahead of the AXI and reference multiplexers, and
+  passed that step in top-groute-20; the cause of the fault was not found.
 - IR drop at the top passes at sign-off: 1.63% on VDD, 1.55% on VSS and 0.55% on VDDA against 2%
   (top-signoff-5). Crossings, levels, DRC, LVS and routing (no marker) pass as well.
 
@@ -99,8 +114,9 @@ Listed misses and weaknesses that no sign-off check reports:
 
 - Review case C5 (a block hot with writes cancels its migration again and again) is not fixed and
   stays open in the frozen RTL.
-- The bound of 2,000 cycles on a host header whose block is not migrated is the testbench's own and
-  is not derived in the specification. Under two copy read phases on a slow source channel a header
+- The bound of 2,000 cycles on a host header whose block is not migrated is the testbench's own. The
+  specification derives a bound only from the return of the header's table line (Misses: 576
+  headers sent on the ports ahead of it, while no watch slot of its bank releases). Under two copy read phases on a slow source channel a header
   behind a full bank queue can by reasoning wait longer, and no run has shown it. Seeds beyond 1 to
   8 are not run in CI; a wider sweep found one failure (seed 44 from all ones, now within the
   derived copy read share).
@@ -111,11 +127,21 @@ Listed misses and weaknesses that no sign-off check reports:
   conditions in the interface document.
 - The top's Liberty views from `make handoff` carry arcs only for the ports of `axi_aclk` and
   `ref_clk`, because the core clock is created inside the block at the PLL's output.
-- The top leaves the banks' `offer_frame` outputs (28 bits a bank) unconnected; the top's RTL
-  declares them and reads none.
-- A clean `make signoff` rebuilds the bank (about 3.5 hours on six threads) before the top (about
-  5 hours with its sign-off run, of which 1.1 hours routing and 1.4 hours the ECO's full reroute), which is longer than
-  one working session; it must start at a session's beginning with more threads.
+- The top leaves the banks' `offer_frame` and `offer_remapped` outputs (29 bits a bank)
+  unconnected; the top's RTL declares them and reads none, since a migration pops its frame before
+  it hands one back and no longer needs to know ahead whether the block is remapped.
+- The load counts a returned credit as freeing the port's oldest request in use. A controller that
+  frees requests out of order makes the host share wrong, by at most the requests in use, until
+  the port drains.
+- The controller names only the busiest loaded channel. If that channel has no hot block, a second
+  loaded channel with hot blocks does not migrate while the first stays busier.
+- The runs for the mended faults follow the faults' inputs with the changes that the test plan
+  gives: `open_miss` repeats its input in up to six rounds, since one round shows the fault in about
+  two of three tries, and `quiet_copies` keeps every controller slow.
+- A clean `make signoff` rebuilds the bank before the top, which is longer than one working
+  session. In bank-route-6 the bank took 25 minutes from synthesis to global routing and about 3.6
+  hours of detailed routing on six threads beside other runs; the top took about 5 hours with its
+  sign-off run in top-signoff-5, of which 1.1 hours routing and 1.4 hours the ECO's full reroute.
 - The PLL's supply current is counted twice by the sign-off power check (its Liberty leakage and the
   configuration's 2.8 mW), and the grid is sized for the larger figure.
 
@@ -152,5 +178,6 @@ data input with scan enable high (`make scan-data-proof`) with its bad case, and
 --early` on the placed bank and the synthesized top. Stages are redone when the content of their
 inputs changes. Outputs go to `build/`. It also runs every bench run at seeds 1 to 8 from a random
 start and seed 1 from all ones, and the bench's bad cases (`ci-seeds`). In a clean clone of commit
-21fa05b, `.ci/run` passed in 15.2 minutes, against an aim of 20: 29 of 30 and 17 of 20 mutants
-caught, coverage passed, and 108 of 108 seeded bench runs passed. The top ends SIGNOFF PARTIAL in CI, with bench, mutants and coverage passed.
+e10e0fc, `.ci/run` passed in 32.4 minutes, against an aim of 20, while both levels' layout runs
+took most of the machine's cores (15.2 minutes on an idle machine at commit 21fa05b): 29 of 30 and
+17 of 20 mutants caught, coverage passed, and 153 of 153 seeded bench runs passed. The top ends SIGNOFF PARTIAL in CI, with bench, mutants and coverage passed.
