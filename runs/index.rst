@@ -559,6 +559,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0
      - 18,802.4 um2 die, 39,983 cells, 0.81% IR drop; views equal to bank-route-5's
      - bank-signoff-7.rst
+   * - bank-route-6
+     - remap_bank
+     - route, mended RTL; the ECO's reroute unfinished
+     - -0.3
+     - -0.6
+     - +0.7
+     - 0
+     - 0 markers
+     - 40,361 cells after synthesis, 9,675 um2 (53%)
+     - bank-route-6.rst
    * - top-groute-11
      - brodick_rmc
      - trunk row clear of the SRAMs, band buffers under their pins; stopped in the first hold repair

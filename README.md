@@ -30,7 +30,8 @@ clock multiplexers, so that functional clocks pass none. The bench passes every 
 added for the mended faults among them, at every seed point (`make bench-seeds`, 153 of 153).
 
 Neither level has yet been laid out and signed off with these changes. The bank was rebuilt from
-synthesis with the mended RTL and reached detailed routing (bank-route-6); the top reached global
+synthesis with the mended RTL and routed with no marker (bank-route-6, setup -0.3 ps and hold
++0.7 ps on the router's extraction before its ECO, whose full reroute did not finish); the top reached global
 routing on the bank's clock-stage views (top-groute-20). The last signed-off bank (bank-signoff-7)
 and the last whole sign-off run of the top (top-signoff-5, on the layout of top-route-4) are of the
 RTL and constraints before these changes, and the layout figures in the table below come from
@@ -51,17 +52,18 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
 | Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
 | Line and branch coverage | at least 90% each | 98.9% and 98.1% | `signoff run --only coverage`, CI in a clean clone | e10e0fc |
-| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | bank-signoff-7 | 5ab9093 |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the RTL before the mends; the mended bank is routed but not finished | bank-signoff-7 | 5ab9093 |
 | Bank setup and hold, sign-off extraction (estimate) | slack not negative | +4.7 ps at SS, +9.2 ps at FF | bank-signoff-7 | 5ab9093 |
 | Bank IR drop (estimate) | at most 1% | 0.81% | bank-signoff-7 | 5ab9093 |
 | Bank die area | at most 18,810 um2 | 18,802.4 um2 | bank-signoff-7 | 5ab9093 |
-| Bank cells | at most 48,000 | 39,983 | bank-signoff-7 | 5ab9093 |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
+| Bank cells | at most 48,000 | 40,361 after synthesis | bank-route-6 | 1d2e128 |
+| Bank setup and hold, routed before the ECO (estimate) | slack not negative | -0.3 ps at SS (17 endpoints, TNS -0.6 ps), hold +0.7 ps | bank-route-6 | 1d2e128 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the RTL and constraints before the mends: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
 | Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
-| Top global routing | no overflow | 0 | top-groute-18 | af0bc55 |
-| Top setup and hold on the global routes (estimate) | slack not negative | -104.8 ps (TNS -256 ps) and +10.1 ps after two repair rounds | top-groute-18 | af0bc55 |
-| Top registers' core clock on the global routes (estimate) | reported | 823 to 905 ps after the stage's balancing; the trunk's level-0 branches go round the staging SRAMs' gap | top-groute-18 | af0bc55 |
+| Top global routing | no overflow | 0 | top-groute-20 | 429ee7c |
+| Top setup and hold on the global routes (estimate) | slack not negative | -67.1 ps (TNS -679 ps) and +10.0 ps after two repair rounds, on the bank's clock-stage views | top-groute-20 | 429ee7c |
+| Top registers' core clock on the global routes (estimate) | reported | 716 to 769 ps after the stage's balancing, `core_clk_out` 16.4 ps before its aim | top-groute-20 | 429ee7c |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
 | Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 18 ps on the global routes of top-groute-18) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
@@ -69,7 +71,7 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top IR drop, sign-off (estimate) | at most 2% | 1.63% VDD, 1.55% VSS, 0.55% VDDA | top-signoff-5 | 8e608fe |
 | Top IR drop at the grid stage, derived grid (estimate) | at most 2% | 1.63% VDD, 1.54% VSS, 0.55% VDDA | top-grid-1 | f5e8e05 |
 | Top die area | at most 148,000 um2 | 145,989 um2 | top-signoff-3 | b02111a |
-| Top cells | at most 36,000 | 24,461 after synthesis | top-cts-6 | 6d74f75 |
+| Top cells | at most 36,000 | 26,580 after synthesis | top-groute-20 | 429ee7c |
 | Top power at the workload (estimate) | reported | 219.2 mW | top-signoff-5 | 8e608fe |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI | 8db3448 |
@@ -80,7 +82,7 @@ Each check that the sign-off command fails stands on signoff/pending with its fi
 describe the last whole sign-off run of the top (top-signoff-5), which is of the RTL and
 constraints before the mends above. In plain words:
 
-- Layout of the mended design: the bank reached detailed routing (bank-route-6); its ECO, finish,
+- Layout of the mended design: the bank is routed (bank-route-6); its ECO, finish,
   views and whole sign-off run, then the top from synthesis on the routed bank's views, a whole
   sign-off run at each level and flat timing in both modes are still to run.
 - Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
@@ -139,8 +141,9 @@ Listed misses and weaknesses that no sign-off check reports:
   gives: `open_miss` repeats its input in up to six rounds, since one round shows the fault in about
   two of three tries, and `quiet_copies` keeps every controller slow.
 - A clean `make signoff` rebuilds the bank before the top, which is longer than one working
-  session. In bank-route-6 the bank took 25 minutes from synthesis to global routing and about 3.6
-  hours of detailed routing on six threads beside other runs; the top took about 5 hours with its
+  session. In bank-route-6 the bank took 25 minutes from synthesis to global routing and 3.8
+  hours of detailed routing on six threads beside other runs, and its ECO routes the whole bank
+  again for any change; the top took about 5 hours with its
   sign-off run in top-signoff-5, of which 1.1 hours routing and 1.4 hours the ECO's full reroute.
 - The PLL's supply current is counted twice by the sign-off power check (its Liberty leakage and the
   configuration's 2.8 mW), and the grid is sized for the larger figure.
