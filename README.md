@@ -101,10 +101,10 @@ constraints before the mends above. In plain words:
   wires that ran down a channel or a bank's edge on M3 or M5 (top-signoff-5). The channels and those
   columns are closed to M3 and M5 since, which leaves 21 of 922 north wires below M7 on a global
   route of top-groute-18's clock database; not yet routed. Every port meets a buffer.
-- The core clock trunk's level-0 branches go round the gap between the staging SRAMs on the global
-  routes, since the band's horizontal layers are full along the trunk's row between x = 180 and
-  340 um; the registers see the clock at about 870 ps on average (top-groute-18), against 681 ps in
-  top-groute-13. Not fixed.
+- The core clock trunk's level-0 branches went round the gap between the staging SRAMs on the
+  global routes of top-groute-18, since the band's horizontal layers are full along the trunk's row
+  between x = 180 and 340 um, and the registers saw the clock at about 870 ps on average. In
+  top-groute-20 their mean was 735 ps; the trunk's routes were not measured there. Not fixed.
 - The first global route with the channels closed to M3 and M5 (top-groute-19) stopped with a
   segmentation fault in the step that sizes the delay lines, where both lines had to shorten. The
   stage now only lengthens the lines, which stand ahead of the AXI and reference multiplexers, and
