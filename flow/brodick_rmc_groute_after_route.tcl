@@ -198,8 +198,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # clock's. Buffers join a line at its end, beside the multiplexer.
 set core_mux [$block findInst [lindex $clock_root_pin 0]]
 proc shift_arrival {mux registers} {
+  # Time the whole design first. Asked right after the parasitics were estimated, the timer gave the scan inputs of
+  # the core and AXI multiplexers no arrival (-INF) where the reference multiplexer's had one.
+  sta::find_timing
   set name [$mux getName]
-  return [expr {[arrival $name/$::shift_delay_pin] + [mean_arrival $registers] - [arrival $name/Y]}]
+  set scan [arrival $name/$::shift_delay_pin]
+  if {abs($scan) > 1e6} {
+    error "groute: no arrival of the scan clock at $name/$::shift_delay_pin"
+  }
+  return [expr {$scan + [mean_arrival $registers] - [arrival $name/Y]}]
 }
 proc tree_registers {mux} {
   return [registers_below [[$mux findITerm Y] getNet]]
