@@ -709,6 +709,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 26,580 cells after synthesis, 85,651 um2; registers 716 to 769 ps
      - top-groute-20.rst
+   * - top-groute-21
+     - brodick_rmc
+     - groute, RTL of 7e2879e, delay lines on the multiplexers' scan inputs, on the bank's clock-stage views
+     - -89.9
+     - n/a
+     - +10.0
+     - not read
+     - n/a
+     - scan clock at the AXI and reference registers -12.0 and -1.5 ps from the core's
+     - top-groute-21.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database

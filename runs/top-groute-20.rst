@@ -42,4 +42,6 @@ The delay-line step measured no arrival of the scan clock at the multiplexers' s
 printed +inf, so it lengthened each line by a pass of buffers that the measurement did not support;
 the line lengths of this run are not balanced, and shift mode was not judged. The timer had been
 asked right after an estimate of parasitics. Commit ccd5bfd times the whole design before the
-measurement and stops if a scan input has no arrival; it is not in this run.
+measurement and stops if a scan input has no arrival; it is not in this run. With it, top-groute-21
+sized the lines to 17 and 23 buffers and brought the AXI and reference registers within 12.0 and
+1.5 ps of the core's scan clock arrival.

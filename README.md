@@ -32,7 +32,9 @@ added for the mended faults among them, at every seed point (`make bench-seeds`,
 Neither level has yet been laid out and signed off with these changes. The bank was rebuilt from
 synthesis with the mended RTL and routed with no marker (bank-route-6, setup -0.3 ps and hold
 +0.7 ps on the router's extraction before its ECO, whose full reroute did not finish); the top reached global
-routing on the bank's clock-stage views (top-groute-20). The last signed-off bank (bank-signoff-7)
+routing on the bank's clock-stage views (top-groute-20), and with the delay lines measured on a fully
+timed design the scan clock reached the AXI and reference registers within 12.0 and 1.5 ps of the
+core's on the global routes (top-groute-21, RTL before the mends). The last signed-off bank (bank-signoff-7)
 and the last whole sign-off run of the top (top-signoff-5, on the layout of top-route-4) are of the
 RTL and constraints before these changes, and the layout figures in the table below come from
 them. Flat timing last ran on top-final-1 and failed (top-flat-1, top-flat-2); it stands as a
