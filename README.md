@@ -97,8 +97,9 @@ constraints before the mends above. In plain words:
   (top-signoff-5). The scan outputs are fixed on the global routes of top-groute-18 (-104.8 ps, TNS
   -256 ps there); no layout with the fix is routed yet.
 - Clocks at the top: in shift the scan clock reached 167 port registers more than 500 ps from their
-  mean (top-signoff-5, 573 ps). The AXI and reference delay lines bring the trees within 18 ps on the
-  global routes of top-groute-18; not yet routed and signed off. The functional items pass.
+  mean (top-signoff-5, 573 ps). The AXI and reference delay lines, now on the multiplexers' scan inputs,
+  bring the trees within 12 ps on the global routes of top-groute-21; not yet routed and signed
+  off. The functional items pass.
 - Electrical at the top: 161 pins over the 320 ps slew limit (from 418), the worst 558 ps on north
   wires that ran down a channel or a bank's edge on M3 or M5 (top-signoff-5). The channels and those
   columns are closed to M3 and M5 since, which leaves 21 of 922 north wires below M7 on a global
