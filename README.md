@@ -67,7 +67,7 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top setup and hold on the global routes (estimate) | slack not negative | -67.1 ps (TNS -679 ps) and +10.0 ps after two repair rounds, on the bank's clock-stage views | top-groute-20 | 429ee7c |
 | Top registers' core clock on the global routes (estimate) | reported | 716 to 769 ps after the stage's balancing, `core_clk_out` 16.4 ps before its aim | top-groute-20 | 429ee7c |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
-| Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 18 ps on the global routes of top-groute-18) | top-signoff-5 | 8e608fe |
+| Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 12 ps on the global routes of top-groute-21) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
 | Top slew, sign-off | at most 320 ps | 161 pins over, worst 558 ps (north wires down the channels, closed to them since); every port buffered | top-signoff-5 | 8e608fe |
 | Top IR drop, sign-off (estimate) | at most 2% | 1.63% VDD, 1.55% VSS, 0.55% VDDA | top-signoff-5 | 8e608fe |
