@@ -719,6 +719,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - scan clock at the AXI and reference registers -12.0 and -1.5 ps from the core's
      - top-groute-21.rst
+   * - top-groute-22
+     - brodick_rmc
+     - groute, RTL of 7e2879e, output budgets widened by the forwarded clock's spread, on the bank's clock-stage views
+     - -66.3
+     - -922
+     - +10.1
+     - not read
+     - n/a
+     - ports met (worst +31.0 ps, DDR); shift hold -21.8 ps at SS; 1,126 clock-stage hold buffers
+     - top-groute-22.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database
