@@ -63,7 +63,7 @@ define openroad_rule
 build/$(1)/$(2).odb: build/$(1)/$(2).sum | $(if $($(2)_after),build/$(1)/$($($(2)_after)_output)) $(4)
 	@echo "$(1) $(2): openroad flow/$(2).tcl, log in build/$(1)/$(2).log"
 	@rm -f $$@
-	@LEVEL=$(1) $(OPENROAD) flow/$(2).tcl 2>&1 | tee build/$(1)/$(2).log | awk '/^($(2)|constraints):|ERROR|Error/' \
+	@$$($(1)_$(2)_env) LEVEL=$(1) $(OPENROAD) flow/$(2).tcl 2>&1 | tee build/$(1)/$(2).log | awk '/^($(2)|constraints):|ERROR|Error/' \
 	  || { tail -n 20 build/$(1)/$(2).log; exit 1; }
 $(1)-$(2): build/$(1)/$(2).odb
 .PHONY: $(1)-$(2)
@@ -106,11 +106,16 @@ remap_bank-abstract: $(bank_abstract)
 .PHONY: remap_bank-abstract
 
 # Top, with the bank's views behind its floorplan.
-# BANK_VIEWS names the folder that holds remap_bank.lef, remap_bank.lib and the corner views. The default is the
-# routed bank's. Point it at build/remap_bank, the placement abstract, or at a copy to start the top early.
+# BANK_VIEWS names the folder that holds remap_bank.lef, remap_bank.lib and the corner views of the routed bank,
+# which the top's ECO, finishing, GDS and sign-off read. BANK_PLACE_VIEWS names the views that the top's stages
+# from floorplan to detailed routing read; they are the routed bank's by default. Point BANK_PLACE_VIEWS at the
+# bank's clock-stage views (build/remap_bank/views_cts) to start the top before the bank is routed: the top's ECO
+# then times against the routed views and repairs what they change.
 BANK_VIEWS ?= build/remap_bank/views
+BANK_PLACE_VIEWS ?= $(BANK_VIEWS)
 export BANK_VIEWS
-top_bank_views := $(BANK_VIEWS)/remap_bank.lef $(BANK_VIEWS)/remap_bank.lib
+top_bank_views := $(BANK_PLACE_VIEWS)/remap_bank.lef $(BANK_PLACE_VIEWS)/remap_bank.lib
+$(foreach stage,floorplan pdn place scan tree cts groute route,$(eval brodick_rmc_$(stage)_env := BANK_VIEWS=$(BANK_PLACE_VIEWS)))
 $(eval $(call checksum_rule,brodick_rmc,synth))
 $(eval $(call synth_rule,brodick_rmc))
 $(eval $(call checksum_rule,brodick_rmc,floorplan,$(top_bank_views) views/rmc_pll.lef views/rmc_pll_ss.lib))

@@ -105,10 +105,13 @@ remap_bank-signoff: remap_bank-final remap_bank-views
 	signoff run signoff/remap_bank.toml -j $(SIGNOFF_CORES)
 .PHONY: remap_bank-signoff
 
-# Back end of the top. The tree stage reads the bank's and the PLL's corner views beside the netlist.
-top_corner_views := $(BANK_VIEWS)/remap_bank_ss.lib $(BANK_VIEWS)/remap_bank_ff.lib views/rmc_pll_ss.lib views/rmc_pll_ff.lib
+# Back end of the top. The tree stage reads the bank's and the PLL's corner views beside the netlist, from
+# BANK_PLACE_VIEWS; the ECO reads the routed bank's from BANK_VIEWS.
+top_corner_views := $(BANK_PLACE_VIEWS)/remap_bank_ss.lib $(BANK_PLACE_VIEWS)/remap_bank_ff.lib views/rmc_pll_ss.lib views/rmc_pll_ff.lib
+top_routed_views := $(BANK_VIEWS)/remap_bank_ss.lib $(BANK_VIEWS)/remap_bank_ff.lib $(BANK_VIEWS)/remap_bank.lef
 $(eval $(call checksum_rule,brodick_rmc,tree,$(top_corner_views)))
-$(foreach stage,cts groute route eco final,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
+$(foreach stage,cts groute route final,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
+$(eval $(call checksum_rule,brodick_rmc,eco,$(top_routed_views)))
 $(foreach stage,tree cts groute route eco,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
 
 top_final := $(addprefix build/brodick_rmc/,final.odb final.def final.v final_ss.spef final_tt.spef final_ff.spef)

@@ -1,7 +1,7 @@
 # Timing and slew ECO on the routed layout
 #
 # The routed wires are extracted and read for both corners. Slew, setup and hold are repaired on them, the new and
-# resized cells are legalized with every other cell locked, and every net is routed again on its global guides.
+# resized cells are legalized with every other cell locked, and the nets of changed cells are routed again.
 
 set corners {ss ff}
 source [file dirname [info script]]/corners.tcl
@@ -79,7 +79,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the new, resized and moved instances
+# Note the nets of each new, resized or moved instance
+set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -90,27 +91,61 @@ foreach inst [$block getInsts] {
     }
   }
   incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
-puts "eco: $changed instances new, resized or moved"
+puts "eco: $changed instances new, resized or moved, on [dict size $touched] nets"
 global_route -end_incremental
 run_hook eco_after_global_route
 global_connect
 
-# Route every net again on its global guides. Routing only the touched nets and their neighbours, with the other
-# wires kept as they stood, held at 1,021 markers of M1 and M2 spacing in bank-route-4, and it can stop on a pin
-# whose access an old wire blocks (DRT-1231). With every wire taken off, the router may move any of them.
-if {$changed > 0} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+# Route only the touched nets again. Their wires are taken off; every other net keeps its wires and its guides, so
+# that the detailed router starts from the routed layout and may still move a neighbour to clear a marker. (Taking
+# the guides off the kept nets fixed them in place, and such a run held at 1,021 markers in bank-route-4; taking
+# every wire off costs as long as the first detailed route.) When the router stops on a pin without an access point
+# (DRT-1231), that pin's net loses its wires too and the router runs again.
+proc eco_take_wires_off {nets} {
+  set count 0
+  dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
+      incr count
     }
   }
-  puts "eco: wires taken off $rerouted nets"
+  return $count
+}
+if {$changed > 0} {
+  puts "eco: wires taken off [eco_take_wires_off $touched] touched nets"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-  detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set eco_attempts 4
+  for {set attempt 1} {$attempt <= $eco_attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set errors [join [lsearch -all -inline [split $output "\n"] {*ERROR*}] " "]
+    puts "eco: detailed_route attempt $attempt stopped: $message $errors"
+    set more [dict create]
+    foreach word [split [regsub -all {[(),:\s]+} "$message $errors" " "] " "] {
+      set iterm [$block findITerm $word]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $word]]
+      }
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+      dict set more [$net getName] $net
+    }
+    if {[dict size $more] == 0 || $attempt == $eco_attempts} {
+      error "eco: detailed routing failed after $attempt attempts: $message $errors"
+    }
+    puts "eco: wires taken off [eco_take_wires_off $more] more nets whose pins had no access point"
+    set touched [dict merge $touched $more]
+  }
 } else {
   puts "eco: nothing to repair, the routed layout stands"
 }
