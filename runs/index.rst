@@ -569,6 +569,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0 markers
      - 40,361 cells after synthesis, 9,675 um2 (53%)
      - bank-route-6.rst
+   * - bank-eco-2
+     - remap_bank
+     - ECO routing only the touched nets, finish and views of bank-route-6
+     - +6.6
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 43 cells new, resized or moved; 3 h 20 min of detailed routing; 9,678 um2 (53%)
+     - bank-eco-2.rst
    * - top-groute-11
      - brodick_rmc
      - trunk row clear of the SRAMs, band buffers under their pins; stopped in the first hold repair
@@ -729,6 +739,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - ports met (worst +31.0 ps, DDR); shift hold -21.8 ps at SS; 1,126 clock-stage hold buffers
      - top-groute-22.rst
+   * - top-groute-23
+     - brodick_rmc
+     - groute, mended RTL and constraints, delay lines sized on a timed design, on the bank's clock-stage views
+     - -85.5
+     - -773
+     - +6.9
+     - 0
+     - n/a
+     - 26,580 cells after synthesis; registers 725 to 770 ps, core_clk_out -1.5 ps from its aim
+     - top-groute-23.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database
