@@ -579,6 +579,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0 markers
      - 43 cells new, resized or moved; 3 h 20 min of detailed routing; 9,678 um2 (53%)
      - bank-eco-2.rst
+   * - bank-signoff-8
+     - remap_bank
+     - whole sign-off run on the mended bank, SIGNOFF PASS (28 checks), --record
+     - +6.6
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - 18,802.4 um2 die, 40,355 cells, 0.81% IR drop; mutants 27 of 30 and 17 of 20
+     - bank-signoff-8.rst
    * - top-groute-11
      - brodick_rmc
      - trunk row clear of the SRAMs, band buffers under their pins; stopped in the first hold repair

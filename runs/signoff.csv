@@ -18,15 +18,15 @@ brodick_rmc,wire_length_um,925165
 remap_bank,bench_hit_latency_cycles,8
 remap_bank,bench_hit_requests_per_cycle,1.998
 remap_bank,bench_passthrough_cycles,2
-remap_bank,cell_area_um2,6245.42
+remap_bank,cell_area_um2,6233.8
 remap_bank,core_area_um2,18202.8
 remap_bank,die_area_um2,18802.4
 remap_bank,excepted_endpoints,0
 remap_bank,exceptions,1
-remap_bank,hold_slack_ns,0.009175
+remap_bank,hold_slack_ns,0.010044
 remap_bank,period_ns,1
-remap_bank,power_mw,45.9712
-remap_bank,setup_slack_ns,0.004744
-remap_bank,synth_cells,39983
-remap_bank,timed_endpoints,38177
-remap_bank,wire_length_um,307787
+remap_bank,power_mw,45.933
+remap_bank,setup_slack_ns,0.006627
+remap_bank,synth_cells,40355
+remap_bank,timed_endpoints,38229
+remap_bank,wire_length_um,305063

@@ -29,16 +29,20 @@ against `axi_aclk` at its pin, and the scan clock's delay lines stand ahead of t
 clock multiplexers, so that functional clocks pass none. The bench passes every run, the five runs
 added for the mended faults among them, at every seed point (`make bench-seeds`, 153 of 153).
 
-Neither level has yet been laid out and signed off with these changes. The bank was rebuilt from
-synthesis with the mended RTL and routed with no marker (bank-route-6, setup -0.3 ps and hold
-+0.7 ps on the router's extraction before its ECO, whose full reroute did not finish); the top reached global
-routing on the bank's clock-stage views (top-groute-20), and with the delay lines measured on a fully
-timed design the scan clock reached the AXI and reference registers within 12.0 and 1.5 ps of the
-core's on the global routes (top-groute-21, RTL before the mends). The last signed-off bank (bank-signoff-7)
-and the last whole sign-off run of the top (top-signoff-5, on the layout of top-route-4) are of the
-RTL and constraints before these changes, and the layout figures in the table below come from
-them. Flat timing last ran on top-final-1 and failed (top-flat-1, top-flat-2); it stands as a
-pending row. `make signoff` has not yet run from a clean checkout to both levels' GDS.
+The bank is laid out with these changes: rebuilt from synthesis and routed with no marker
+(bank-route-6), its ECO routed again only the nets of the 43 cells it changed and ended with no
+marker (bank-eco-2), and its whole sign-off run passed (bank-signoff-8: SIGNOFF PASS, setup +6.6 ps at SS and hold
++10.0 ps at FF, estimates). The top is laid out from its floorplan
+through global routing on the bank's clock-stage views, whose clock pin differs from the routed
+views' by about 2 ps (top-groute-23: no overflow, setup -85.5 ps on the migration unit's path from
+its offer to its pair registers across the band, hold +6.9 ps, registers' core clock from 725 to
+770 ps). Its detailed route left 23,423 markers after its first pass and was stopped
+unfinished in its second; its ECO against the routed bank's views, finish, GDS, whole
+sign-off run and flat timing have not run. The last whole sign-off run of the top (top-signoff-5,
+on the layout of top-route-4) is of the RTL and constraints before these changes, and the top's
+sign-off figures in the table below come from it. Flat timing last ran on top-final-1 and failed
+(top-flat-1, top-flat-2); it stands as a pending row. `make signoff` has not yet run from a clean
+checkout to both levels' GDS.
 
 ## Targets
 
@@ -54,18 +58,18 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
 | Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
 | Line and branch coverage | at least 90% each | 98.9% and 98.1% | `signoff run --only coverage`, CI in a clean clone | e10e0fc |
-| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the RTL before the mends; the mended bank is routed but not finished | bank-signoff-7 | 5ab9093 |
-| Bank setup and hold, sign-off extraction (estimate) | slack not negative | +4.7 ps at SS, +9.2 ps at FF | bank-signoff-7 | 5ab9093 |
-| Bank IR drop (estimate) | at most 1% | 0.81% | bank-signoff-7 | 5ab9093 |
-| Bank die area | at most 18,810 um2 | 18,802.4 um2 | bank-signoff-7 | 5ab9093 |
-| Bank cells | at most 48,000 | 40,361 after synthesis | bank-route-6 | 1d2e128 |
-| Bank setup and hold, routed before the ECO (estimate) | slack not negative | -0.3 ps at SS (17 endpoints, TNS -0.6 ps), hold +0.7 ps | bank-route-6 | 1d2e128 |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-signoff-8 | bba19b4 |
+| Bank setup and hold, sign-off extraction (estimate) | slack not negative | +6.6 ps at SS, +10.0 ps at FF | bank-signoff-8 | bba19b4 |
+| Bank IR drop (estimate) | at most 1% | 0.81% (VSS), 0.70% (VDD) | bank-signoff-8 | bba19b4 |
+| Bank mutants (bank's draw) | at least 85% of all, 70% of control | 27 of 30 and 17 of 20 | bank-signoff-8 | bba19b4 |
+| Bank die area | at most 18,810 um2 | 18,802.4 um2 | bank-signoff-8 | bba19b4 |
+| Bank cells | at most 48,000 | 40,355 after synthesis | bank-signoff-8 | bba19b4 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the RTL and constraints before the mends: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
 | Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
-| Top global routing | no overflow | 0 | top-groute-20 | 429ee7c |
-| Top setup and hold on the global routes (estimate) | slack not negative | -67.1 ps (TNS -679 ps) and +10.0 ps after two repair rounds, on the bank's clock-stage views | top-groute-20 | 429ee7c |
-| Top registers' core clock on the global routes (estimate) | reported | 716 to 769 ps after the stage's balancing, `core_clk_out` 16.4 ps before its aim | top-groute-20 | 429ee7c |
+| Top global routing | no overflow | 0 | top-groute-23 | bba19b4 |
+| Top setup and hold on the global routes (estimate) | slack not negative | -85.5 ps (TNS -773 ps) and +6.9 ps after two repair rounds, on the bank's clock-stage views | top-groute-23 | bba19b4 |
+| Top registers' core clock on the global routes (estimate) | reported | 725 to 770 ps after the stage's balancing, `core_clk_out` 1.5 ps before its aim | top-groute-23 | bba19b4 |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
 | Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 12 ps on the global routes of top-groute-21) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
@@ -84,9 +88,14 @@ Each check that the sign-off command fails stands on signoff/pending with its fi
 describe the last whole sign-off run of the top (top-signoff-5), which is of the RTL and
 constraints before the mends above. In plain words:
 
-- Layout of the mended design: the bank is routed (bank-route-6); its ECO, finish,
-  views and whole sign-off run, then the top from synthesis on the routed bank's views, a whole
-  sign-off run at each level and flat timing in both modes are still to run.
+- Layout of the mended design: the bank is finished and signed off (bank-eco-2,
+  bank-signoff-8). The top reached global routing on the bank's clock-stage views (top-groute-23);
+  its detailed route was stopped unfinished in its second pass. Its ECO against the routed bank's views, finish, GDS, a whole
+  sign-off run and flat timing in both modes are still to run.
+- Setup inside the top on the global routes: -85.5 ps (TNS -773 ps) on the migration unit's path
+  from `offer_block_q` on the band's east tap to `pair_block_q` on its west tap: about 190 ps of
+  wire and buffers across the band, and with the derates the launch clock 103.5 ps after the capture
+  clock (top-groute-23). Not mended.
 - Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
   -261.0 ps at SS, mostly on paths across a bank's edge, functional hold -19.2 ps and shift hold
   -242.7 ps), under the pending row `flat-timing`. It has not run on a later layout.
@@ -128,6 +137,11 @@ Listed misses and weaknesses that no sign-off check reports:
 - The copy read share's derivation assumes that a copy read always waits during a read phase.
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports
   (bank-mutants-1), and the bank's check counts mutant 99 only as a run that ran out of time.
+- The bank's sign-off run on the mended RTL (bank-signoff-8) let through mutants 92, 104 and 105 of
+  its control draw. 92 undoes the mend that keeps a header to a releasing watch slot out of the hold
+  buffer; the run that shows that fault (`open_release`) is only in `make bench-seeds`, and whether
+  it kills the mutant has not been run. 104 (a hot-list entry's valid bit as the free-entry
+  condition) and 105 (`allocate` in the miss entries) are not traced. No test has been added.
 - No capture mode is timed. Shift mode times the scan ports and chains only, with the tester's
   conditions in the interface document.
 - The top's Liberty views from `make handoff` carry arcs only for the ports of `axi_aclk` and
@@ -145,9 +159,12 @@ Listed misses and weaknesses that no sign-off check reports:
   two of three tries, and `quiet_copies` keeps every controller slow.
 - A clean `make signoff` rebuilds the bank before the top, which is longer than one working
   session. In bank-route-6 the bank took 25 minutes from synthesis to global routing and 3.8
-  hours of detailed routing on six threads beside other runs, and its ECO routes the whole bank
-  again for any change; the top took about 5 hours with its
-  sign-off run in top-signoff-5, of which 1.1 hours routing and 1.4 hours the ECO's full reroute.
+  hours of detailed routing on six threads beside other runs. Its ECO now takes the wires off only
+  the touched nets, but the detailed router still visits the whole bank in every pass and took 3 h
+  20 min for 43 changed cells (bank-eco-2). The top took about 5 hours with its sign-off run in
+  top-signoff-5. The top's stages up to detailed routing can start on the bank's clock-stage views
+  (`BANK_PLACE_VIEWS=build/remap_bank/views_cts`) while the bank routes; its ECO then times against
+  the routed views.
 - The PLL's supply current is counted twice by the sign-off power check (its Liberty leakage and the
   configuration's 2.8 mW), and the grid is sized for the larger figure.
 
@@ -164,10 +181,12 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
     make model               # the two Murphi models, about four minutes
     make remap_bank-scan     # the bank through synthesis, floorplan, grid, placement and scan
     make check-remap_bank CHECK_STAGE=scan
-    make brodick_rmc-scan    # the top, on the bank's views in BANK_VIEWS (default build/remap_bank/views)
-    make remap_bank-early-views  # bank views from its clock stage, for BANK_VIEWS=build/remap_bank/views_cts
+    make brodick_rmc-scan    # the top, on the bank's views in BANK_PLACE_VIEWS (default BANK_VIEWS, build/remap_bank/views)
+    make remap_bank-early-views  # bank views from its clock stage, for BANK_PLACE_VIEWS=build/remap_bank/views_cts
     make remap_bank-final remap_bank-views   # tree, repair, routing, fill, SPEF, GDS and the bank's views
     make brodick_rmc-final brodick_rmc-gds   # the same for the top
+    make brodick_rmc-route BANK_PLACE_VIEWS=build/remap_bank/views_cts   # the top up to routing on the
+                             # bank's clock-stage views; give the same setting to every later top target
     make flat-timing         # both levels flat in sta, each mode at SS and FF
     make brodick_rmc-sources # the bump feed points for the top's IR-drop check, from its grid
     make signoff             # every level to GDS, the sign-off command at each, and the own checks
