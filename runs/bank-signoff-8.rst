@@ -55,9 +55,10 @@ The survivors over all modules are mutants 3, 12 and 15, as in bank-mutants-1's 
 control logic the draw of the mended RTL let 92, 104 and 105 through:
 
 - 92: ``!drain_released`` stuck at 1 in ``bank_dispatch``, so a header to a block whose watch slot
-  releases joins the hold buffer instead of waiting. This is the mend for fault 2(b); the bench run
-  that shows that fault (``open_release``) runs only in ``make bench-seeds``, since sign-off's bench
-  takes at most 12 runs, and whether it kills this mutant has not been run.
+  releases joins the hold buffer instead of waiting when the slot holds or the header is a write.
+  ``make bench-seeds BENCH_TESTS=open_release`` on the RTL with this mutant passed at all nine seed
+  points: after the cancel the run's host only reads, and the slot holds nothing while it releases,
+  so the mutated term never decides. A run that writes the block during the release is needed.
 - 104: ``entry_valid[4]`` stuck at 1 as the free-entry condition of ``bank_hot_list``.
 - 105: ``allocate`` stuck at 1 in ``bank_miss``.
 

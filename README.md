@@ -139,8 +139,9 @@ Listed misses and weaknesses that no sign-off check reports:
   (bank-mutants-1), and the bank's check counts mutant 99 only as a run that ran out of time.
 - The bank's sign-off run on the mended RTL (bank-signoff-8) let through mutants 92, 104 and 105 of
   its control draw. 92 undoes the mend that keeps a header to a releasing watch slot out of the hold
-  buffer; the run that shows that fault (`open_release`) is only in `make bench-seeds`, and whether
-  it kills the mutant has not been run. 104 (a hot-list entry's valid bit as the free-entry
+  buffer when the slot holds or the header is a write. `open_release`, run on the RTL with this
+  mutant at all nine seed points, passed: after the cancel its host only reads, and the slot holds
+  nothing while it releases. A run that writes the block during the release is needed. 104 (a hot-list entry's valid bit as the free-entry
   condition) and 105 (`allocate` in the miss entries) are not traced. No test has been added.
 - No capture mode is timed. Shift mode times the scan ports and chains only, with the tester's
   conditions in the interface document.
