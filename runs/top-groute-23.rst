@@ -30,3 +30,8 @@ the capture clock (743.6 against 640.1 ps, 85 ps on the placement estimate), whi
 balancing puts the tap means within 19.5 ps. On the placement estimate the same path meets by
 123.6 ps. Not mended: the migration unit's offer and pair registers stand at the two ends of the
 band, on branches that share only the trunk's first three buffers.
+
+The same make run went on to detailed routing on eight threads, beside the bank's ECO and sign-off
+run. Its first pass took 1 h 19 min (about ten minutes of it paused to keep both runs within the
+machine's memory) and left 23,423 markers; the second pass had reached 80% with 10,130 markers when
+the run was stopped, unfinished, so that the stop that lands these records would not cut it.
