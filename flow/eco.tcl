@@ -103,11 +103,13 @@ global_route -end_incremental
 run_hook eco_after_global_route
 global_connect
 
-# Route only the touched nets again. Their wires are taken off; every other net keeps its wires and its guides, so
-# that the detailed router starts from the routed layout and may still move a neighbour to clear a marker. (Taking
-# the guides off the kept nets fixed them in place, and such a run held at 1,021 markers in bank-route-4; taking
-# every wire off costs as long as the first detailed route.) When the router stops on a pin without an access point
-# (DRT-1231), that pin's net loses its wires too and the router runs again.
+# Route only the touched nets again. Their wires are taken off. Every other routed net is held while the detailed
+# router runs: its shapes are copied into special wires and the net is marked special, so that the router keeps it
+# as it stands and spends its passes on the touched nets alone. (Left regular, the kept nets were loaded and checked
+# in every window of every pass, and the ECO of bank-eco-2 took 3 h 20 min for 43 changed cells.) The router takes
+# the regular wires off special nets as it writes its result, so each held net's wire is detached beforehand and
+# attached again afterwards, when the copies are taken off. When the router stops on a pin without an access point
+# (DRT-1231), that pin's net is released, loses its wires too, and the router runs again.
 proc eco_take_wires_off {nets} {
   set count 0
   dict for {name net} $nets {
@@ -118,11 +120,94 @@ proc eco_take_wires_off {nets} {
   }
   return $count
 }
+
+# Hold a net: copy its shapes into special wires, set its wire and guides aside and mark it special
+proc eco_hold_net {net} {
+  global eco_held_guides eco_held_wires
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set eco_held_guides [$net getName] $guides
+  dict set eco_held_wires [$net getName] [$net getWire]
+  $net clearGuides
+  [$net getWire] detach
+  $net setSpecial
+}
+
+# Release a held net: take the special copy off and give its wire and guides back
+proc eco_release_net {net} {
+  global eco_held_guides eco_held_wires
+  $net destroySWires
+  $net clearSpecial
+  [dict get $eco_held_wires [$net getName]] attach $net
+  dict unset eco_held_wires [$net getName]
+  foreach guide [dict get $eco_held_guides [$net getName]] {
+    lassign $guide layer via_layer box congested jumper term
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $term
+  }
+  dict unset eco_held_guides [$net getName]
+}
+
+# Clear the routing stage's pin access, so that the router works out access points for every instance again.
+# With the old access points kept, the router crashed as it wrote its own back (in dbITerm::setAccessPoint).
+proc eco_clear_pin_access {block} {
+  set last_index -1
+  foreach inst [$block getInsts] {
+    set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach library [[$block getDb] getLibs] {
+    foreach master [$library getMasters] {
+      for {set index 0} {$index <= $last_index} {incr index} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+
 if {$changed > 0} {
   puts "eco: wires taken off [eco_take_wires_off $touched] touched nets"
+
+  # Hold every other routed net
+  set eco_held_guides [dict create]
+  set eco_held_wires [dict create]
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    eco_hold_net $net
+    dict set held [$net getName] $net
+  }
+  puts "eco: [dict size $held] routed nets held"
+
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
   set eco_attempts 4
   for {set attempt 1} {$attempt <= $eco_attempts} {incr attempt} {
+    eco_clear_pin_access $block
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
@@ -137,7 +222,10 @@ if {$changed > 0} {
       }
       if {$iterm eq "NULL"} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+      if {$net eq "NULL" || [dict exists $touched [$net getName]]} continue
+      if {![dict exists $held [$net getName]]} continue
+      eco_release_net $net
+      dict unset held [$net getName]
       dict set more [$net getName] $net
     }
     if {[dict size $more] == 0 || $attempt == $eco_attempts} {
@@ -146,6 +234,12 @@ if {$changed > 0} {
     puts "eco: wires taken off [eco_take_wires_off $more] more nets whose pins had no access point"
     set touched [dict merge $touched $more]
   }
+
+  # Restore the held nets
+  dict for {name net} $held {
+    eco_release_net $net
+  }
+  puts "eco: [dict size $held] held nets restored"
 } else {
   puts "eco: nothing to repair, the routed layout stands"
 }
