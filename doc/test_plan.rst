@@ -489,6 +489,24 @@ Runs
        channel. On the RTL of commit 7e2879e 5 or 6 more migrations started in those 3,000
        cycles, and on that of commit f47aba2 none did.
      - Load
+   * - ``hot_list_fill``
+     - Fills the hot list of a random bank k, whose eight entries are set by the top
+       (specification, Bank ports). With ``HOT_THRESHOLD`` at 2, four new blocks of k are read
+       twice each, one read at a time, so that each second read hits with an estimate of at least
+       2 and enters the list. Firmware has moved the first of them, A, to a frame on a random
+       channel s other than k. ``EPOCH`` is then 256 for ten epochs. Each sweep comes at most 256
+       + 128 cycles after the last, and eight sweeps halve any 8-bit count to 0, so every count in
+       the list and the sketch is then 0. Four more blocks of k enter in the same way. Each finds
+       a free entry, so no entry is replaced and A stays in the list. With ``HOT_THRESHOLD`` at
+       255, A is read once, which refreshes its count, and 32 blocks homed on s are read in turn
+       while the controller of s takes one request every 6 cycles. Four frames wait on every
+       other channel. Once ``STATUS`` shows s loaded, migration is enabled. A is the only
+       hot-list entry on s, so its copy must start within 400 cycles, the time that the
+       ``workload`` run allows from a decision to its first copy read. A list that replaces its
+       coldest entry while it still has a free one loses A, whose count of 0 is the lowest, and
+       starts no copy. The copy started 21 to 33 cycles after ``CTRL`` 3 at the nine seed points,
+       and the run simulates about 8 us.
+     - Hot list
 
 Figures
 -------
@@ -522,7 +540,9 @@ the ports:
 - The replay of a lookup that read the set just before an update, and the watch acknowledgement
   timing. Both are exercised by traffic to a block during its migration, and only the data,
   order and location checks judge them.
-- The epoch halving of the sketch, since every migration run sets ``EPOCH`` to 0.
+- The epoch halving of the sketch, except in the ``hot_list_fill`` run. That run halves every
+  count to 0 and sees the result only through the block that must stay in the list. Every other
+  migration run sets ``EPOCH`` to 0.
 - The sketch's index functions, which the specification does not give. Blocks that share a
   counter are built with the reference model's functions, and a design with other functions
   only loses those collisions.
@@ -667,4 +687,3 @@ but goes on through its later phases.
    * - 107: a slot's block taken from an arm in any state
      - Not observable at the top's ports. The migration controller arms only a slot that its
        bank reports idle
-

@@ -3497,6 +3497,98 @@ module brodick_rmc_tb;
     check_migration_counts();
   endtask
 
+  // A bank's hot list filled across sweeps. Four blocks enter, sweeps halve their counts to 0, and
+  // four more take the last free entries. The first block, moved by firmware to a channel of its
+  // own, must still be in the list, so it must be offered and copied once that channel is loaded.
+  task automatic run_hot_list_fill();
+    localparam int ENTRIES = 8;
+    localparam int ENTER_THRESHOLD = 2;
+    localparam int EPOCH_CYCLES = 256;
+    localparam int SWEEPS = 10;
+    localparam int LOADERS = 32;
+    localparam int SLOW_PACE = 6;
+    localparam int COPY_LIMIT = 400;
+    logic [27:0] blocks[$];
+    logic [27:0] pool[$];
+    logic [27:0] first;
+    int bank;
+    int slow;
+    int buffer;
+    int started_before;
+    longint unsigned start;
+    bank = $urandom_range(3);
+    slow = (bank + 1 + $urandom_range(2)) % CHANNELS;
+    service_all(2, 4, 0);
+    power_up();
+    csr_write(CSR_EPOCH, 0);
+    csr_write(CSR_HOT_THRESHOLD, ENTER_THRESHOLD);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != slow)
+        push_frames(c, 4);
+
+    // Enter four blocks, the first moved to the slow channel
+    for (int i = 0; i < ENTRIES; i++)
+      blocks.push_back(new_block(bank));
+    first = blocks[0];
+    firmware_remap(first, 2'(slow), far_frame(slow));
+    for (int i = 0; i < ENTRIES / 2; i++)
+      enter_hot_list(blocks[i]);
+    $display("cycle %0d: blocks %h %h %h %h of bank %0d entered its hot list, the first moved to channel %0d", cycle,
+             blocks[0], blocks[1], blocks[2], blocks[3], bank, slow);
+
+    // Halve every count to 0. Eight sweeps clear an 8-bit count, and each takes at most the epoch
+    // and the 128 cycles of its sweep.
+    csr_write(CSR_EPOCH, EPOCH_CYCLES);
+    cycles(SWEEPS * (EPOCH_CYCLES + 128));
+    csr_write(CSR_EPOCH, 0);
+    cycles(200);
+    $display("cycle %0d: %0d epochs of %0d cycles have halved the counts", cycle, SWEEPS, EPOCH_CYCLES);
+
+    // Fill the last four entries
+    for (int i = ENTRIES / 2; i < ENTRIES; i++)
+      enter_hot_list(blocks[i]);
+    $display("cycle %0d: blocks %h %h %h %h entered the same list, which now holds %0d blocks", cycle,
+             blocks[4], blocks[5], blocks[6], blocks[7], ENTRIES);
+
+    // Refresh the first block's count, with the threshold out of reach for every other block
+    csr_write(CSR_HOT_THRESHOLD, 255);
+    u_host.send_one(first, 6'($urandom_range(63)), 1'b0);
+    drain();
+
+    // Load the slow channel from its own bank
+    for (int i = 0; i < LOADERS; i++)
+      pool.push_back(new_block(slow));
+    pace(slow, SLOW_PACE);
+    u_host.pool_in_order = 1'b1;
+    traffic(pool, 1'b1, 1'b0);
+    wait_loaded(slow);
+    started_before = started_blocks.size();
+    csr_write(CSR_CTRL, 32'h3);
+    start = cycle;
+    wait_copy(first, COPY_LIMIT, buffer);
+    $display("cycle %0d: copy of block %h started %0d cycles after migration was enabled: %b", cycle, first,
+             cycle - start, buffer >= 0);
+    if (buffer < 0)
+      error($sformatf("block %h, in the hot list of bank %0d with room to spare when the list filled, not copied off loaded channel %0d in %0d cycles (%0d other copies started)",
+                      first, bank, slow, COPY_LIMIT, started_blocks.size() - started_before));
+    traffic(pool, 1'b0, 1'b0);
+    u_host.pool_in_order = 1'b0;
+    pace(slow, 1);
+    settle_migrations(32'h1);
+    drain();
+    read_block(first);
+    drain();
+    check_migration_counts();
+  endtask
+
+  // Read a new block twice, so that the second read hits with an estimate of at least 2
+  task automatic enter_hot_list(logic [27:0] block);
+    for (int r = 0; r < 2; r++) begin
+      u_host.send_one(block, 6'($urandom_range(63)), 1'b0);
+      drain();
+    end
+  endtask
+
   // The run is chosen by plusarg. Each run lives in an initial block of its own, so that the simulator builds it
   // as a function of its own: in one block, every run's tasks were expanded into a single function that took
   // most of the bench's compile time.
@@ -3512,7 +3604,8 @@ module brodick_rmc_tb;
       test_name = "workload";
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "latency", "passthrough", "migration", "miss", "ecc", "credits", "reset_core", "reset_other", "reset_all", "axi", "counterexamples",
-                         "drain_order", "open_miss", "open_release", "full_queue", "quiet_copies"})) begin
+                         "drain_order", "open_miss", "open_release", "full_queue", "quiet_copies",
+                         "hot_list_fill"})) begin
       error($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3674,6 +3767,15 @@ module brodick_rmc_tb;
     if (test_name == "quiet_copies") begin
       seed_run();
       run_quiet_copies();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_chosen);
+    if (test_name == "hot_list_fill") begin
+      seed_run();
+      run_hot_list_fill();
       finish_run();
     end
   end
