@@ -687,3 +687,51 @@ but goes on through its later phases.
    * - 107: a slot's block taken from an arm in any state
      - Not observable at the top's ports. The migration controller arms only a slot that its
        bank reports idle
+
+The whole sign-off run of the mended bank (run record Bank sign-off 8) drew its mutants from the
+RTL again and caught 27 of 30 and 17 of 20. Over all modules the survivors were 3, 12 and 15, whose
+fates are given above. In control logic they were 92, 104 and 105. The ``hot_list_fill`` run was
+written for 104 and fails on it at all nine seed points. The check itself has not been run again
+with that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Fate
+   * - 104: entry 4 of the hot list never taken as free
+     - Caught by ``hot_list_fill``. The list fills entries 0 to 3 and then 5 to 7, so the eighth
+       block finds no free entry and replaces the coldest one, the lowest entry of the lowest
+       count. Unless a sweep has halved a count to 0, that is the empty entry 4, and only the
+       order of the entries changes. The order decides only between equal counts, where the
+       specification leaves the choice free. In ``hot_list_fill`` the first four blocks have
+       counts of 0, so the eighth block replaces block A in entry 0, and A is never offered
+   * - 105: the table-read block and miss entry registers loaded in every cycle
+     - Not observable at the top's ports, the same change as 102 of the earlier draw. The table
+       unit stores the block and entry only in a cycle with the request's valid, which still
+       follows the allocation one cycle later, and in that cycle the registers hold the values
+       of the allocation. With the mutant applied, every run at seeds 1 and 2 from a random start
+       and at seed 1 from all ones printed the same log as on the unmutated RTL, cycle for cycle
+   * - 92: a header drained from a miss entry while its block's watch slot releases joins the
+       hold buffer instead of waiting
+     - Not caught, and no run has been added for it. The term judges only headers that leave a miss
+       entry. A header from the lookup has a release term of its own, which the mutant leaves alone,
+       so host writes to the block during its release do not reach it (the release rounds of
+       ``counterexamples`` already send them). The miss entry of a block drains at once when a slot
+       is armed for it, and no later header of the block passes the entry until the entry's last
+       header has left. A drained header therefore meets the release only when the slot is cancelled
+       within a few cycles of the arm, by a hold buffer full of the other slot's headers, or when a
+       drained read waits for a credit through the whole copy behind the other slot's release. The
+       mutant then sends that header through the release, to the same frame (the old one after a
+       cancel, the new one after the update) and in the same place among its block's headers as the
+       unmutated bank sends it from the drain once the release has ended. Only the cycle in which
+       the slot goes idle changes, which the ports show only when the controller arms that slot of
+       the bank again. A monitor bound into the dispatch of the unmutated RTL, not kept in the
+       bench, found no cycle after reset in which the term decides, in every run at seeds 1 to 3
+       from a random start. In the ``miss`` run 12 to 24 drained headers met an active slot, and
+       none of them reached the term. A run that catches 92 would need a long release on slot 0 of
+       one bank, a hot block of that bank with a held miss armed on slot 1 during it, and a third
+       block of the bank whose arm on slot 1 must follow that copy within a bound. Because the
+       controller starts a migration on the lowest free staging buffer and then waits for that slot
+       of the bank to be idle, the first buffer would also have to stay busy with a migration in
+       another bank for the whole time
