@@ -109,7 +109,7 @@ global_connect
 # in every window of every pass, and the ECO of bank-eco-2 took 3 h 20 min for 43 changed cells.) The router takes
 # the regular wires off special nets as it writes its result, so each held net's wire is detached beforehand and
 # attached again afterwards, when the copies are taken off. When the router stops on a pin without an access point
-# (DRT-1231), that pin's net is released, loses its wires too, and the router runs again.
+# (DRT-1231), that pin's net is released and loses its wires too, and the router runs again.
 proc eco_take_wires_off {nets} {
   set count 0
   dict for {name net} $nets {
@@ -204,34 +204,68 @@ if {$changed > 0} {
   }
   puts "eco: [dict size $held] routed nets held"
 
+  # Route in rounds. A marker that touches a held net cannot be cleared while that net stays fixed, so a round that
+  # ends with such markers releases those nets and takes their wires off for the next round. The first round stops
+  # after a few passes, since markers against held wires stay through every later pass.
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
   set eco_attempts 4
   for {set attempt 1} {$attempt <= $eco_attempts} {incr attempt} {
+    set passes [expr {$attempt == 1 ? 8 : 64}]
     eco_clear_pin_access $block
+    file delete $out_dir/eco_drc.rpt
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $passes -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} break
-    set errors [join [lsearch -all -inline [split $output "\n"] {*ERROR*}] " "]
-    puts "eco: detailed_route attempt $attempt stopped: $message $errors"
     set more [dict create]
-    foreach word [split [regsub -all {[(),:\s]+} "$message $errors" " "] " "] {
-      set iterm [$block findITerm $word]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $word]]
+    if {$failed} {
+      set errors [join [lsearch -all -inline [split $output "\n"] {*ERROR*}] " "]
+      puts "eco: detailed_route round $attempt stopped: $message $errors"
+      set words [split [regsub -all {[(),:\s]+} "$message $errors" " "] " "]
+      foreach word $words {
+        set iterm [$block findITerm $word]
+        if {$iterm eq "NULL"} {
+          set iterm [$block findITerm [string map {\\ ""} $word]]
+        }
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $held [$net getName]]} {
+          dict set more [$net getName] $net
+        }
       }
-      if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [dict exists $touched [$net getName]]} continue
-      if {![dict exists $held [$net getName]]} continue
+      if {[dict size $more] == 0 || $attempt == $eco_attempts} {
+        error "eco: detailed routing failed after $attempt rounds: $message $errors"
+      }
+    } else {
+      # Count the markers left, and find the held nets that the marker report names
+      set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $output] end]
+      if {$markers eq ""} {
+        error "eco: detailed_route round $attempt printed no marker count"
+      }
+      set report [open $out_dir/eco_drc.rpt]
+      foreach line [split [read $report] "\n"] {
+        if {![string match "srcs:*" [string trim $line]]} continue
+        foreach source [lrange [split [regsub -all {\s+} [string trim $line] " "] " "] 1 end] {
+          if {![regexp {^(\w+):(.*)$} $source -> kind name]} continue
+          set name [string map {\\ ""} $name]
+          if {$kind eq "iterm"} {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getNet] getName]
+          }
+          if {[dict exists $held $name]} {
+            dict set more $name [dict get $held $name]
+          }
+        }
+      }
+      close $report
+      puts "eco: detailed_route round $attempt left $markers markers, naming [dict size $more] held nets"
+      if {$markers == 0 || $attempt == $eco_attempts || ([dict size $more] == 0 && $passes == 64)} break
+    }
+    dict for {name net} $more {
       eco_release_net $net
-      dict unset held [$net getName]
-      dict set more [$net getName] $net
+      dict unset held $name
     }
-    if {[dict size $more] == 0 || $attempt == $eco_attempts} {
-      error "eco: detailed routing failed after $attempt attempts: $message $errors"
-    }
-    puts "eco: wires taken off [eco_take_wires_off $more] more nets whose pins had no access point"
+    puts "eco: released [dict size $more] held nets and took wires off [eco_take_wires_off $more] of them"
     set touched [dict merge $touched $more]
   }
 
