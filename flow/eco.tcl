@@ -82,7 +82,6 @@ check_placement -verbose
 # Note the nets of each new, resized or moved instance
 set touched [dict create]
 set changed 0
-set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -92,7 +91,6 @@ foreach inst [$block getInsts] {
     }
   }
   incr changed
-  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -111,8 +109,7 @@ global_connect
 # in every window of every pass, and the ECO of bank-eco-2 took 3 h 20 min for 43 changed cells.) The router takes
 # the regular wires off special nets as it writes its result, so each held net's wire is detached beforehand and
 # attached again afterwards, when the copies are taken off. When the router stops on a pin without an access point
-# (DRT-1231), that pin's net is released and loses its wires too, and the router runs again. Nets within reach of a
-# changed cell are not held, so that the router can move them as it would have in a full detailed route.
+# (DRT-1231), that pin's net is released and loses its wires too, and the router runs again.
 proc eco_take_wires_off {nets} {
   set count 0
   dict for {name net} $nets {
@@ -124,12 +121,10 @@ proc eco_take_wires_off {nets} {
   return $count
 }
 
-# Hold a net: copy its shapes into special wires, set its wire and guides aside and mark it special. A net with a
-# shape within reach of a changed cell is left as it is and returns 0, so that the router may still move it to clear
-# the changed cell's pins.
+# Hold a net: copy its shapes into special wires, set its wire and guides aside and mark it special
 proc eco_hold_net {net} {
-  global eco_held_guides eco_held_wires eco_near_bins eco_bin_size
-  set shapes {}
+  global eco_held_guides eco_held_wires
+  set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -138,39 +133,16 @@ proc eco_hold_net {net} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       set box [$shape getBox]
-      set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lassign $coordinates x0 y0 x1 y1
-      for {set bx [expr {$x0 / $eco_bin_size}]} {$bx <= $x1 / $eco_bin_size} {incr bx} {
-        for {set by [expr {$y0 / $eco_bin_size}]} {$by <= $y1 / $eco_bin_size} {incr by} {
-          if {![dict exists $eco_near_bins $bx,$by]} continue
-          foreach near [dict get $eco_near_bins $bx,$by] {
-            lassign $near nx0 ny0 nx1 ny1
-            if {$x0 < $nx1 && $nx0 < $x1 && $y0 < $ny1 && $ny0 < $y1} {
-              return 0
-            }
-          }
-        }
-      }
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
         set via_box [$via getBBox]
-        lappend shapes [list via $via [expr {$x0 - [$via_box xMin]}] [expr {$y0 - [$via_box yMin]}]]
+        odb::dbSBox_create $swire $via [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}] NONE
       } else {
-        lappend shapes [list wire [$shape getTechLayer] $x0 $y0 $x1 $y1]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
-    }
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      lassign $shape kind layer x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
     }
   }
   set guides {}
@@ -183,7 +155,6 @@ proc eco_hold_net {net} {
   $net clearGuides
   [$net getWire] detach
   $net setSpecial
-  return 1
 }
 
 # Release a held net: take the special copy off and give its wire and guides back
@@ -222,35 +193,16 @@ proc eco_clear_pin_access {block} {
 if {$changed > 0} {
   puts "eco: wires taken off [eco_take_wires_off $touched] touched nets"
 
-  # Mark the reach of each changed cell, 1 um round it, in bins of 10 um
-  set eco_bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
-  set reach [$block getDbUnitsPerMicron]
-  set eco_near_bins [dict create]
-  foreach box $changed_boxes {
-    set near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
-      [expr {[$box yMax] + $reach}]]
-    lassign $near x0 y0 x1 y1
-    for {set bx [expr {$x0 / $eco_bin_size}]} {$bx <= $x1 / $eco_bin_size} {incr bx} {
-      for {set by [expr {$y0 / $eco_bin_size}]} {$by <= $y1 / $eco_bin_size} {incr by} {
-        dict lappend eco_near_bins $bx,$by $near
-      }
-    }
-  }
-
-  # Hold every other routed net out of their reach
+  # Hold every other routed net
   set eco_held_guides [dict create]
   set eco_held_wires [dict create]
   set held [dict create]
-  set near_count 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-    if {[eco_hold_net $net]} {
-      dict set held [$net getName] $net
-    } else {
-      incr near_count
-    }
+    eco_hold_net $net
+    dict set held [$net getName] $net
   }
-  puts "eco: [dict size $held] routed nets held, $near_count near changed cells left free"
+  puts "eco: [dict size $held] routed nets held"
 
   # Route in rounds. A marker that touches a held net cannot be cleared while that net stays fixed, so a round that
   # ends with such markers releases those nets, with their wires, for the next round. The first round stops after a
