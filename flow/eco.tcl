@@ -109,7 +109,7 @@ global_connect
 # in every window of every pass, and the ECO of bank-eco-2 took 3 h 20 min for 43 changed cells.) The router takes
 # the regular wires off special nets as it writes its result, so each held net's wire is detached beforehand and
 # attached again afterwards, when the copies are taken off. When the router stops on a pin without an access point
-# (DRT-1231), that pin's net is released and loses its wires too, and the router runs again.
+# (DRT-1231), that pin's net is released and routed again in the next round.
 proc eco_take_wires_off {nets} {
   set count 0
   dict for {name net} $nets {
@@ -205,9 +205,9 @@ if {$changed > 0} {
   puts "eco: [dict size $held] routed nets held"
 
   # Route in rounds. A marker that touches a held net cannot be cleared while that net stays fixed, so a round that
-  # ends with such markers releases those nets, with their wires, for the next round. The first round stops after a
-  # few passes, since markers against held wires stay through every later pass. (A released net whose wires were
-  # taken off stopped the router with DRT-0218 on its restored guides.)
+  # ends with such markers releases those nets and routes them again in the next round. The first round stops after
+  # a few passes, since markers against held wires stay through every later pass. (A released net kept its old
+  # guides, with or without its wires, and the router stopped on them with DRT-0218.)
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
   set eco_attempts 4
   for {set attempt 1} {$attempt <= $eco_attempts} {incr attempt} {
@@ -262,16 +262,20 @@ if {$changed > 0} {
       puts "eco: detailed_route round $attempt left $markers markers, naming [dict size $more] held nets"
       if {$markers == 0 || $attempt == $eco_attempts || ([dict size $more] == 0 && $passes == 64)} break
     }
+    # Release the named nets, take their wires off and route them globally again. Reconnecting a pin marks each
+    # net for the incremental global route, which gives it fresh guides.
+    global_route -start_incremental
     dict for {name net} $more {
       eco_release_net $net
       dict unset held $name
+      set term [lindex [concat [$net getITerms] [$net getBTerms]] 0]
+      $term disconnect
+      $term connect $net
     }
-    if {$failed} {
-      puts "eco: released [dict size $more] held nets whose pins had no access point, wires taken off [eco_take_wires_off $more]"
-      set touched [dict merge $touched $more]
-    } else {
-      puts "eco: released [dict size $more] held nets with their wires"
-    }
+    set count [eco_take_wires_off $more]
+    global_route -end_incremental
+    puts "eco: released [dict size $more] held nets, took wires off $count and routed them globally again"
+    set touched [dict merge $touched $more]
   }
 
   # Restore the held nets
