@@ -759,6 +759,36 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 26,580 cells after synthesis; registers 725 to 770 ps, core_clk_out -1.5 ps from its aim
      - top-groute-23.rst
+   * - top-route-5
+     - brodick_rmc
+     - detailed route of top-groute-23, on the bank's clock-stage views
+     - -129.3 (routing stage's extraction, before the ECO)
+     - not judged
+     - not judged
+     - 0
+     - 0 markers
+     - 2 h 05 min on 12 threads, 943,636 um of wire, peak 27.7 GB
+     - top-route-5.rst
+   * - top-eco-3
+     - brodick_rmc
+     - ECO repair on top-route-5 with the held nets of bank-eco-3; routing stopped in its first pass
+     - -112.0 (repair's own)
+     - -1,010 (endpoints)
+     - +10.0 (repair's own)
+     - n/a
+     - 5,956 markers at 70% of pass 0, stopped
+     - 578 new cells, 854 instances changed
+     - top-eco-3.rst
+   * - bank-eco-3
+     - remap_bank
+     - ECO holding the untouched nets as special wires; not finished, stage put back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 shorts against held wires; DRT-0218 on released nets
+     - 40 nets rerouted in 14 min with no marker in a test
+     - bank-eco-3.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database

@@ -32,15 +32,17 @@ added for the mended faults among them, at every seed point (`make bench-seeds`,
 The bank is laid out with these changes: rebuilt from synthesis and routed with no marker
 (bank-route-6), its ECO routed again only the nets of the 43 cells it changed and ended with no
 marker (bank-eco-2), and its whole sign-off run passed (bank-signoff-8: SIGNOFF PASS, setup +6.6 ps at SS and hold
-+10.0 ps at FF, estimates). The top is laid out from its floorplan
-through global routing on the bank's clock-stage views, whose clock pin differs from the routed
-views' by about 2 ps (top-groute-23: no overflow, setup -85.5 ps on the migration unit's path from
-its offer to its pair registers across the band, hold +6.9 ps, registers' core clock from 725 to
-770 ps). Its detailed route left 23,423 markers after its first pass and was stopped
-unfinished in its second; its ECO against the routed bank's views, finish, GDS, whole
-sign-off run and flat timing have not run. The last whole sign-off run of the top (top-signoff-5,
-on the layout of top-route-4) is of the RTL and constraints before these changes, and the top's
-sign-off figures in the table below come from it. Flat timing last ran on top-final-1 and failed
++10.0 ps at FF, estimates). The top is laid out from its floorplan through detailed routing on the
+bank's clock-stage views, whose clock pin differs from the routed views' by about 2 ps: global
+routing with no overflow (top-groute-23) and a detailed route with no marker in 2 h 05 min on 12
+threads (top-route-5). Its ECO has not run to the end: a try that held the untouched nets as
+special wires to shorten the ECO's detailed routing repaired the top to 11 setup endpoints at
+-112.0 ps, all on the migration unit's offer to pair path, and hold to +10.0 ps (top-eco-3), but
+that way of routing could not clear markers against the held wires on the bank (bank-eco-3), so
+the ECO stage is back as it was for bank-eco-2. The top's finish, GDS, whole sign-off run and flat
+timing have not run on this layout. The last whole sign-off run of the top (top-signoff-5, on the
+layout of top-route-4) is of the RTL and constraints before these changes, and the top's sign-off
+figures in the table below come from it. Flat timing last ran on top-final-1 and failed
 (top-flat-1, top-flat-2); it stands as a pending row. `make signoff` has not yet run from a clean
 checkout to both levels' GDS.
 
@@ -68,6 +70,8 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
 | Top global routing | no overflow | 0 | top-groute-23 | bba19b4 |
+| Top detailed routing, new RTL | no router marker | 0 markers | top-route-5 | f537111 |
+| Top setup and hold after the ECO's repair, new RTL (estimate) | slack not negative | -112.0 ps on 11 endpoints (migration offer to pair), hold +10.0 ps; the ECO's routing was stopped | top-eco-3 | 2a22b91 |
 | Top setup and hold on the global routes (estimate) | slack not negative | -85.5 ps (TNS -773 ps) and +6.9 ps after two repair rounds, on the bank's clock-stage views | top-groute-23 | bba19b4 |
 | Top registers' core clock on the global routes (estimate) | reported | 725 to 770 ps after the stage's balancing, `core_clk_out` 1.5 ps before its aim | top-groute-23 | bba19b4 |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
@@ -89,13 +93,22 @@ describe the last whole sign-off run of the top (top-signoff-5), which is of the
 constraints before the mends above. In plain words:
 
 - Layout of the mended design: the bank is finished and signed off (bank-eco-2,
-  bank-signoff-8). The top reached global routing on the bank's clock-stage views (top-groute-23);
-  its detailed route was stopped unfinished in its second pass. Its ECO against the routed bank's views, finish, GDS, a whole
-  sign-off run and flat timing in both modes are still to run.
-- Setup inside the top on the global routes: -85.5 ps (TNS -773 ps) on the migration unit's path
-  from `offer_block_q` on the band's east tap to `pair_block_q` on its west tap: about 190 ps of
-  wire and buffers across the band, and with the derates the launch clock 103.5 ps after the capture
-  clock (top-groute-23). Not mended.
+  bank-signoff-8). The top is routed with no marker on the bank's clock-stage views (top-route-5).
+  Its ECO against the routed bank's views, finish, GDS, a whole sign-off run and flat timing in both
+  modes are still to run. With the ECO stage as it stands, the ECO's detailed routing is expected
+  to take about as long as the first route (3 h 20 min for 43 changed cells on the bank, and the
+  top's repair changed 854 instances in top-eco-3).
+- Holding the untouched nets as special wires while the ECO routes (bank-eco-3) rerouted 40 nets
+  of the bank in 14 minutes with no marker, but the bank's real ECO kept 6 shorts against held
+  wires, and every net released for a second round stopped the router with DRT-0218 (guide not
+  connected to design). The cause is not found, and the stage does not use the method.
+- Setup inside the top: the migration unit's path from `offer_block_q`, whose registers stand along
+  the band below each bank (x = 85 to 437 um), to `pair_block_q` (x = 158 to 189 um) misses by
+  -85.5 ps on the global routes (top-groute-23), -129.3 ps on the routed wires (top-route-5) and
+  -112.0 ps after the ECO's repair (top-eco-3): about 190 ps of wire and buffers across the band,
+  and with the derates the launch clock about 100 ps after the capture clock. Not mended. A
+  register stage between the banks' offers and the held-block compare would take the wire out of
+  this path.
 - Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
   -261.0 ps at SS, mostly on paths across a bank's edge, functional hold -19.2 ps and shift hold
   -242.7 ps), under the pending row `flat-timing`. It has not run on a later layout.
@@ -138,11 +151,13 @@ Listed misses and weaknesses that no sign-off check reports:
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports
   (bank-mutants-1), and the bank's check counts mutant 99 only as a run that ran out of time.
 - The bank's sign-off run on the mended RTL (bank-signoff-8) let through mutants 92, 104 and 105 of
-  its control draw. 92 undoes the mend that keeps a header to a releasing watch slot out of the hold
-  buffer when the slot holds or the header is a write. `open_release`, run on the RTL with this
-  mutant at all nine seed points, passed: after the cancel its host only reads, and the slot holds
-  nothing while it releases. A run that writes the block during the release is needed. 104 (a hot-list entry's valid bit as the free-entry
-  condition) and 105 (`allocate` in the miss entries) are not traced. No test has been added.
+  its control draw. The `hot_list_fill` run, added since, fails on 104 (a hot-list entry's valid bit
+  as the free-entry condition) at all nine seed points and passes on the RTL; the sign-off mutant
+  check has not run again with it. 105 (`allocate` in the miss entries) is not observable at the
+  ports: every run at three seed points printed the same log as the unmutated RTL. 92 (a header
+  drained from a miss entry joins the hold buffer while its slot releases) is not caught. Its term
+  judges only headers that leave a miss entry, and a monitor in the unmutated bank found no cycle
+  in which it decides; the test plan describes the run that would catch it, which is not written.
 - No capture mode is timed. Shift mode times the scan ports and chains only, with the tester's
   conditions in the interface document.
 - The top's Liberty views from `make handoff` carry arcs only for the ports of `axi_aclk` and
