@@ -25,6 +25,12 @@ views of bank-eco-2, and are estimates.
    DRT-0267 elapsed time = 02:05:14, peak 27.7 GB; 943,636 um of wire, 536,529 vias
    worst slack max -129.3 (core_clk, before the ECO), worst slack min not judged (see below)
 
+.. image:: brodick_rmc_route5.png
+
+The routed top, drawn by ``scripts/layout_picture.py`` from a DEF written from the routing stage's
+database: the four banks under the M7 wiring in the north half, the band of top logic below them,
+and the PLL in the south-west corner.
+
 The first pass gave the same 23,423 markers as the stopped run of top-groute-23, so the router
 repeats exactly at a fixed thread count. The routed layout has no marker.
 
