@@ -41,6 +41,11 @@ instances changed, 83 nets) did not finish:
                                          design) on all 6, whether their wires were taken off,
                                          kept, or routed globally again for fresh guides
 
+A last variant, not kept in the stage, held only the nets with no M1 to M3 shape within 0.3 um of a
+touched net's pin and left the other 3,228 routed nets free, on six threads. Its first pass left
+1,202 markers (12 min 08 s) and its second 1,002 (10 min 58 s), against 685 and 436 when every
+net stayed regular in bank-eco-2, at a third of the time a pass. It was stopped there.
+
 The six nets are untouched nets whose cells did not move, and the same guides routed in
 bank-route-6. The cause of DRT-0218 is not found. One possibility, not checked, is that pin access
 for their pins is computed against the special wires of their held neighbours. Until this is found,
