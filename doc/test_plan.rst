@@ -691,8 +691,12 @@ but goes on through its later phases.
 The whole sign-off run of the mended bank (run record Bank sign-off 8) drew its mutants from the
 RTL again and caught 27 of 30 and 17 of 20. Over all modules the survivors were 3, 12 and 15, whose
 fates are given above. In control logic they were 92, 104 and 105. The ``hot_list_fill`` run was
-written for 104 and fails on it at all nine seed points. The check itself has not been run again
-with that run.
+written for 104 and fails on it at all nine seed points. The mutants check run alone since, with
+``hot_list_fill`` in the bench, caught 27 of 30 and 17 of 20 again. It proved its mutant 104
+equivalent and drew 110 in its place (``state[s] == WATCH_IDLE`` stuck at 1 in ``bank_watch``, in
+the logic of ``u_dispatch.slot_block_next``), which survived with 92 and 105. Since the check proves
+104 equivalent while ``hot_list_fill`` fails on the hand-made change, the hand-made change is
+probably not the check's mutant. Neither 110 nor that difference has been traced.
 
 .. list-table::
    :header-rows: 1

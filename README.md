@@ -151,9 +151,13 @@ Listed misses and weaknesses that no sign-off check reports:
 - Six survivors of the bank's mutant draw are judged equivalent or not observable at the ports
   (bank-mutants-1), and the bank's check counts mutant 99 only as a run that ran out of time.
 - The bank's sign-off run on the mended RTL (bank-signoff-8) let through mutants 92, 104 and 105 of
-  its control draw. The `hot_list_fill` run, added since, fails on 104 (a hot-list entry's valid bit
-  as the free-entry condition) at all nine seed points and passes on the RTL; the sign-off mutant
-  check has not run again with it. 105 (`allocate` in the miss entries) is not observable at the
+  its control draw. The `hot_list_fill` run, added since, fails on a hand-made form of 104 (a
+  hot-list entry's valid bit as the free-entry condition) at all nine seed points and passes on the
+  RTL. The mutants check, run alone since with that run in the bench (`signoff run
+  signoff/remap_bank.toml --only mutants`, at commit 8ed8748), caught 27 of 30 and 17 of 20: it
+  proved its own 104 equivalent and drew 110 (`state[s] == WATCH_IDLE` stuck at 1 in `bank_watch`)
+  in its place, which survived. Neither 110 nor the difference between the two forms of 104 has been
+  traced. 105 (`allocate` in the miss entries) is not observable at the
   ports: every run at three seed points printed the same log as the unmutated RTL. 92 (a header
   drained from a miss entry joins the hold buffer while its slot releases) is not caught. Its term
   judges only headers that leave a miss entry, and a monitor in the unmutated bank found no cycle
