@@ -696,7 +696,8 @@ written for 104 and fails on it at all nine seed points. The mutants check run a
 equivalent and drew 110 in its place (``state[s] == WATCH_IDLE`` stuck at 1 in ``bank_watch``, in
 the logic of ``u_dispatch.slot_block_next``), which survived with 92 and 105. Since the check proves
 104 equivalent while ``hot_list_fill`` fails on the hand-made change, the hand-made change is
-probably not the check's mutant. Neither 110 nor that difference has been traced.
+probably not the check's mutant, and that difference has not been traced. Mutant 110 is the same
+change as 107 of the earlier draw, whose row above gives why it cannot be seen at the ports.
 
 .. list-table::
    :header-rows: 1

@@ -156,8 +156,8 @@ Listed misses and weaknesses that no sign-off check reports:
   RTL. The mutants check, run alone since with that run in the bench (`signoff run
   signoff/remap_bank.toml --only mutants`, at commit 8ed8748), caught 27 of 30 and 17 of 20: it
   proved its own 104 equivalent and drew 110 (`state[s] == WATCH_IDLE` stuck at 1 in `bank_watch`)
-  in its place, which survived. Neither 110 nor the difference between the two forms of 104 has been
-  traced. 105 (`allocate` in the miss entries) is not observable at the
+  in its place, which survived. 110 is the same change as 107 of the earlier draw, which cannot be
+  seen at the ports (bank-mutants-1). The difference between the two forms of 104 is not traced. 105 (`allocate` in the miss entries) is not observable at the
   ports: every run at three seed points printed the same log as the unmutated RTL. 92 (a header
   drained from a miss entry joins the hold buffer while its slot releases) is not caught. Its term
   judges only headers that leave a miss entry, and a monitor in the unmutated bank found no cycle
