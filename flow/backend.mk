@@ -8,11 +8,16 @@ tree_inputs = $(backend_common) $(wildcard flow/$(1)_tree_*.tcl) flow/pins_$(1).
 cts_inputs = $(backend_common) $(wildcard flow/$(1)_cts_*.tcl) flow/cts.tcl constraints/$(1)_func.sdc $(sdc_library)
 groute_inputs = $(backend_common) $(wildcard flow/$(1)_groute_*.tcl) flow/groute.tcl constraints/$(1)_func.sdc $(sdc_library)
 route_inputs = $(backend_common) $(wildcard flow/$(1)_route_*.tcl) flow/route.tcl
-eco_inputs = $(backend_common) $(wildcard flow/$(1)_eco_*.tcl) flow/eco.tcl constraints/$(1)_func.sdc $(sdc_library)
+eco_inputs = $(backend_common) $(wildcard flow/$(1)_eco_*.tcl) $(eco_scripts_$(1)) constraints/$(1)_func.sdc $(sdc_library)
 final_inputs = $(backend_common) flow/finish.tcl constraints/$(1)_func.sdc $(sdc_library)
 gds_inputs = scripts/merge_gds.py
 picture_inputs = scripts/layout_picture.py
 views_inputs = $(backend_common) flow/views.tcl constraints/$(1)_func.sdc $(sdc_library)
+# The bank's ECO runs flow/eco.tcl, the stage that made its signed-off layout (bank-eco-2), which repairs and routes
+# in one session; the top's runs the repair and each routing try in sessions of their own (flow/eco_repair.tcl,
+# flow/eco_route.tcl). The bank moves to the second form when its layout is next rebuilt.
+eco_scripts_remap_bank := flow/eco.tcl
+eco_scripts_brodick_rmc := flow/eco_repair.tcl flow/eco_route.tcl
 tree_output := tree.odb
 cts_output := cts.odb
 groute_output := groute.odb
@@ -112,7 +117,26 @@ top_routed_views := $(BANK_VIEWS)/remap_bank_ss.lib $(BANK_VIEWS)/remap_bank_ff.
 $(eval $(call checksum_rule,brodick_rmc,tree,$(top_corner_views)))
 $(foreach stage,cts groute route final,$(eval $(call checksum_rule,brodick_rmc,$(stage))))
 $(eval $(call checksum_rule,brodick_rmc,eco,$(top_routed_views)))
-$(foreach stage,tree cts groute route eco,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
+$(foreach stage,tree cts groute route,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
+
+# The top's ECO: the repair in one session, then each routing try in a session of its own. A try that stops on a
+# pin without an access point (status 3) names the pin's net in eco_more_nets.txt for the next try.
+ECO_TRIES := 6
+build/brodick_rmc/eco.odb: build/brodick_rmc/eco.sum | build/brodick_rmc/route.odb
+	@echo "brodick_rmc eco: openroad flow/eco_repair.tcl, log in build/brodick_rmc/eco.log"
+	@rm -f $@ build/brodick_rmc/eco_repair.odb build/brodick_rmc/eco_touched.txt build/brodick_rmc/eco_more_nets.txt
+	@LEVEL=brodick_rmc $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee build/brodick_rmc/eco.log | awk '/^(eco|constraints):|ERROR|Error/' \
+	  || { tail -n 20 build/brodick_rmc/eco.log; exit 1; }
+	@for try in $$(seq 1 $(ECO_TRIES)); do \
+	  echo "brodick_rmc eco: openroad flow/eco_route.tcl, try $$try, log in build/brodick_rmc/eco_route_$$try.log"; \
+	  LEVEL=brodick_rmc $(OPENROAD) flow/eco_route.tcl > build/brodick_rmc/eco_route_$$try.log 2>&1; status=$$?; \
+	  awk '/^eco:|ERROR|Error/' build/brodick_rmc/eco_route_$$try.log; \
+	  if [ $$status -eq 0 ] && [ -s $@ ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 20 build/brodick_rmc/eco_route_$$try.log; echo "brodick_rmc eco: FAIL try $$try, status $$status"; exit 1; fi; \
+	done; \
+	echo "brodick_rmc eco: FAIL no try of $(ECO_TRIES) routed"; exit 1
+brodick_rmc-eco: build/brodick_rmc/eco.odb
+.PHONY: brodick_rmc-eco
 
 top_final := $(addprefix build/brodick_rmc/,final.odb final.def final.v final_ss.spef final_tt.spef final_ff.spef)
 $(top_final) &: build/brodick_rmc/final.sum | build/brodick_rmc/eco.odb
