@@ -271,6 +271,12 @@ bank's watch slot.
    releases the held headers in order against the new entry. The old frame returns to its
    channel's free queue if the block had been remapped.
 
+Each bank's offer reaches the controller through two registers, the first at the bank's pins and
+the second beside the pick, so that the wire across the core and the pick fall in different
+cycles. After the named channel changes or a slot starts or ends, the controller waits eight cycles
+before it starts again, which covers the offers' way from the bank. An offer may still name a block
+that has left the hot list since; the bank then refuses the arm (step 2).
+
 A fill for a watched block installs nothing, and its waiting headers are handled as new lookups
 under the watch. A fill that arrives after the update for a stale miss is dropped, and its headers
 replay against the new entry.

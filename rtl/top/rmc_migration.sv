@@ -103,6 +103,9 @@ module rmc_migration
   logic [3:0]           offer_valid_q;
   logic [4*BLOCK_W-1:0] offer_block_q;
   logic [4*8-1:0]       offer_count_q;
+  logic [3:0]           offer_valid_q2;
+  logic [4*BLOCK_W-1:0] offer_block_q2;
+  logic [4*8-1:0]       offer_count_q2;
   logic                 table_turn_done_q;
 
   // Offer choice
@@ -230,6 +233,23 @@ module rmc_migration
     offer_count_q <= offer_count;
   end
 
+  // Register the offers a second time, with no logic between the two stages. The first stage stands
+  // at the banks' pins and the second beside the compare below, so that the wire across the core and
+  // the compare fall in different cycles. The offers lag the banks by one more cycle; the settle count
+  // below covers it, and the bank refuses an arm whose block has left its hot list or is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid_q2 <= '0;
+    end else begin
+      offer_valid_q2 <= offer_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_block_q2 <= offer_block_q;
+    offer_count_q2 <= offer_count_q;
+  end
+
   // Name the loaded channel to the banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,9 +277,9 @@ module rmc_migration
     logic held0;
     logic held1;
 
-    assign held0 = slot_busy[0] && slot_block[0] == offer_block_q[BLOCK_W*b +: BLOCK_W];
-    assign held1 = slot_busy[1] && slot_block[1] == offer_block_q[BLOCK_W*b +: BLOCK_W];
-    assign offer_free[b] = offer_valid_q[b] && !held0 && !held1;
+    assign held0 = slot_busy[0] && slot_block[0] == offer_block_q2[BLOCK_W*b +: BLOCK_W];
+    assign held1 = slot_busy[1] && slot_block[1] == offer_block_q2[BLOCK_W*b +: BLOCK_W];
+    assign offer_free[b] = offer_valid_q2[b] && !held0 && !held1;
   end
 
   // Pick the hotter offer of each bank pair
@@ -268,8 +288,8 @@ module rmc_migration
     logic [7:0] count_lower;
     logic [7:0] count_upper;
 
-    assign count_lower = offer_count_q[8*(2*p) +: 8];
-    assign count_upper = offer_count_q[8*(2*p+1) +: 8];
+    assign count_lower = offer_count_q2[8*(2*p) +: 8];
+    assign count_upper = offer_count_q2[8*(2*p+1) +: 8];
     assign upper = offer_free[2*p+1] && (!offer_free[2*p] || count_upper > count_lower);
 
     always_ff @(posedge clk) begin
@@ -282,7 +302,7 @@ module rmc_migration
 
     always_ff @(posedge clk) begin
       pair_bank_q[p] <= upper ? 2'(2*p+1) : 2'(2*p);
-      pair_block_q[p] <= offer_block_q[BLOCK_W*(2*p+(upper ? 1 : 0)) +: BLOCK_W];
+      pair_block_q[p] <= offer_block_q2[BLOCK_W*(2*p+(upper ? 1 : 0)) +: BLOCK_W];
       pair_count_q[p] <= upper ? count_upper : count_lower;
     end
   end
