@@ -789,6 +789,26 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 6 shorts against held wires; DRT-0218 on released nets
      - 40 nets rerouted in 14 min with no marker in a test
      - bank-eco-3.rst
+   * - top-eco-4
+     - brodick_rmc
+     - ECO repair and routing on top-route-5, every try in one session; stopped, not converging
+     - -112.0 (repair's own)
+     - -1,010 (endpoints)
+     - +10.0 (repair's own)
+     - n/a
+     - 18,117 markers after pass 7 of the third try, stopped
+     - 578 new cells, 854 instances changed; each try started from the last one's markers
+     - top-eco-4.rst
+   * - top-groute-24
+     - brodick_rmc
+     - groute, the offers registered a second time, on the bank's clock-stage views
+     - -58.8
+     - -175
+     - +10.0
+     - 0
+     - n/a
+     - 26,825 cells after synthesis; registers 635 to 719 ps, core_clk_out -27.2 ps from its aim
+     - top-groute-24.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database
