@@ -121,7 +121,7 @@ $(foreach stage,tree cts groute route,$(eval $(call openroad_rule,brodick_rmc,$(
 
 # The top's ECO: the repair in one session, then each routing try in a session of its own. A try that stops on a
 # pin without an access point (status 3) names the pin's net in eco_more_nets.txt for the next try.
-ECO_TRIES := 6
+ECO_TRIES := 8
 build/brodick_rmc/eco.odb: build/brodick_rmc/eco.sum | build/brodick_rmc/route.odb
 	@echo "brodick_rmc eco: openroad flow/eco_repair.tcl, log in build/brodick_rmc/eco.log"
 	@rm -f $@ build/brodick_rmc/eco_repair.odb build/brodick_rmc/eco_touched.txt build/brodick_rmc/eco_more_nets.txt
