@@ -809,6 +809,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - n/a
      - 26,825 cells after synthesis; registers 635 to 719 ps, core_clk_out -27.2 ps from its aim
      - top-groute-24.rst
+   * - top-route-6
+     - brodick_rmc
+     - detailed route of top-groute-24, on the bank's clock-stage views
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 markers
+     - 2 h 16 min on 12 threads, 918,347 um of wire, peak 28.6 GB
+     - top-route-6.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database

@@ -8,9 +8,9 @@ through two staging buffers. It is built in ASAP7 at a 1.0 GHz core clock as fou
 
 ![Finished brodick_rmc](runs/brodick_rmc_final.png)
 
-The finished top of run top-route-3, the last that was routed (drawn by `scripts/layout_picture.py`): the four banks in a row in the north
+The finished top of run top-route-3, the last that was finished (drawn by `scripts/layout_picture.py`): the four banks in a row in the north
 half, the band of top logic below them, and the PLL in the south-west corner. The routed bank is
-drawn in runs/remap_bank_routed.png.
+drawn in runs/remap_bank_routed.png, and the routed top of the current RTL (top-route-6, not yet finished) in runs/brodick_rmc_route6.png.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
 in [doc/interface.rst](doc/interface.rst), its use in [doc/integration.rst](doc/integration.rst),
@@ -22,29 +22,35 @@ the review findings in [doc/design_review.rst](doc/design_review.rst), the proto
 
 The design is not signed off. The RTL now drains a bank's filled miss entries round-robin, closes a
 miss entry to new headers once it drains, keeps a block's headers out of the hold buffer while its
-watch slot releases, keeps the free frames as four linked lists in one list of 64, and leaves the
-migration controller's own requests out of the channel load. The functional constraints budget the
-host link, DDR, migration and fabric ports against `core_clk_out` at its pin and the AXI ports
-against `axi_aclk` at its pin, and the scan clock's delay lines stand ahead of the AXI and reference
-clock multiplexers, so that functional clocks pass none. The bench passes every run, the five runs
-added for the mended faults among them, at every seed point (`make bench-seeds`, 153 of 153).
+watch slot releases, keeps the free frames as four linked lists in one list of 64, leaves the
+migration controller's own requests out of the channel load, and registers each bank's offer a
+second time beside the migration controller's pick (commit 42bc436). The functional constraints
+budget the host link, DDR, migration and fabric ports against `core_clk_out` at its pin and the AXI
+ports against `axi_aclk` at its pin, and the scan clock's delay lines stand ahead of the AXI and
+reference clock multiplexers, so that functional clocks pass none. The bench passes every run, the
+runs added for the mended faults among them, at every seed point (`make bench-seeds`, 162 of 162 on
+the RTL of commit 42bc436).
 
 The bank is laid out with these changes: rebuilt from synthesis and routed with no marker
 (bank-route-6), its ECO routed again only the nets of the 43 cells it changed and ended with no
 marker (bank-eco-2), and its whole sign-off run passed (bank-signoff-8: SIGNOFF PASS, setup +6.6 ps at SS and hold
-+10.0 ps at FF, estimates). The top is laid out from its floorplan through detailed routing on the
-bank's clock-stage views, whose clock pin differs from the routed views' by about 2 ps: global
-routing with no overflow (top-groute-23) and a detailed route with no marker in 2 h 05 min on 12
-threads (top-route-5). Its ECO has not run to the end: a try that held the untouched nets as
-special wires to shorten the ECO's detailed routing repaired the top to 11 setup endpoints at
--112.0 ps, all on the migration unit's offer to pair path, and hold to +10.0 ps (top-eco-3), but
-that way of routing could not clear markers against the held wires on the bank (bank-eco-3), so
-the ECO stage is back as it was for bank-eco-2. The top's finish, GDS, whole sign-off run and flat
-timing have not run on this layout. The last whole sign-off run of the top (top-signoff-5, on the
-layout of top-route-4) is of the RTL and constraints before these changes, and the top's sign-off
-figures in the table below come from it. Flat timing last ran on top-final-1 and failed
-(top-flat-1, top-flat-2); it stands as a pending row. `make signoff` has not yet run from a clean
-checkout to both levels' GDS.
++10.0 ps at FF, estimates).
+
+The top's layout of the current RTL reaches global routing on the bank's clock-stage views, whose
+clock pin differs from the routed views' by about 2 ps: with the offers registered a second time,
+setup reads -58.8 ps (TNS -175 ps) and hold +10.0 ps after repair, with no overflow, and the
+migration unit's offer to pair path is gone from the worst paths (top-groute-24, against -85.5 ps
+and TNS -773 ps in top-groute-23). Its detailed route finished with no marker in 2 h 16 min on 12 threads (top-route-6); its timing on the routed wires is not read yet. The layout of the RTL before that change was
+routed with no marker (top-route-5), but its ECO did not converge: the ECO stage called the
+detailed router again in the same OpenROAD session after each stop on a pin without an access
+point, every try started from the last one's markers, and the run was stopped at 18,117 markers
+after seven passes (top-eco-4). The top's ECO stage now routes each try in a session of its own
+(commit fd3fccc); that form has not yet routed a layout. The top has no ECO, finish, GDS, whole
+sign-off run or flat timing on the current RTL. The last whole sign-off run of the top
+(top-signoff-5, on the layout of top-route-4) is of the RTL and constraints before these changes,
+and the top's sign-off figures in the table below come from it. Flat timing last ran on
+top-final-1 and failed (top-flat-1, top-flat-2); it stands as a pending row. `make signoff` has not
+yet run from a clean checkout to both levels' GDS.
 
 ## Targets
 
@@ -53,13 +59,13 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only bench`, CI in a clean clone | e10e0fc |
-| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only bench`, CI in a clean clone | e10e0fc |
-| Pass-through | exactly 2 cycles | 2 | `signoff run --only bench`, CI in a clean clone | e10e0fc |
-| Every bench run at seeds 1 to 8 and from all ones | every run | 153 of 153 (17 runs) | `make bench-seeds`, CI in a clean clone | e10e0fc |
-| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
-| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only mutants`, CI in a clean clone | e10e0fc |
-| Line and branch coverage | at least 90% each | 98.9% and 98.1% | `signoff run --only coverage`, CI in a clean clone | e10e0fc |
+| Hit requests per cycle (workload run) | at least 1.99 | 1.998 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
+| Hit latency without contention | at most 9 cycles | 8 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
+| Pass-through | exactly 2 cycles | 2 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
+| Every bench run at seeds 1 to 8 and from all ones | every run | 162 of 162 (18 runs) | `make bench-seeds` on the RTL of 42bc436 | 42bc436 |
+| Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
+| Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
+| Line and branch coverage | at least 90% each | 98.9% and 98.1% | `make ci-coverage` on the RTL of 42bc436 | 42bc436 |
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-signoff-8 | bba19b4 |
 | Bank setup and hold, sign-off extraction (estimate) | slack not negative | +6.6 ps at SS, +10.0 ps at FF | bank-signoff-8 | bba19b4 |
 | Bank IR drop (estimate) | at most 1% | 0.81% (VSS), 0.70% (VDD) | bank-signoff-8 | bba19b4 |
@@ -69,11 +75,11 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the RTL and constraints before the mends: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
 | Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
-| Top global routing | no overflow | 0 | top-groute-23 | bba19b4 |
-| Top detailed routing, new RTL | no router marker | 0 markers | top-route-5 | f537111 |
-| Top setup and hold after the ECO's repair, new RTL (estimate) | slack not negative | -112.0 ps on 11 endpoints (migration offer to pair), hold +10.0 ps; the ECO's routing was stopped | top-eco-3 | 2a22b91 |
-| Top setup and hold on the global routes (estimate) | slack not negative | -85.5 ps (TNS -773 ps) and +6.9 ps after two repair rounds, on the bank's clock-stage views | top-groute-23 | bba19b4 |
-| Top registers' core clock on the global routes (estimate) | reported | 725 to 770 ps after the stage's balancing, `core_clk_out` 1.5 ps before its aim | top-groute-23 | bba19b4 |
+| Top global routing | no overflow | 0 | top-groute-24 | 42bc436 |
+| Top detailed routing | no router marker | 0 markers | top-route-6 | 42bc436 |
+| Top setup and hold after the ECO's repair, RTL before the second offer register (estimate) | slack not negative | -112.0 ps on 11 endpoints (migration offer to pair), hold +10.0 ps; the ECO's routing did not converge and was stopped | top-eco-4 | 813a89d |
+| Top setup and hold on the global routes (estimate) | slack not negative | -58.8 ps (TNS -175 ps, input ports into registers) and +10.0 ps after two repair rounds, on the bank's clock-stage views | top-groute-24 | 42bc436 |
+| Top registers' core clock on the global routes (estimate) | reported | 635 to 719 ps after the stage's balancing, `core_clk_out` 27.2 ps before its aim | top-groute-24 | 42bc436 |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
 | Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 12 ps on the global routes of top-groute-21) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
@@ -81,7 +87,7 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top IR drop, sign-off (estimate) | at most 2% | 1.63% VDD, 1.55% VSS, 0.55% VDDA | top-signoff-5 | 8e608fe |
 | Top IR drop at the grid stage, derived grid (estimate) | at most 2% | 1.63% VDD, 1.54% VSS, 0.55% VDDA | top-grid-1 | f5e8e05 |
 | Top die area | at most 148,000 um2 | 145,989 um2 | top-signoff-3 | b02111a |
-| Top cells | at most 36,000 | 26,580 after synthesis | top-groute-20 | 429ee7c |
+| Top cells | at most 36,000 | 26,825 after synthesis | top-groute-24 | 42bc436 |
 | Top power at the workload (estimate) | reported | 219.2 mW | top-signoff-5 | 8e608fe |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI | 8db3448 |
@@ -93,22 +99,28 @@ describe the last whole sign-off run of the top (top-signoff-5), which is of the
 constraints before the mends above. In plain words:
 
 - Layout of the mended design: the bank is finished and signed off (bank-eco-2,
-  bank-signoff-8). The top is routed with no marker on the bank's clock-stage views (top-route-5).
-  Its ECO against the routed bank's views, finish, GDS, a whole sign-off run and flat timing in both
-  modes are still to run. With the ECO stage as it stands, the ECO's detailed routing is expected
-  to take about as long as the first route (3 h 20 min for 43 changed cells on the bank, and the
-  top's repair changed 854 instances in top-eco-3).
+  bank-signoff-8). The top of the current RTL is routed with no marker (top-groute-24,
+  top-route-6). Its ECO against the routed bank's views, finish, GDS, a whole sign-off run and
+  flat timing in both modes are still to run. The ECO's detailed routing is expected to take about
+  as long as the first route, since the router visits the whole layout in every pass (3 h 20 min
+  for 43 changed cells on the bank; the top's repair changed 854 instances in top-eco-4).
+- The ECO stage of the top, with every routing try in one session, did not converge on top-route-5:
+  after each stop on a pin without an access point (DRT-1231, all on scan enable pins) the next try
+  started from the last one's markers, and the third held at about 18,000 (top-eco-4). Each try now
+  runs in a session of its own; that form has run only on an empty repair and on a list naming a
+  missing net, not yet through a stop on DRT-1231. The bank keeps the one-session stage of
+  bank-eco-2, under which its signed-off layout was made.
 - Holding the untouched nets as special wires while the ECO routes (bank-eco-3) rerouted 40 nets
   of the bank in 14 minutes with no marker, but the bank's real ECO kept 6 shorts against held
   wires, and every net released for a second round stopped the router with DRT-0218 (guide not
   connected to design). The cause is not found, and the stage does not use the method.
-- Setup inside the top: the migration unit's path from `offer_block_q`, whose registers stand along
-  the band below each bank (x = 85 to 437 um), to `pair_block_q` (x = 158 to 189 um) misses by
-  -85.5 ps on the global routes (top-groute-23), -129.3 ps on the routed wires (top-route-5) and
-  -112.0 ps after the ECO's repair (top-eco-3): about 190 ps of wire and buffers across the band,
-  and with the derates the launch clock about 100 ps after the capture clock. Not mended. A
-  register stage between the banks' offers and the held-block compare would take the wire out of
-  this path.
+- Setup inside the top: the migration unit's path from `offer_block_q` at the banks' pins to
+  `pair_block_q` missed by -85.5 ps on the global routes (top-groute-23), -129.3 ps on the routed
+  wires (top-route-5) and -112.0 ps after the ECO's repair (top-eco-4). The offers are now
+  registered a second time beside the pick, and the path is gone from the worst paths on the
+  global routes (top-groute-24); the worst paths there start at the host, scan and fabric inputs
+  (-58.8 ps). Not yet judged on routed wires. The balancing on those global routes left
+  `core_clk_out` 27.2 ps before its aim (1.5 ps in top-groute-23); not traced.
 - Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
   -261.0 ps at SS, mostly on paths across a bank's edge, functional hold -19.2 ps and shift hold
   -242.7 ps), under the pending row `flat-timing`. It has not run on a later layout.
