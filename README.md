@@ -36,9 +36,9 @@ The bank is laid out with these changes: rebuilt from synthesis and routed with 
 marker (bank-eco-2), and its whole sign-off run passed (bank-signoff-8: SIGNOFF PASS, setup +6.6 ps at SS and hold
 +10.0 ps at FF, estimates).
 
-The top's layout of the current RTL reaches global routing on the bank's clock-stage views, whose
-clock pin differs from the routed views' by about 2 ps: with the offers registered a second time,
-setup reads -58.8 ps (TNS -175 ps) and hold +10.0 ps after repair, with no overflow, and the
+The top's layout of the current RTL is routed on the bank's clock-stage views, whose
+clock pin differs from the routed views' by about 2 ps. With the offers registered a second time,
+setup reads -58.8 ps (TNS -175 ps) and hold +10.0 ps after repair on the global routes, with no overflow, and the
 migration unit's offer to pair path is gone from the worst paths (top-groute-24, against -85.5 ps
 and TNS -773 ps in top-groute-23). Its detailed route finished with no marker in 2 h 16 min on 12 threads (top-route-6); its timing on the routed wires is not read yet. The layout of the RTL before that change was
 routed with no marker (top-route-5), but its ECO did not converge: the ECO stage called the
