@@ -240,9 +240,9 @@ what their views and the sign-off configuration state.
      - Static drop
      - Share of the limit
    * - ``remap_bank``
-     - bank-signoff-7
-     - 46.0 mW
-     - 0.81% (5.7 mV)
+     - bank-signoff-8
+     - 45.93 mW
+     - 0.81% on VSS (5.7 mV), 0.70% on VDD
      - 1%
    * - ``brodick_rmc``
      - top-signoff-5
@@ -364,14 +364,14 @@ Note the following when you use the views:
 Not signed off
 --------------
 
-``remap_bank`` passed every sign-off check in run bank-signoff-7. The top's last whole sign-off run
-is top-signoff-5, on the layout finished with the scripts of commit 8e608fe. It passed 25 checks,
-IR drop among them (see Power), and left these open:
+``remap_bank`` of the current design is signed off: it passed every sign-off check in run
+bank-signoff-8 (setup +6.6 ps at SS, hold +10.0 ps at FF). The top is not. Its last whole sign-off
+run is top-signoff-5, on the layout of top-route-4, finished with the scripts and RTL of commit
+8e608fe, which is older than the current miss drain, watch release, free list, load average and port
+budgets. That run passed 25 checks, IR drop among them (see Power), and left these open:
 
 - Functional setup misses by 128.6 ps at SS on 132 endpoints, and is met at TT and FF.
 - 161 pins exceed the 320 ps slew limit at SS.
 
-Both runs judged the RTL and constraints as they stood before the current miss drain, watch
-release, free list, load average and port budgets, and no layout of the current design has been
-signed off. The README gives the other open items of that run, the fixes made since and the figures
-of every target. The timing figures are estimates.
+No layout of the top of the current design is signed off. The README gives the other open items of
+that run, the fixes made since and the figures of every target. The timing figures are estimates.

@@ -8,7 +8,7 @@ through two staging buffers. It is built in ASAP7 at a 1.0 GHz core clock as fou
 
 ![Finished brodick_rmc](runs/brodick_rmc_final.png)
 
-The finished top of run top-route-3, the last that was finished (drawn by `scripts/layout_picture.py`): the four banks in a row in the north
+The finished top of run top-route-3, of commit 4950600 (drawn by `scripts/layout_picture.py`): the four banks in a row in the north
 half, the band of top logic below them, and the PLL in the south-west corner. The routed bank is
 drawn in runs/remap_bank_routed.png, and the routed top of the current RTL (top-route-6, not yet finished) in runs/brodick_rmc_route6.png.
 
@@ -46,8 +46,8 @@ detailed router again in the same OpenROAD session after each stop on a pin with
 point, every try started from the last one's markers, and the run was stopped at 18,117 markers
 after seven passes (top-eco-4). The top's ECO stage now routes each try in a session of its own
 (commit fd3fccc); that form has not yet routed a layout. The top has no ECO, finish, GDS, whole
-sign-off run or flat timing on the current RTL. The last whole sign-off run of the top
-(top-signoff-5, on the layout of top-route-4) is of the RTL and constraints before these changes,
+sign-off run or flat timing on the current RTL. The last finished layout of the top is that of
+top-route-4, of commit 8e608fe; its whole sign-off run (top-signoff-5) is of the RTL and constraints before these changes,
 and the top's sign-off figures in the table below come from it. Flat timing last ran on
 top-final-1 and failed (top-flat-1, top-flat-2); it stands as a pending row. `make signoff` has not
 yet run from a clean checkout to both levels' GDS.
