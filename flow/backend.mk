@@ -119,14 +119,19 @@ $(foreach stage,cts groute route final,$(eval $(call checksum_rule,brodick_rmc,$
 $(eval $(call checksum_rule,brodick_rmc,eco,$(top_routed_views)))
 $(foreach stage,tree cts groute route,$(eval $(call openroad_rule,brodick_rmc,$(stage))))
 
-# The top's ECO: the repair in one session, then each routing try in a session of its own. A try that stops on a
-# pin without an access point (status 3) names the pin's net in eco_more_nets.txt for the next try.
+# The top's ECO: the repair in one session, then each routing try in a session of its own. The repair is a target of
+# its own, so that routing that was stopped starts again from the saved repair. A try that stops on a pin without an
+# access point (status 3) names the pin's net in eco_more_nets.txt for the next try; the list lasts until the next
+# repair, so that a restarted routing takes the wires off the nets that earlier tries named.
 ECO_TRIES := 8
-build/brodick_rmc/eco.odb: build/brodick_rmc/eco.sum | build/brodick_rmc/route.odb
+build/brodick_rmc/eco_repair.odb: build/brodick_rmc/eco.sum | build/brodick_rmc/route.odb
 	@echo "brodick_rmc eco: openroad flow/eco_repair.tcl, log in build/brodick_rmc/eco.log"
-	@rm -f $@ build/brodick_rmc/eco_repair.odb build/brodick_rmc/eco_touched.txt build/brodick_rmc/eco_more_nets.txt
+	@rm -f $@ build/brodick_rmc/eco.odb build/brodick_rmc/eco_touched.txt build/brodick_rmc/eco_more_nets.txt
 	@LEVEL=brodick_rmc $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee build/brodick_rmc/eco.log | awk '/^(eco|constraints):|ERROR|Error/' \
 	  || { tail -n 20 build/brodick_rmc/eco.log; exit 1; }
+	@test -s $@ && test -f build/brodick_rmc/eco_touched.txt
+build/brodick_rmc/eco.odb: build/brodick_rmc/eco_repair.odb
+	@rm -f $@
 	@for try in $$(seq 1 $(ECO_TRIES)); do \
 	  echo "brodick_rmc eco: openroad flow/eco_route.tcl, try $$try, log in build/brodick_rmc/eco_route_$$try.log"; \
 	  LEVEL=brodick_rmc $(OPENROAD) flow/eco_route.tcl > build/brodick_rmc/eco_route_$$try.log 2>&1; status=$$?; \
@@ -135,6 +140,8 @@ build/brodick_rmc/eco.odb: build/brodick_rmc/eco.sum | build/brodick_rmc/route.o
 	  if [ $$status -ne 3 ]; then tail -n 20 build/brodick_rmc/eco_route_$$try.log; echo "brodick_rmc eco: FAIL try $$try, status $$status"; exit 1; fi; \
 	done; \
 	echo "brodick_rmc eco: FAIL no try of $(ECO_TRIES) routed"; exit 1
+brodick_rmc-eco-repair: build/brodick_rmc/eco_repair.odb
+.PHONY: brodick_rmc-eco-repair
 brodick_rmc-eco: build/brodick_rmc/eco.odb
 .PHONY: brodick_rmc-eco
 

@@ -819,6 +819,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - 0 markers
      - 2 h 16 min on 12 threads, 918,347 um of wire, peak 28.6 GB
      - top-route-6.rst
+   * - bank-route-7
+     - remap_bank
+     - synthesis to finish and views, rebuilt on ten threads with bank-route-6's inputs
+     - +6.6
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - every figure equal to bank-route-6 and bank-eco-2; route 1 h 19 min, ECO routing 58 min
+     - bank-route-7.rst
    * - top-trunk-1
      - brodick_rmc
      - clock stage with the scripted core clock trunk, on the cached scan database
