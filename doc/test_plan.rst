@@ -33,8 +33,11 @@ time (4 by default), stops a run after ``BENCH_TIMEOUT`` seconds (180), keeps ea
 is ``BENCH PASS``, so a run that prints ``BENCH FAIL``, crashes or is stopped fails. You pick runs
 with ``BENCH_TESTS`` and seeds and start states with ``BENCH_POINTS``, as SEED:RESET pairs, for
 example ``make bench-seeds BENCH_TESTS=migration BENCH_POINTS=5:2``. ``make bench-cases`` builds
-the bench with each bad case ``tests/cases/bench_*.sv`` bound into it and requires one of its
-checks to fail. The scenarios that a run needs, such as two
+the bench with each bad case ``tests/cases/bench_*.sv`` bound into it, and on a copy of the RTL
+with each ``tests/cases/bench_*.patch`` applied, as a mutant would be, and requires one of its
+checks to fail in each. ``bench_queue_no_bypass.patch`` takes away the bank queue's bypass of a
+lone header (``||`` to ``&&`` in ``next_valid``), which costs every uncontended hit one cycle
+within the limit of nine; only the ``latency`` run fails on it, at seed 1 from a random start. The scenarios that a run needs, such as two
 migrations from one bank at once, are built by the traffic and then checked, so they do not
 depend on the seed.
 
@@ -223,9 +226,10 @@ Runs
      - R7, R11
    * - ``latency``
      - Sends one header at a time, read and write, to eight cached blocks in every bank, and
-       prints the largest hit latency of the four banks as ``FIGURE hit_latency_cycles``. It must
-       not exceed 9. A value other than the reference model's pipeline depth is printed as a
-       note. It then takes five blocks of an unused set in every bank and reads them one at a
+       prints the largest hit latency of the four banks as ``FIGURE hit_latency_cycles``. Each
+       bank's largest must equal the hit pipeline of the specification, 8 cycles with the bank's
+       queue bypassed when empty (the reference model's pipeline depth), and none may exceed 9,
+       so a lost cycle fails although it keeps within the limit. It then takes five blocks of an unused set in every bank and reads them one at a
        time in the order A B C D D C B A E A B C D E. Each block must cost the number of table
        reads that tree pseudo-LRU gives for this order (1, 1, 1, 2 and 2).
      - Hit pipeline, pseudo-LRU

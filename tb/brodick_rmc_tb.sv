@@ -895,17 +895,20 @@ module brodick_rmc_tb;
         cycles(3);
       end
     end
+    // The specification's hit pipeline puts an uncontended hit on the pins in cycle 8, with the bank's queue
+    // bypassed when empty, so every bank must take exactly that many cycles; the limit of 9 alone would let a
+    // lost cycle pass.
     worst = 0;
     for (int k = 0; k < CHANNELS; k++) begin
       $display("bank %0d hit latency %0d cycles", k, latency_by_bank[k]);
       if (latency_by_bank[k] > worst)
         worst = latency_by_bank[k];
+      if (latency_by_bank[k] != HIT_LATENCY)
+        error($sformatf("bank %0d hit latency %0d cycles, the hit pipeline gives %0d", k, latency_by_bank[k], HIT_LATENCY));
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
     if (worst > HIT_LIMIT)
       error($sformatf("hit latency %0d above the limit of %0d", worst, HIT_LIMIT));
-    if (worst != HIT_LATENCY)
-      note($sformatf("hit latency %0d, the pipeline gives %0d", worst, HIT_LATENCY));
     run_replacement_order();
   endtask
 

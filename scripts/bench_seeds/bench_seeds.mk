@@ -35,12 +35,14 @@ bench-seeds: $(bench_binary)
 	@BENCH_BIN=$(bench_binary) BENCH_DIR=build/bench_seeds BENCH_JOBS=$(BENCH_JOBS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) \
 	  BENCH_TESTS="$(BENCH_TESTS)" BENCH_POINTS="$(BENCH_POINTS)" scripts/bench_seeds/bench_seeds.sh
 
-bench_cases := $(basename $(notdir $(wildcard tests/cases/bench_*.sv)))
+bench_bound_cases := $(basename $(notdir $(wildcard tests/cases/bench_*.sv)))
+bench_patch_cases := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+bench_cases := $(bench_bound_cases) $(bench_patch_cases)
 
 .PHONY: bench-cases $(addprefix bench-case-,$(bench_cases))
 
 # Build the bench with one bad case bound into it
-build/bench_seeds/case_%/obj/Vbrodick_rmc_tb: tests/cases/%.sv build/bench_seeds/build.sum
+$(foreach case,$(bench_bound_cases),build/bench_seeds/case_$(case)/obj/Vbrodick_rmc_tb): build/bench_seeds/case_%/obj/Vbrodick_rmc_tb: tests/cases/%.sv build/bench_seeds/build.sum
 	@echo "bench-cases: verilator build with tests/cases/$*.sv, log in build/bench_seeds/case_$*/build.log"
 	@mkdir -p build/bench_seeds/case_$*
 	@rm -f $@
@@ -49,14 +51,28 @@ build/bench_seeds/case_%/obj/Vbrodick_rmc_tb: tests/cases/%.sv build/bench_seeds
 	  -Mdir $(@D) -j $(BENCH_JOBS) > build/bench_seeds/case_$*/build.log 2>&1 \
 	  || { tail -n 20 build/bench_seeds/case_$*/build.log; echo "bench-cases: FAIL build of $*"; exit 1; }
 
+# Build the bench on a copy of the RTL with one bad case's patch applied, as a mutant of the RTL would be
+$(foreach case,$(bench_patch_cases),build/bench_seeds/case_$(case)/obj/Vbrodick_rmc_tb): build/bench_seeds/case_%/obj/Vbrodick_rmc_tb: tests/cases/%.patch build/bench_seeds/build.sum
+	@echo "bench-cases: verilator build on the RTL with tests/cases/$*.patch, log in build/bench_seeds/case_$*/build.log"
+	@rm -rf build/bench_seeds/case_$*
+	@mkdir -p build/bench_seeds/case_$*/src
+	@cp -r rtl build/bench_seeds/case_$*/src/
+	@patch -d build/bench_seeds/case_$*/src -p1 --no-backup-if-mismatch < $< > build/bench_seeds/case_$*/patch.log 2>&1 \
+	  || { cat build/bench_seeds/case_$*/patch.log; echo "bench-cases: FAIL tests/cases/$*.patch does not apply"; exit 1; }
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module brodick_rmc_tb -Ibuild/bench_seeds/case_$*/src/rtl/common $(bench_cells) \
+	  $(addprefix build/bench_seeds/case_$*/src/,$(bench_rtl)) $(bench_files) \
+	  -Mdir $(@D) -j $(BENCH_JOBS) > build/bench_seeds/case_$*/build.log 2>&1 \
+	  || { tail -n 20 build/bench_seeds/case_$*/build.log; echo "bench-cases: FAIL build of $*"; exit 1; }
+
 # Each bad case must make some run fail on a check of the bench, not by a crash or time-out
 $(addprefix bench-case-,$(bench_cases)): bench-case-%: build/bench_seeds/case_%/obj/Vbrodick_rmc_tb
-	@echo "bench-cases: tests/cases/$*.sv at seed 1, random start"
+	@echo "bench-cases: tests/cases/$* at seed 1, random start"
 	@if BENCH_BIN=$< BENCH_DIR=build/bench_seeds/case_$* BENCH_JOBS=$(BENCH_JOBS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) \
 	    BENCH_TESTS="$(BENCH_TESTS)" BENCH_POINTS=1:2 scripts/bench_seeds/bench_seeds.sh > build/bench_seeds/case_$*/runs.log 2>&1; then \
-	  echo "bench-cases: tests/cases/$*.sv passed but should fail"; exit 1; \
+	  echo "bench-cases: tests/cases/$* passed but should fail"; exit 1; \
 	elif ! awk '$$4 == "FAIL" && $$6 == "ERROR"' build/bench_seeds/case_$*/summary.txt | grep -q .; then \
-	  tail -n 20 build/bench_seeds/case_$*/runs.log; echo "bench-cases: tests/cases/$*.sv failed without a check failing"; exit 1; \
+	  tail -n 20 build/bench_seeds/case_$*/runs.log; echo "bench-cases: tests/cases/$* failed without a check failing"; exit 1; \
 	else \
 	  awk '$$4 == "FAIL"' build/bench_seeds/case_$*/summary.txt | sed 's/^/bench-cases: $*: /'; \
 	fi
