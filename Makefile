@@ -24,7 +24,7 @@ synth_inputs = flow/synth.tcl flow/$(1).tcl $(rtl_$(1))
 floorplan_inputs = flow/platform.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins_$(1).tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 pdn_inputs = flow/platform.tcl flow/pdn.tcl flow/pdn_$(1).tcl $(wildcard flow/pdn_$(1)_*.tcl) flow/$(1).tcl
 place_inputs = flow/platform.tcl flow/place.tcl flow/pins_$(1).tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
-scan_inputs = flow/platform.tcl flow/scan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
+scan_inputs = flow/platform.tcl flow/scan.tcl flow/scan_order.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 shift_inputs = flow/platform.tcl flow/shift.tcl flow/$(1).tcl constraints/$(1)_shift.sdc $(sdc_library)
 abstract_inputs = flow/platform.tcl flow/abstract.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(sdc_library)
 
@@ -149,6 +149,11 @@ endef
 check-cases: build/remap_bank/scan.odb
 	$(call run_check_cases,remap_bank,$(filter-out tests/cases/floorplan_top_%,$(wildcard tests/cases/floorplan_*.tcl)),build/remap_bank/scan.odb)
 
+# The scan order around synchronizers (flow/scan_order.tcl) on the cases tests/cases/stitch_*.tcl
+stitch-order-cases:
+	@tclsh scripts/stitch_order_test.tcl
+.PHONY: stitch-order-cases
+
 check-cases-top: build/brodick_rmc/$(CHECK_STAGE).odb
 	$(call run_check_cases,brodick_rmc,$(wildcard tests/cases/floorplan_top_*.tcl),build/brodick_rmc/$(CHECK_STAGE).odb)
 
@@ -180,12 +185,12 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-function ci-coverage ci-layout ci-seeds
 	@echo "ci: done"
 
-ci-layout: ci-flow check-cases ci-early scan-sim-remap_bank scan-sim-cases xstate-sim xstate-cases scan-data-proof scan-data-proof-cases
+ci-layout: ci-flow check-cases stitch-order-cases ci-early scan-sim-remap_bank scan-sim-cases xstate-sim xstate-cases scan-data-proof scan-data-proof-cases
 
 # Every bench run at seeds 1 to 8 from a random start and seed 1 from all ones, and the bench's bad cases
 ci-seeds:
 	$(MAKE) --no-print-directory bench-seeds BENCH_JOBS=3
-	$(MAKE) --no-print-directory bench-cases BENCH_JOBS=3
+	$(MAKE) -j 2 --output-sync=target --no-print-directory bench-cases BENCH_JOBS=3
 
 .PHONY: ci ci-function ci-coverage ci-layout ci-early ci-seeds
 

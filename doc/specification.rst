@@ -924,7 +924,9 @@ Scan
 
 Each bank has four chains and the top four, 20 in all. Flops are swapped to SDFH cells and
 stitched by location after placement, with lockup latches where a chain crosses clock-tree
-branches. No chain ends on a synchronizer's first stage. Every chain begins and ends on a flop of
+branches. Each synchronizer's first stage stands on its chain just before its second stage, so
+that it feeds that stage alone, through its data and its scan input, and never another flop, a
+lockup latch or a scan output; the scan stage stops with an error if one does not. Every chain begins and ends on a flop of
 the core clock, from which the scan ports are budgeted, and keeps the flops of each branch together.
 Where a chain's core flops share one branch, that branch is split around the AXI and reference
 flops. The scan stage stops with an error if a chain would start or end on another clock.

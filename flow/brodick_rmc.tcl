@@ -127,6 +127,8 @@ set scan_out_pattern {scan_out[%d]}
 set scan_enable_port scan_en
 set scan_first_port 16
 set scan_exclude_patterns {*reset_sync* scan_out*}
+# The first stage of each two-flop synchronizer, which the chains take just before its second stage
+set scan_synchroniser_stages {*sync_stage\[0\]_reg}
 set scan_band_um 5.0
 # Chains start and end on core_clk flops, whose tree starts at the core clock mux
 set scan_clock_root {u_clock_reset.u_core_clock_mux.u_mux Y}

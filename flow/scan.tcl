@@ -172,6 +172,87 @@ foreach chain $chains {
 }
 set chains $grouped
 
+# Put each synchronizer's stages before its last just ahead of their next stage.
+# scan_synchroniser_stages names those stages (glob patterns, with plain brackets); a stage's next stage is the one flop that its output
+# reaches through buffers and inverters. A stage that ended a chain fed the scan output too, and one followed by
+# another flop or a lockup latch fed that as well, which the crossing checks refuse, since a stage before the last may
+# feed the next stage alone.
+source [file dirname [info script]]/scan_order.tcl
+
+proc data_sinks {inst} {
+  set sinks {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend sinks [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(INV|BUF|HB)} [[$load getMaster] getName]]} {
+        foreach out [$load getITerms] {
+          if {[[$out getMTerm] getIoType] eq "OUTPUT"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks [list $load [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+set sync_pairs {}
+set sync_insts {}
+if {[info exists scan_synchroniser_stages] && [llength $scan_synchroniser_stages] > 0} {
+  # Split the setting as written rather than read it as a list, which would turn \[ into a bracket that string
+  # match takes as a set of characters
+  foreach pattern [split [string trim $scan_synchroniser_stages]] {
+    if {$pattern eq ""} continue
+    set matched 0
+    foreach inst $flops {
+      # The database escapes the brackets of a bus bit's name; the patterns name them plain
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+      incr matched
+      set sinks [data_sinks $inst]
+      lassign [lindex $sinks 0] successor pin
+      if {[llength $sinks] != 1 || $successor eq "port" || $pin ne "D" || [lsearch -exact $flops $successor] < 0} {
+        set named [lmap sink $sinks {
+          lassign $sink load pin
+          expr {$load eq "port" ? "port $pin" : "[$load getName]/$pin"}
+        }]
+        error "scan: synchronizer stage [$inst getName] must feed one scan flop's D alone, and feeds {$named}"
+      }
+      if {[clock_net_name $inst] ne [clock_net_name $successor]} {
+        error "scan: synchronizer stage [$inst getName] is clocked by [clock_net_name $inst], its next stage          [$successor getName] by [clock_net_name $successor]"
+      }
+      lappend sync_pairs [list [$inst getName] [$successor getName]]
+      lappend sync_insts [list $inst $successor]
+    }
+    if {$matched == 0} {
+      error "scan: synchronizer pattern {$pattern} matches no scan flop"
+    }
+  }
+  set named_chains [lmap chain $chains {lmap inst $chain {$inst getName}}]
+  set faults [scan_synchroniser_faults $named_chains $sync_pairs]
+  puts "scan: [llength $sync_pairs] synchronizer stages, [llength $faults] of them not just before their next stage in placement order"
+  set named_chains [scan_keep_synchronisers $named_chains $sync_pairs]
+  set faults [scan_synchroniser_faults $named_chains $sync_pairs]
+  if {[llength $faults] > 0} {
+    error "scan: synchronizer stages out of place after ordering: [join $faults {; }]"
+  }
+  set chains [lmap chain $named_chains {lmap name $chain {$block findInst $name}}]
+}
+
 # Stop on a chain that starts or ends outside the main clock
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
@@ -229,6 +310,15 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 }
 close $report
 puts "scan: $lockups lockup latches between clock branches"
+
+# Each synchronizer stage feeds its next stage's scan input straight, with no lockup latch between
+foreach pair $sync_insts {
+  lassign $pair inst successor
+  if {[[$successor findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
+    error "scan: synchronizer stage [$inst getName] does not feed the scan input of [$successor getName]"
+  }
+}
+puts "scan: [llength $sync_insts] synchronizer stages feed their next stage's scan input"
 global_connect
 
 # Drop the ties and buffers left without loads
