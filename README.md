@@ -29,7 +29,15 @@ budget the host link, DDR, migration and fabric ports against `core_clk_out` at 
 ports against `axi_aclk` at its pin, and the scan clock's delay lines stand ahead of the AXI and
 reference clock multiplexers, so that functional clocks pass none. The bench passes every run, the
 runs added for the mended faults among them, at every seed point (`make bench-seeds`, 162 of 162 on
-the RTL of commit 42bc436).
+the RTL of commit 42bc436). The `latency` run requires every bank's uncontended hit to take the
+specification's 8 cycles, not only at most 9, and fails on the bank queue without its bypass
+(tests/cases/bench_queue_no_bypass.patch); on the RTL it passes at all nine seed points with 8
+cycles in every bank (`make bench-seeds BENCH_TESTS=latency` at commit 0eea6e9). The scan stage
+puts each synchronizer's first stage on its chain just before its second stage (commit 6869b5a):
+on the top's placement of the current RTL the stitching of commit cfa0d5d ended chain 1 on the
+core request synchronizer's first stage, which the sign-off crossings check refuses, and `signoff
+run --only crossings` on the scan database with this stitching passes 14 of 14 items, against 13
+of 14 with the old one. No finished layout has this stitching yet.
 
 The bank is laid out with these changes: rebuilt from synthesis and routed with no marker
 (bank-route-6), its ECO routed again only the nets of the 43 cells it changed and ended with no
@@ -149,6 +157,16 @@ constraints before the mends above. In plain words:
 - IR drop at the top passes at sign-off: 1.63% on VDD, 1.55% on VSS and 0.55% on VDDA against 2%
   (top-signoff-5). Crossings, levels, DRC, LVS and routing (no marker) pass as well.
 
+- Record at the top: runs/signoff.csv holds the top's figures of top-signoff-5, on the RTL and
+  constraints before the mends. A whole run of the current RTL reads cell_area_um2,
+  excepted_endpoints and synth_cells 7.4%, 11.4% and 9.7% above them (6,089.4 um2, 10,340 and
+  26,817, in a whole run of commit cfa0d5d from a clean checkout that runs/ does not record), where
+  the record allows 2%. They stand as pending rows until a whole run of a finished top of the
+  current RTL runs with --record.
+- The scan stage's last test, that each synchronizer stage drives its next stage's scan input after
+  stitching, has not been seen to fail: the ordering that comes before it is tested on its bad cases
+  in CI, and the stitching itself does not give that test a bad input.
+
 Listed misses and weaknesses that no sign-off check reports:
 
 - Review case C5 (a block hot with writes cancels its migration again and again) is not fixed and
@@ -229,12 +247,14 @@ Verilog and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 
 `make ci` runs `signoff run` with lock, design, bench and mutants at the top, coverage at the top,
 lock and design at the bank, the bank flow through scan stitching
-with its floorplan and scan check and the check's bad cases, the scan shift simulation of the bank
+with its floorplan and scan check and the check's bad cases, the scan order around synchronizers on
+its cases (`make stitch-order-cases`, tests/cases/stitch_*.tcl), the scan shift simulation of the bank
 and the reset simulation with their bad cases, the proof that the kit's scan flops ignore their
 data input with scan enable high (`make scan-data-proof`) with its bad case, and `signoff run
 --early` on the placed bank and the synthesized top. Stages are redone when the content of their
 inputs changes. Outputs go to `build/`. It also runs every bench run at seeds 1 to 8 from a random
-start and seed 1 from all ones, and the bench's bad cases (`ci-seeds`). In a clean clone of commit
+start and seed 1 from all ones, and the bench's bad cases (`ci-seeds`), each either bound into the
+bench or a patch of a copy of the RTL. In a clean clone of commit
 e10e0fc, `.ci/run` passed in 32.4 minutes, against an aim of 20, while both levels' layout runs
 took most of the machine's cores (15.2 minutes on an idle machine at commit 21fa05b): 29 of 30 and
 17 of 20 mutants caught, coverage passed, and 153 of 153 seeded bench runs passed. The top ends SIGNOFF PARTIAL in CI, with bench, mutants and coverage passed.
