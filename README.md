@@ -255,6 +255,7 @@ data input with scan enable high (`make scan-data-proof`) with its bad case, and
 inputs changes. Outputs go to `build/`. It also runs every bench run at seeds 1 to 8 from a random
 start and seed 1 from all ones, and the bench's bad cases (`ci-seeds`), each either bound into the
 bench or a patch of a copy of the RTL. In a clean clone of commit
-e10e0fc, `.ci/run` passed in 32.4 minutes, against an aim of 20, while both levels' layout runs
-took most of the machine's cores (15.2 minutes on an idle machine at commit 21fa05b): 29 of 30 and
-17 of 20 mutants caught, coverage passed, and 153 of 153 seeded bench runs passed. The top ends SIGNOFF PARTIAL in CI, with bench, mutants and coverage passed.
+d831d57, `.ci/run` passed in 37.7 minutes, against an aim of 20, at a lower priority beside the
+bank's detailed routing on ten threads (15.2 minutes on an idle machine at commit 21fa05b): 29 of
+30 and 17 of 20 mutants caught, coverage passed, 162 of 162 seeded bench runs passed, the five scan
+order cases passed, and both bad bench cases failed as they must. The top ends SIGNOFF PARTIAL in CI, with bench, mutants and coverage passed.
