@@ -12,7 +12,7 @@ brodick_rmc,max_delays_ns,1
 brodick_rmc,period_ns,10
 brodick_rmc,power_mw,219.2
 brodick_rmc,setup_slack_ns,-0.288108
-brodick_rmc,synth_cells,24453
+brodick_rmc,synth_cells,26817
 brodick_rmc,timed_endpoints,35040
 brodick_rmc,wire_length_um,925165
 remap_bank,bench_hit_latency_cycles,8

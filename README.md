@@ -157,12 +157,13 @@ constraints before the mends above. In plain words:
 - IR drop at the top passes at sign-off: 1.63% on VDD, 1.55% on VSS and 0.55% on VDDA against 2%
   (top-signoff-5). Crossings, levels, DRC, LVS and routing (no marker) pass as well.
 
-- Record at the top: runs/signoff.csv holds the top's figures of top-signoff-5, on the RTL and
-  constraints before the mends. A whole run of the current RTL reads cell_area_um2,
-  excepted_endpoints and synth_cells 7.4%, 11.4% and 9.7% above them (6,089.4 um2, 10,340 and
-  26,817, in a whole run of commit cfa0d5d from a clean checkout that runs/ does not record), where
-  the record allows 2%. They stand as pending rows until a whole run of a finished top of the
-  current RTL runs with --record.
+- Record at the top: runs/signoff.csv holds most of the top's figures from top-signoff-5, on the RTL
+  and constraints before the mends. A whole run of the current RTL reads cell_area_um2 and
+  excepted_endpoints 7.4% and 11.4% above them (6,089.4 um2 and 10,340, in a whole run of commit
+  cfa0d5d from a clean checkout that runs/ does not record), where the record allows 2%. They stand
+  as pending rows until a whole run of a finished top of the current RTL runs with --record.
+  synth_cells is renewed to 26,817 from the synthesis of commit a9469c7 (`signoff run --only size
+  --record`, on the bank's routed views rebuilt at that commit).
 - The scan stage's last test, that each synchronizer stage drives its next stage's scan input after
   stitching, has not been seen to fail: the ordering that comes before it is tested on its bad cases
   in CI, and the stitching itself does not give that test a bad input.
