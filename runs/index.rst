@@ -849,6 +849,36 @@ routing overflow and DRC counts are not yet measured (n/a).
      - pass
      - 39,983 cells after synthesis, 9,690 um2 placed
      - bank-signoff-6.rst
+   * - top-groute-25
+     - brodick_rmc
+     - groute, synchronizer-ordered stitching, on the bank's clock-stage views, fourteen threads
+     - -111.7
+     - -277
+     - +2.8
+     - 0
+     - n/a
+     - worst paths from scan_in into bank 3 (a 873.6 ps slew on the last wire); registers 656 to 731 ps
+     - top-groute-25.rst
+   * - top-route-7
+     - brodick_rmc
+     - detailed route of top-groute-25, on the bank's clock-stage views
+     - -291.4 (routing stage's extraction, before the ECO's budgets and repair)
+     - -78,010
+     - -197.8
+     - 0
+     - 0 markers
+     - 1 h 42 min on 14 threads, 921,515 um of wire, peak 28.9 GB
+     - top-route-7.rst
+   * - bank-signoff-9
+     - remap_bank
+     - whole sign-off with a record at commit 9ded307, on bank-route-7's layout: SIGNOFF PASS
+     - +6.6 (sign-off extraction)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - pass
+     - every recorded figure equal to bank-signoff-8's; control survivors 92, 105, 110
+     - bank-signoff-9.rst
 
 Figures by target before the closure pass
 -----------------------------------------
