@@ -6,8 +6,8 @@ at commit 9ded307, on the placement of the RTL of commit 42bc436 (the placement 
 inputs, kept in the build) and the clock-stage views of the bank, rebuilt at this commit and equal
 byte for byte to the ones before. The scan stage ran again with the stitching of commit 6869b5a,
 the same chains that the hand run of the scan stage had given (7 synchronizer stages, 5 of them
-moved; each drives its next stage's scan input). Scan to the end of global routing took 1 h 11 min
-(scan 2 min, tree 7 min, clock stage 5 min, global routing stage 56 min). Figures are at SS on the
+moved; each drives its next stage's scan input). Scan to the end of global routing took 1 h 12 min
+(scan 1.5 min, tree 2 min, clock stage 5 min, global routing stage 64 min). Figures are at SS on the
 global routes and are estimates.
 
 .. code-block:: text

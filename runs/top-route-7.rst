@@ -20,6 +20,12 @@ the later passes ran alone. Timing of the routed wires is read by the ECO's firs
    pass 8         0                4 min 59 s
    DRT-0267 elapsed time = 01:42:26 on 14 threads, peak 28.9 GB; 921,515 um of wire, 542,529 vias
 
+.. image:: brodick_rmc_route7.png
+
+The routed top, drawn by ``scripts/layout_picture.py`` from a DEF written from the routing stage's
+database: the four banks in the north half, the band of top logic below them, and the PLL in the
+south-west corner.
+
 The routed layout has no marker. The ECO's first step (top-eco-5) read it at SS and FF on the
 routing stage's extraction before it restates the forwarded clock's budgets: setup -291.4 ps (TNS
 -78,010 ps) and hold -197.8 ps, figures that count the port paths without those budgets and are
