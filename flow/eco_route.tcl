@@ -1,11 +1,16 @@
-# Timing and slew ECO on the routed layout, second part: detailed routing of the touched nets
+# Timing and slew ECO on the routed layout, second part: detailed routing
 #
-# Reads the repaired layout of flow/eco_repair.tcl, whose touched nets have no wires, and routes it once. Each try
+# Reads the repaired layout of flow/eco_repair.tcl, takes the wires off every net and routes the whole layout again
+# from the guides of the repair's incremental global route. Keeping the untouched nets' wires stopped the router on
+# pins without an access point (DRT-1231) in the first two tries of top-eco-4 and of top-eco-5, in top-eco-5 on pins
+# of cells that the ECO had not changed, on nets that it had not touched, and in its second try 1 h 20 min in, at the
+# third pass; the first route of the same layout (top-route-7, 1 h 42 min) met no such stop. Each try
 # runs in a session of its own: a detailed_route that stops keeps its state in the session, and a second call there
 # started from the first call's markers (top-eco-4: 5,391 and then 17,682 markers at a tenth of the first pass, which
 # then held at about 18,000). When the router stops on a pin without an access point (DRT-1231), this script adds
 # that pin's net to build/LEVEL/eco_more_nets.txt and exits with status 3; make then starts a new try, which takes
-# the wires off those nets too.
+# the wires off those nets too. With every wire taken off, a try that stops so names no net that still has its wires,
+# and the stage fails.
 
 set corners {ss}
 source [file dirname [info script]]/corners.tcl
@@ -47,6 +52,19 @@ foreach name $more {
   }
 }
 puts "eco: [llength $touched] touched nets without wires, and wires taken off $count of [llength $more] nets whose pins had no access point"
+
+# Take the wires off every other net, so that the router routes the whole layout from the guides
+set all_count 0
+if {[llength $touched] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all_count
+    }
+  }
+  puts "eco: wires taken off $all_count more nets; the whole layout is routed again from the guides"
+}
 
 if {[llength $touched] > 0 || [llength $more] > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer

@@ -879,6 +879,16 @@ routing overflow and DRC counts are not yet measured (n/a).
      - pass
      - every recorded figure equal to bank-signoff-8's; control survivors 92, 105, 110
      - bank-signoff-9.rst
+   * - top-eco-5
+     - brodick_rmc
+     - ECO on top-route-7 against the routed bank's views: repair, then routing tries that kept the untouched nets' wires
+     - -29.4 (repair's own, 3 endpoints)
+     - -58 (endpoints after repair)
+     - +10.0 (FF)
+     - 0
+     - not routed: DRT-1231 in tries 1 and 2
+     - 988 new cells, 829 hold buffers; the routing step now routes the whole layout again
+     - top-eco-5.rst
 
 Figures by target before the closure pass
 -----------------------------------------

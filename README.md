@@ -10,7 +10,7 @@ through two staging buffers. It is built in ASAP7 at a 1.0 GHz core clock as fou
 
 The finished top of run top-route-3, of commit 4950600 (drawn by `scripts/layout_picture.py`): the four banks in a row in the north
 half, the band of top logic below them, and the PLL in the south-west corner. The routed bank is
-drawn in runs/remap_bank_routed.png, and the routed top of the current RTL (top-route-6, not yet finished) in runs/brodick_rmc_route6.png.
+drawn in runs/remap_bank_routed.png, and the routed top of the current RTL and flow (top-route-7, before its ECO) in runs/brodick_rmc_route7.png.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
 in [doc/interface.rst](doc/interface.rst), its use in [doc/integration.rst](doc/integration.rst),
@@ -37,27 +37,34 @@ puts each synchronizer's first stage on its chain just before its second stage (
 on the top's placement of the current RTL the stitching of commit cfa0d5d ended chain 1 on the
 core request synchronizer's first stage, which the sign-off crossings check refuses, and `signoff
 run --only crossings` on the scan database with this stitching passes 14 of 14 items, against 13
-of 14 with the old one. No finished layout has this stitching yet.
+of 14 with the old one. The top's routed layout of top-route-7 has this stitching; no finished
+layout has it yet.
 
 The bank is laid out with these changes: rebuilt from synthesis and routed with no marker
 (bank-route-6), its ECO routed again only the nets of the 43 cells it changed and ended with no
 marker (bank-eco-2), and its whole sign-off run passed (bank-signoff-8: SIGNOFF PASS, setup +6.6 ps at SS and hold
-+10.0 ps at FF, estimates).
++10.0 ps at FF, estimates). The bank's build here is that of bank-route-7 (the flow of commit cfa0d5d); the scan
+stage has changed since only in the order of synchronizer stages, of which the bank has none, and at commit 9ded307
+it gives the bank the same chains (each of the 7,291 scan inputs fed by the same flop as in the finished netlist) and
+clock-stage views equal byte for byte to those before. The bank's routing stages were not run again at that
+commit; its whole sign-off run there passed with every recorded figure unchanged (bank-signoff-9).
 
-The top's layout of the current RTL is routed on the bank's clock-stage views, whose
-clock pin differs from the routed views' by about 2 ps. With the offers registered a second time,
-setup reads -58.8 ps (TNS -175 ps) and hold +10.0 ps after repair on the global routes, with no overflow, and the
-migration unit's offer to pair path is gone from the worst paths (top-groute-24, against -85.5 ps
-and TNS -773 ps in top-groute-23). Its detailed route finished with no marker in 2 h 16 min on 12 threads (top-route-6); its timing on the routed wires is not read yet. The layout of the RTL before that change was
-routed with no marker (top-route-5), but its ECO did not converge: the ECO stage called the
-detailed router again in the same OpenROAD session after each stop on a pin without an access
-point, every try started from the last one's markers, and the run was stopped at 18,117 markers
-after seven passes (top-eco-4). The top's ECO stage now routes each try in a session of its own
-(commit fd3fccc); that form has not yet routed a layout. The top has no ECO, finish, GDS, whole
-sign-off run or flat timing on the current RTL. The last finished layout of the top is that of
-top-route-4, of commit 8e608fe; its whole sign-off run (top-signoff-5) is of the RTL and constraints before these changes,
-and the top's sign-off figures in the table below come from it. Flat timing last ran on
-top-final-1 and failed (top-flat-1, top-flat-2); it stands as a pending row. `make signoff` has not
+The top's layout of the current RTL and flow, with the synchronizer-ordered stitching, is routed on
+the bank's clock-stage views, whose clock pin differs from the routed views' by about 2 ps: global
+routing with no overflow, setup -111.7 ps (TNS -277 ps, scan inputs into bank 3) and hold +2.8 ps
+after repair (top-groute-25), and detailed routing with no marker in 1 h 42 min on 14 threads
+(top-route-7). Its ECO against the routed bank's views repaired slew on 203 nets, hold with 829
+buffers (+10.0 ps) and setup to -29.4 ps on 3 endpoints, the scan inputs into bank 3 (the repair's
+own figures, estimates), but its routing did not finish: the ECO's routing tries, which kept the
+untouched nets' wires, stopped twice on pins without an access point (DRT-1231) of cells and nets
+that the ECO had not changed, the second time 1 h 20 min in, at the third pass (top-eco-5). The
+ECO's routing step now takes the wires off every net and routes the whole layout again from the
+repair's guides, as the first route did without such a stop; that form has not yet routed a
+layout. The top has no routed ECO, finish, GDS, whole sign-off run or flat timing on the current
+RTL. The last finished layout of the top is that of top-route-4, of commit 8e608fe; its whole sign-off run
+(top-signoff-5) is of the RTL and constraints before these changes, and the top's sign-off figures
+in the table below come from it. Flat timing last ran on top-final-1 and failed (top-flat-1,
+top-flat-2); it stands as a pending row. `make signoff` has not
 yet run from a clean checkout to both levels' GDS.
 
 ## Targets
@@ -74,20 +81,20 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
 | Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
 | Line and branch coverage | at least 90% each | 98.9% and 98.1% | `make ci-coverage` on the RTL of 42bc436 | 42bc436 |
-| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-signoff-8 | bba19b4 |
-| Bank setup and hold, sign-off extraction (estimate) | slack not negative | +6.6 ps at SS, +10.0 ps at FF | bank-signoff-8 | bba19b4 |
-| Bank IR drop (estimate) | at most 1% | 0.81% (VSS), 0.70% (VDD) | bank-signoff-8 | bba19b4 |
-| Bank mutants (bank's draw) | at least 85% of all, 70% of control | 27 of 30 and 17 of 20 | bank-signoff-8 | bba19b4 |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every recorded figure equal to bank-signoff-8's | bank-signoff-9 | 9ded307 |
+| Bank setup and hold, sign-off extraction (estimate) | slack not negative | +6.6 ps at SS, +10.0 ps at FF | bank-signoff-9 | 9ded307 |
+| Bank IR drop (estimate) | at most 1% | 0.81% (VSS), 0.70% (VDD) | bank-signoff-9 | 9ded307 |
+| Bank mutants (bank's draw) | at least 85% of all, 70% of control | 27 of 30 and 17 of 20 | bank-signoff-9 | 9ded307 |
 | Bank die area | at most 18,810 um2 | 18,802.4 um2 | bank-signoff-8 | bba19b4 |
 | Bank cells | at most 48,000 | 40,355 after synthesis | bank-signoff-8 | bba19b4 |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the RTL and constraints before the mends: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
 | Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
-| Top global routing | no overflow | 0 | top-groute-24 | 42bc436 |
-| Top detailed routing | no router marker | 0 markers | top-route-6 | 42bc436 |
-| Top setup and hold after the ECO's repair, RTL before the second offer register (estimate) | slack not negative | -112.0 ps on 11 endpoints (migration offer to pair), hold +10.0 ps; the ECO's routing did not converge and was stopped | top-eco-4 | 813a89d |
-| Top setup and hold on the global routes (estimate) | slack not negative | -58.8 ps (TNS -175 ps, input ports into registers) and +10.0 ps after two repair rounds, on the bank's clock-stage views | top-groute-24 | 42bc436 |
-| Top registers' core clock on the global routes (estimate) | reported | 635 to 719 ps after the stage's balancing, `core_clk_out` 27.2 ps before its aim | top-groute-24 | 42bc436 |
+| Top global routing | no overflow | 0 | top-groute-25 | 9ded307 |
+| Top detailed routing | no router marker | 0 markers before the ECO; the ECO's routing not finished | top-route-7, top-eco-5 | 9ded307 |
+| Top setup and hold after the ECO's repair (estimate) | slack not negative | -29.4 ps on 3 endpoints (scan inputs into bank 3, endpoint TNS -58.0 ps), hold +10.0 ps; the ECO's routing did not finish | top-eco-5 | 9ded307 |
+| Top setup and hold on the global routes (estimate) | slack not negative | -111.7 ps (TNS -277 ps, scan inputs into bank 3) and +2.8 ps after two repair rounds, on the bank's clock-stage views | top-groute-25 | 9ded307 |
+| Top registers' core clock on the global routes (estimate) | reported | 656 to 731 ps after the stage's balancing, `core_clk_out` 18.9 ps before its aim | top-groute-25 | 9ded307 |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
 | Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 12 ps on the global routes of top-groute-21) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
@@ -95,7 +102,7 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top IR drop, sign-off (estimate) | at most 2% | 1.63% VDD, 1.55% VSS, 0.55% VDDA | top-signoff-5 | 8e608fe |
 | Top IR drop at the grid stage, derived grid (estimate) | at most 2% | 1.63% VDD, 1.54% VSS, 0.55% VDDA | top-grid-1 | f5e8e05 |
 | Top die area | at most 148,000 um2 | 145,989 um2 | top-signoff-3 | b02111a |
-| Top cells | at most 36,000 | 26,825 after synthesis | top-groute-24 | 42bc436 |
+| Top cells | at most 36,000 | 26,825 after synthesis | top-groute-25 | 9ded307 |
 | Top power at the workload (estimate) | reported | 219.2 mW | top-signoff-5 | 8e608fe |
 | Scan shift through every chain | every chain | 4 of 4 (bank, in CI), 20 of 20 (top) | `make scan-sim-*` | 150fd61 |
 | No unknown control output after reset | every control output | 19 of 19 | `make xstate-sim`, CI | 8db3448 |
@@ -106,29 +113,27 @@ Each check that the sign-off command fails stands on signoff/pending with its fi
 describe the last whole sign-off run of the top (top-signoff-5), which is of the RTL and
 constraints before the mends above. In plain words:
 
-- Layout of the mended design: the bank is finished and signed off (bank-eco-2,
-  bank-signoff-8). The top of the current RTL is routed with no marker (top-groute-24,
-  top-route-6). Its ECO against the routed bank's views, finish, GDS, a whole sign-off run and
-  flat timing in both modes are still to run. The ECO's detailed routing is expected to take about
-  as long as the first route, since the router visits the whole layout in every pass (3 h 20 min
-  for 43 changed cells on the bank; the top's repair changed 854 instances in top-eco-4).
-- The ECO stage of the top, with every routing try in one session, did not converge on top-route-5:
-  after each stop on a pin without an access point (DRT-1231, all on scan enable pins) the next try
-  started from the last one's markers, and the third held at about 18,000 (top-eco-4). Each try now
-  runs in a session of its own; that form has run only on an empty repair and on a list naming a
-  missing net, not yet through a stop on DRT-1231. The bank keeps the one-session stage of
-  bank-eco-2, under which its signed-off layout was made.
+- Layout of the mended design: the bank is finished and signed off (bank-route-7,
+  bank-signoff-9). The top of the current RTL is routed with no marker (top-groute-25,
+  top-route-7). Its ECO against the routed bank's views, finish, GDS, a whole sign-off run and
+  flat timing in both modes are still to run.
+- The ECO's routing: with the untouched nets' wires kept, every try of top-eco-4 and top-eco-5
+  stopped on pins without an access point (DRT-1231), on cells and nets that the ECO had not
+  changed. The routing step now takes the wires off every net and routes the whole layout again
+  from the repair's guides; that form has not yet routed a layout, and a try of it is expected to
+  take about as long as the first route (1 h 42 min on 14 threads in top-route-7). The bank keeps
+  the one-session stage of bank-eco-2, under which its signed-off layout was made.
 - Holding the untouched nets as special wires while the ECO routes (bank-eco-3) rerouted 40 nets
   of the bank in 14 minutes with no marker, but the bank's real ECO kept 6 shorts against held
   wires, and every net released for a second round stopped the router with DRT-0218 (guide not
   connected to design). The cause is not found, and the stage does not use the method.
-- Setup inside the top: the migration unit's path from `offer_block_q` at the banks' pins to
-  `pair_block_q` missed by -85.5 ps on the global routes (top-groute-23), -129.3 ps on the routed
-  wires (top-route-5) and -112.0 ps after the ECO's repair (top-eco-4). The offers are now
-  registered a second time beside the pick, and the path is gone from the worst paths on the
-  global routes (top-groute-24); the worst paths there start at the host, scan and fabric inputs
-  (-58.8 ps). Not yet judged on routed wires. The balancing on those global routes left
-  `core_clk_out` 27.2 ps before its aim (1.5 ps in top-groute-23); not traced.
+- Setup inside the top: after the ECO's repair on top-route-7, 3 endpoints miss, the scan inputs
+  `scan_in[12]`, `[13]` and `[15]` into bank 3 (-29.4 ps, endpoint TNS -58.0 ps, top-eco-5). The
+  functional constraints time them against the core clock with an input delay of 500 ps, and the
+  wires run from the scan pins on the west edge to bank 3 in the east. The offer-to-pair path of
+  top-route-5 is gone from the worst paths since the offers are registered a second time
+  (top-groute-24, top-groute-25). The balancing on the global routes of top-groute-25 left
+  `core_clk_out` 18.9 ps before its aim; not traced.
 - Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
   -261.0 ps at SS, mostly on paths across a bank's edge, functional hold -19.2 ps and shift hold
   -242.7 ps), under the pending row `flat-timing`. It has not run on a later layout.
