@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 run_hook eco_before_global_route
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Setup repair takes no buffer off a net: the new net would be judged on a wire-load estimate, and on the global
+# routes of top-groute-25 such a removal left 340 um of wire to one buffer with 873 ps of slew.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 puts "eco: setup repair done"
 repair_timing -hold -hold_margin $hold_margin
 puts "eco: hold repair done"

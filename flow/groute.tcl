@@ -45,6 +45,9 @@ report_worst_slack -min
 set slew_margin [expr {[info exists groute_slew_margin] ? $groute_slew_margin : 0}]
 set setup_margin [expr {[info exists groute_setup_margin] ? $groute_setup_margin : 0}]
 set repair_rounds [expr {[info exists groute_repair_rounds] ? $groute_repair_rounds : 1}]
+# A level may give setup repair more options, and ask for a last round that repairs slew alone on the final routes
+set setup_repair_args [expr {[info exists groute_setup_repair_args] ? $groute_setup_repair_args : {}}]
+set final_slew_round [expr {[info exists groute_final_slew_round] ? $groute_final_slew_round : 0}]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   if {$round > 1} {
     # Legalizing the previous round's cells moves their neighbours, which costs setup again
@@ -52,7 +55,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     report_worst_slack -max
   }
   repair_design -slew_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_args
   puts "groute: setup repair done (round $round)"
   repair_timing -hold -hold_margin $hold_margin
   puts "groute: hold repair done (round $round)"
@@ -62,6 +65,18 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_repair.rpt
+}
+if {$final_slew_round} {
+  # The last round's setup and hold repair and its incremental route leave nets that no repair_design has seen
+  estimate_parasitics -global_routing
+  puts "groute: slew before the last slew round"
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin $slew_margin
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_slew.rpt
+  puts "groute: last slew round done"
 }
 global_connect
 
