@@ -20,12 +20,11 @@ puts "groute: double-spacing rule taken off $ndr_nets clock nets"
 set groute_slew_margin 10
 set groute_setup_margin 10
 set groute_repair_rounds 2
-# Setup repair takes no buffer off a net. In top-groute-25 it took the second of two wire buffers off the wire from
-# scan_in[12] to bank 3's scan_in[0] (RSZ-0059, 36 buffers removed over the two rounds); the one BUFx16f left then
-# drove 340 um, which the incremental route laid on M2, M4 and M6 with 873 ps of slew at the bank's pin, the worst
-# path at -111.7 ps.
-set groute_setup_repair_args {-skip_buffer_removal}
-# Repair slew once more on the final routes, after the last round's setup and hold repair
+# Repair slew once more on the final global routes, after the last round's setup and hold repair. In top-groute-25
+# setup repair took the second of two wire buffers off the wire from scan_in[12] to bank 3's scan_in[0]; the BUFx16f
+# left then drove 340 um, which the incremental route laid on M2, M4 and M6 with 873 ps of slew at the bank's pin, and
+# no later step repaired it (the worst path, -111.7 ps). Setup repair without buffer removal left that net buffered
+# but ended at -129.2 ps with a TNS of -766 ps (top-groute-26), against -111.7 and -277 ps with it.
 set groute_final_slew_round 1
 
 # Close most of M2 to M6 in the channels between banks and in the side margins, north of the row's south edge, so

@@ -42,12 +42,15 @@ foreach inst [$block getInsts] {
 run_hook eco_before_global_route
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-# Setup repair takes no buffer off a net: the new net would be judged on a wire-load estimate, and on the global
-# routes of top-groute-25 such a removal left 340 um of wire to one buffer with 873 ps of slew.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 puts "eco: setup repair done"
 repair_timing -hold -hold_margin $hold_margin
 puts "eco: hold repair done"
+# Setup repair can take a buffer off a long wire after slew repair (top-groute-25: 873 ps at a bank's pin), so slew is
+# repaired once more after it
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $eco_slew_margin
+puts "eco: last slew repair done"
 
 # Legalize only the new and resized cells: every other cell is locked in place while the placer runs
 set locked {}
