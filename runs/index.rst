@@ -889,6 +889,36 @@ routing overflow and DRC counts are not yet measured (n/a).
      - not routed: DRT-1231 in tries 1 and 2
      - 988 new cells, 829 hold buffers; the routing step now routes the whole layout again
      - top-eco-5.rst
+   * - bank-route-8
+     - remap_bank
+     - bank rebuilt from synthesis to GDS on eleven threads, inputs of 9ded307
+     - +6.6 (finish)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 markers
+     - every figure equal to bank-route-7's; GDS of the same size
+     - bank-route-8.rst
+   * - top-groute-26
+     - brodick_rmc
+     - top rebuilt to groute (repeating top-groute-25), then groute without buffer removal
+     - -129.2
+     - -766
+     - +9.8
+     - 0
+     - n/a
+     - the rebuild repeated top-groute-25's -111.7 ps; without buffer removal worse
+     - top-groute-26.rst
+   * - top-groute-27
+     - brodick_rmc
+     - groute with a last slew round, on the bank's clock-stage views
+     - -62.2
+     - -228
+     - +2.8
+     - 0
+     - n/a
+     - scan_in into bank 3 still worst; not routed in detail
+     - top-groute-27.rst
 
 Figures by target before the closure pass
 -----------------------------------------

@@ -10,7 +10,7 @@ through two staging buffers. It is built in ASAP7 at a 1.0 GHz core clock as fou
 
 The finished top of run top-route-3, of commit 4950600 (drawn by `scripts/layout_picture.py`): the four banks in a row in the north
 half, the band of top logic below them, and the PLL in the south-west corner. The routed bank is
-drawn in runs/remap_bank_routed.png, and the routed top of the current RTL and flow (top-route-7, before its ECO) in runs/brodick_rmc_route7.png.
+drawn in runs/remap_bank_routed.png, and the detailed route of top-groute-25 (top-route-7, of the current RTL, whose database is lost) in runs/brodick_rmc_route7.png.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
 in [doc/interface.rst](doc/interface.rst), its use in [doc/integration.rst](doc/integration.rst),
@@ -40,32 +40,28 @@ run --only crossings` on the scan database with this stitching passes 14 of 14 i
 of 14 with the old one. The top's routed layout of top-route-7 has this stitching; no finished
 layout has it yet.
 
-The bank is laid out with these changes: rebuilt from synthesis and routed with no marker
-(bank-route-6), its ECO routed again only the nets of the 43 cells it changed and ended with no
-marker (bank-eco-2), and its whole sign-off run passed (bank-signoff-8: SIGNOFF PASS, setup +6.6 ps at SS and hold
-+10.0 ps at FF, estimates). The bank's build here is that of bank-route-7 (the flow of commit cfa0d5d); the scan
-stage has changed since only in the order of synchronizer stages, of which the bank has none, and at commit 9ded307
-it gives the bank the same chains (each of the 7,291 scan inputs fed by the same flop as in the finished netlist) and
-clock-stage views equal byte for byte to those before. The bank's routing stages were not run again at that
-commit; its whole sign-off run there passed with every recorded figure unchanged (bank-signoff-9).
+The bank is laid out with these changes and signed off: rebuilt from synthesis with the inputs of
+commit 9ded307 and routed with no marker, its ECO routed again only the nets of the 43 cells it
+changed, and every stage's figures equal those of bank-route-7 (bank-route-8); the whole sign-off
+run of bank-route-7's layout at commit 9ded307 passed with every recorded figure unchanged
+(bank-signoff-9: setup +6.6 ps at SS, hold +10.0 ps at FF, estimates). The top's global routing
+stage has changed since (commit df4cc7b) in options that only the top sets, but the file is among
+the bank's stage inputs, so make would route the bank again: the top's later stages read the
+bank's views and GDS from copies in build/bank_routed (`BANK_VIEWS=build/bank_routed/views`).
 
-The top's layout of the current RTL and flow, with the synchronizer-ordered stitching, is routed on
-the bank's clock-stage views, whose clock pin differs from the routed views' by about 2 ps: global
-routing with no overflow, setup -111.7 ps (TNS -277 ps, scan inputs into bank 3) and hold +2.8 ps
-after repair (top-groute-25), and detailed routing with no marker in 1 h 42 min on 14 threads
-(top-route-7). Its ECO against the routed bank's views repaired slew on 203 nets, hold with 829
-buffers (+10.0 ps) and setup to -29.4 ps on 3 endpoints, the scan inputs into bank 3 (the repair's
-own figures, estimates), but its routing did not finish: the ECO's routing tries, which kept the
-untouched nets' wires, stopped twice on pins without an access point (DRT-1231) of cells and nets
-that the ECO had not changed, the second time 1 h 20 min in, at the third pass (top-eco-5). The
-ECO's routing step now takes the wires off every net and routes the whole layout again from the
-repair's guides, as the first route did without such a stop; that form has not yet routed a
-layout. The top has no routed ECO, finish, GDS, whole sign-off run or flat timing on the current
-RTL. The last finished layout of the top is that of top-route-4, of commit 8e608fe; its whole sign-off run
-(top-signoff-5) is of the RTL and constraints before these changes, and the top's sign-off figures
-in the table below come from it. Flat timing last ran on top-final-1 and failed (top-flat-1,
-top-flat-2); it stands as a pending row. `make signoff` has not
-yet run from a clean checkout to both levels' GDS.
+The top of the current RTL and flow is globally routed, not routed in detail. The database of
+top-route-7 (the detailed route of top-groute-25, no marker) was lost with the build folder. The
+top was rebuilt from synthesis on the bank's clock-stage views and repeated top-groute-25 in every
+figure; its worst path, `scan_in[12]` into bank 3 at -111.7 ps, had lost a wire buffer to setup
+repair after the stage's last slew repair and drove 340 um with 873 ps of slew (top-groute-26).
+The stage now repairs slew once more on the final global routes: no overflow, setup -62.2 ps (TNS
+-228 ps, the scan inputs into bank 3) and hold +2.8 ps (top-groute-27). Setup repair without buffer
+removal was worse (-129.2 ps, TNS -766 ps, top-groute-26). The top has no detailed route, ECO,
+finish, GDS, whole sign-off run or flat timing on the current RTL. The last finished layout of the
+top is that of top-route-4, of commit 8e608fe; its whole sign-off run (top-signoff-5) is of the
+RTL and constraints before these changes, and the top's sign-off figures in the table below come
+from it. Flat timing last ran on top-final-1 and failed (top-flat-1, top-flat-2); it stands as a
+pending row. `make signoff` has not yet run from a clean checkout to both levels' GDS.
 
 ## Targets
 
@@ -81,7 +77,7 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Mutants over all modules (top's draw) | at least 26 of 30 | 29 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
 | Mutants in control logic (top's draw) | at least 14 of 20 | 17 | `signoff run --only lock,design,bench,mutants` on the RTL of 42bc436 | 42bc436 |
 | Line and branch coverage | at least 90% each | 98.9% and 98.1% | `make ci-coverage` on the RTL of 42bc436 | 42bc436 |
-| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every recorded figure equal to bank-signoff-8's | bank-signoff-9 | 9ded307 |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every recorded figure equal to bank-signoff-8's (on bank-route-7's layout; bank-route-8 repeats its figures) | bank-signoff-9 | 9ded307 |
 | Bank setup and hold, sign-off extraction (estimate) | slack not negative | +6.6 ps at SS, +10.0 ps at FF | bank-signoff-9 | 9ded307 |
 | Bank IR drop (estimate) | at most 1% | 0.81% (VSS), 0.70% (VDD) | bank-signoff-9 | 9ded307 |
 | Bank mutants (bank's draw) | at least 85% of all, 70% of control | 27 of 30 and 17 of 20 | bank-signoff-9 | 9ded307 |
@@ -90,11 +86,11 @@ typical-only views are estimates. The run history is in [runs/index.rst](runs/in
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the RTL and constraints before the mends: routing failed only on its pending row (no marker; row removed); slack, clocks and electrical open | top-signoff-5 | 8e608fe |
 | Top setup, sign-off (estimate) | slack not negative | -128.6 ps at SS (132 endpoints), met at TT and FF; output setup -288.1 ps (7 scan outputs, fixed since on the global routes) | top-signoff-5 | 8e608fe |
 | Top setup and hold at the clock stage, new RTL (estimate) | slack not negative | -13.4 ps (TNS -33 ps), hold +5.1 ps | top-groute-11 | 1d209a1 |
-| Top global routing | no overflow | 0 | top-groute-25 | 9ded307 |
-| Top detailed routing | no router marker | 0 markers before the ECO; the ECO's routing not finished | top-route-7, top-eco-5 | 9ded307 |
-| Top setup and hold after the ECO's repair (estimate) | slack not negative | -29.4 ps on 3 endpoints (scan inputs into bank 3, endpoint TNS -58.0 ps), hold +10.0 ps; the ECO's routing did not finish | top-eco-5 | 9ded307 |
-| Top setup and hold on the global routes (estimate) | slack not negative | -111.7 ps (TNS -277 ps, scan inputs into bank 3) and +2.8 ps after two repair rounds, on the bank's clock-stage views | top-groute-25 | 9ded307 |
-| Top registers' core clock on the global routes (estimate) | reported | 656 to 731 ps after the stage's balancing, `core_clk_out` 18.9 ps before its aim | top-groute-25 | 9ded307 |
+| Top global routing | no overflow | 0 | top-groute-27 | 4dbbf5e |
+| Top detailed routing | no router marker | 0 markers on top-groute-25's global routes (database lost); the current flow's layout is not routed in detail | top-route-7 | 9ded307 |
+| Top setup and hold after the ECO's repair (estimate) | slack not negative | -29.4 ps on 3 endpoints (scan inputs into bank 3), hold +10.0 ps, on top-route-7; the ECO's routing did not finish | top-eco-5 | 9ded307 |
+| Top setup and hold on the global routes (estimate) | slack not negative | -62.2 ps (TNS -228 ps, scan inputs into bank 3) and +2.8 ps after repair, on the bank's clock-stage views | top-groute-27 | 4dbbf5e |
+| Top registers' core clock on the global routes (estimate) | reported | 656 to 731 ps after the stage's balancing, `core_clk_out` 18.9 ps before its aim | top-groute-27 | 4dbbf5e |
 | Top hold, sign-off (estimate) | slack not negative | -2.3 ps at FF (functional, 1 endpoint), -13.0 ps at FF (shift, 3 endpoints) | top-signoff-5 | 8e608fe |
 | Top port registers' clock, sign-off | within 50 ps of their mean | within, in functional mode; scan clock 573 ps against 500 in shift (no AXI delay line in that layout; the trees within 12 ps on the global routes of top-groute-21) | top-signoff-5 | 8e608fe |
 | Top port registers' clock at the clock stage (estimate) | within 50 ps of their mean | -14.6 to +29.8 ps | top-groute-11 | 1d209a1 |
@@ -113,10 +109,12 @@ Each check that the sign-off command fails stands on signoff/pending with its fi
 describe the last whole sign-off run of the top (top-signoff-5), which is of the RTL and
 constraints before the mends above. In plain words:
 
-- Layout of the mended design: the bank is finished and signed off (bank-route-7,
-  bank-signoff-9). The top of the current RTL is routed with no marker (top-groute-25,
-  top-route-7). Its ECO against the routed bank's views, finish, GDS, a whole sign-off run and
-  flat timing in both modes are still to run.
+- Layout of the mended design: the bank is finished and signed off (bank-route-8 repeats
+  bank-route-7, bank-signoff-9). The top of the current RTL and flow is globally routed
+  (top-groute-27); its detailed route (about 1 h 45 min on 14 threads in top-route-7), ECO against
+  the routed bank's views, finish, GDS, a whole sign-off run and flat timing in both modes are
+  still to run. The top's detailed routing (28.9 GB in top-route-7) and the bank's (up to 21.6 GB)
+  do not fit side by side in this machine's 47 GB, so the top waits for the bank.
 - The ECO's routing: with the untouched nets' wires kept, every try of top-eco-4 and top-eco-5
   stopped on pins without an access point (DRT-1231), on cells and nets that the ECO had not
   changed. The routing step now takes the wires off every net and routes the whole layout again
@@ -127,13 +125,13 @@ constraints before the mends above. In plain words:
   of the bank in 14 minutes with no marker, but the bank's real ECO kept 6 shorts against held
   wires, and every net released for a second round stopped the router with DRT-0218 (guide not
   connected to design). The cause is not found, and the stage does not use the method.
-- Setup inside the top: after the ECO's repair on top-route-7, 3 endpoints miss, the scan inputs
-  `scan_in[12]`, `[13]` and `[15]` into bank 3 (-29.4 ps, endpoint TNS -58.0 ps, top-eco-5). The
-  functional constraints time them against the core clock with an input delay of 500 ps, and the
-  wires run from the scan pins on the west edge to bank 3 in the east. The offer-to-pair path of
-  top-route-5 is gone from the worst paths since the offers are registered a second time
-  (top-groute-24, top-groute-25). The balancing on the global routes of top-groute-25 left
-  `core_clk_out` 18.9 ps before its aim; not traced.
+- Setup inside the top: the scan inputs `scan_in[12]`, `[15]` and `[13]` into bank 3 miss by
+  -62.2, -56.9 and -41.3 ps on the global routes (top-groute-27), and the ECO's repair on the
+  routed wires of top-route-7 left them at -29.4 ps (top-eco-5). The functional constraints time
+  them against the core clock with an input delay of 500 ps, which leaves about 240 ps from the
+  scan pins on the west edge to bank 3's pins some 375 um east (top-groute-26). Next come
+  `host_rd_hdr[6]` (-31.4 ps) and bank 3's `bank_ready` (-14.0 ps). The balancing on these global
+  routes left `core_clk_out` 18.9 ps before its aim; not traced.
 - Flat timing: `make flat-timing` last ran on the layout of top-final-1 and failed (functional setup
   -261.0 ps at SS, mostly on paths across a bank's edge, functional hold -19.2 ps and shift hold
   -242.7 ps), under the pending row `flat-timing`. It has not run on a later layout.
@@ -214,8 +212,8 @@ Listed misses and weaknesses that no sign-off check reports:
   gives: `open_miss` repeats its input in up to six rounds, since one round shows the fault in about
   two of three tries, and `quiet_copies` keeps every controller slow.
 - A clean `make signoff` rebuilds the bank before the top, which is longer than one working
-  session. In bank-route-6 the bank took 25 minutes from synthesis to global routing and 3.8
-  hours of detailed routing on six threads beside other runs. Its ECO now takes the wires off only
+  session. In bank-route-8 the bank took 24 minutes from synthesis to global routing, 2 h 25 min of
+  detailed routing and 2 h 11 min of ECO on eleven threads beside the top's stages. Its ECO now takes the wires off only
   the touched nets, but the detailed router still visits the whole bank in every pass and took 3 h
   20 min for 43 changed cells (bank-eco-2). The top took about 5 hours with its sign-off run in
   top-signoff-5. The top's stages up to detailed routing can start on the bank's clock-stage views
