@@ -46,8 +46,9 @@ changed, and every stage's figures equal those of bank-route-7 (bank-route-8); t
 run of bank-route-7's layout at commit 9ded307 passed with every recorded figure unchanged
 (bank-signoff-9: setup +6.6 ps at SS, hold +10.0 ps at FF, estimates). The top's global routing
 stage has changed since (commit df4cc7b) in options that only the top sets, but the file is among
-the bank's stage inputs, so make would route the bank again: the top's later stages read the
-bank's views and GDS from copies in build/bank_routed (`BANK_VIEWS=build/bank_routed/views`).
+the bank's stage inputs, so make would route the bank again; the top's ECO and GDS are to be given
+copies of the bank's views and GDS (`BANK_VIEWS=build/bank_routed/views`, and `top_gds` naming
+build/bank_routed/final.gds beside the cell layouts).
 
 The top of the current RTL and flow is globally routed, not routed in detail. The database of
 top-route-7 (the detailed route of top-groute-25, no marker) was lost with the build folder. The
